@@ -82,8 +82,8 @@ Depth ``TRACKER_DEPTH``              160      256
 Covered round trip *L* (cycles)      85       181
 ==================================== ======== ========
 
-The RTL default is 256, and the workload's mesh model answers every request within 181 cycles.
-If the first synthesis sets a smaller depth, the workload's round trip is set to *D* - 75 with it.
+The RTL default is 160, the depth that trial synthesis chose, and the
+workload's mesh model answers every request within 85 cycles, which is *D* - 75.
 In the steady state of the workload, lines are allocated, issued and sent at the same pace, so
 most lines spend far less than 128 cycles in the drain and the rule leaves up to 64 entries spare.
 We keep the full term as margin for the spread of the mesh's answer times and for back-pressure on
@@ -532,7 +532,7 @@ Sizing
 ------
 
 The sizing parameter is ``TRACKER_DEPTH``, the depth *D* of each ring, within 160 to 256 (RTL
-default 256). The SRAMs stay 256 deep whatever its value. The per-entry state of the two rings is
+default 160). The SRAMs stay 256 deep whatever its value. The per-entry state of the two rings is
 the largest part of the logic and the only part that scales with *D*.
 
 =============================================================== ==========================

@@ -194,14 +194,16 @@ module woodlark_cpl_build #(
     end
 
     // Arrival flags. Bank 0 holds beat 0 of even entries and beat 1 of odd ones.
-    assign done_bank0 = {255'd0, cbuf_done_valid[0]} << cbuf_done_idx[7:0];
-    assign done_bank1 = {255'd0, cbuf_done_valid[1]} << cbuf_done_idx[15:8];
-    assign failed = {255'd0, cfail_valid} << cfail_idx;
+    // The indices are not reset, so each decode is selected by its valid to keep
+    // an unknown index out of the flags in four-state simulation.
+    assign done_bank0 = cbuf_done_valid[0] ? (256'd1 << cbuf_done_idx[7:0]) : 256'd0;
+    assign done_bank1 = cbuf_done_valid[1] ? (256'd1 << cbuf_done_idx[15:8]) : 256'd0;
+    assign failed = cfail_valid ? (256'd1 << cfail_idx) : 256'd0;
     assign beat_low = (cbuf_done_idx[0] ? 256'd0 : done_bank0) | (cbuf_done_idx[8] ? done_bank1 : 256'd0) | failed;
     assign beat_high = (cbuf_done_idx[0] ? done_bank0 : 256'd0) | (cbuf_done_idx[8] ? 256'd0 : done_bank1) | failed;
     assign data_error = ((cbuf_done_err[1:0] == 2'b10) ? done_bank0 : 256'd0) | ((cbuf_done_err[3:2] == 2'b10) ? done_bank1 : 256'd0);
     assign abort_error = ((cbuf_done_err[1:0] == 2'b11) ? done_bank0 : 256'd0) | ((cbuf_done_err[3:2] == 2'b11) ? done_bank1 : 256'd0) | failed;
-    assign retired = {255'd0, pop_row} << head_idx;
+    assign retired = pop_row ? (256'd1 << head_idx) : 256'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
