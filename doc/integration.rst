@@ -96,8 +96,10 @@ Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. One chain carries the
-hclk flops and fifteen carry the clk flops, and no chain mixes clocks. The chains invert, because
-ASAP7 scan flops have only QN. Shift with ``test_mode`` at 1 and ``scan_en`` at 1, both clocks at
+hclk flops and fifteen carry the clk flops, and no chain mixes clocks. Every link inverts, because
+ASAP7 scan flops have only QN, so a chain's polarity is that of its length (and of any inverter
+on it). The chain list that ``make check-chains`` writes gives each chain's flops, clock, length
+and polarity. Shift with ``test_mode`` at 1 and ``scan_en`` at 1, both clocks at
 up to 100 MHz. With ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset pins act
 directly. Clock gates pass the clock while ``scan_en`` is high, and the SRAMs are disabled while
 ``scan_en`` is high. In function ``scan_en`` and ``test_mode`` must be 0.

@@ -63,7 +63,7 @@ are taken and ignored.
 
 Clocks, resets and test (south edge): ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``,
 ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``. In function, ``scan_en`` and ``test_mode``
-are 0 and ``scan_out`` is 0 until the chains are stitched.
+are 0, and each ``scan_out`` follows the last flop of its chain, so it must be ignored.
 
 TLP formats
 -----------

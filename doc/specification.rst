@@ -373,7 +373,7 @@ Every ``flitpend``, ``flitv`` and ``lcrdv`` output   Low
 ``chi_txlinkactivereq``, ``chi_rxlinkactiveack``,    Low
 ``chi_txsactive``
 ``ahb_hreadyout``, ``ahb_hresp``                     High and OKAY, with no effect
-``scan_out``                                         Low
+``scan_out``                                         The last flop of each chain, not reset
 ==================================================== =========================================
 
 The port registers clear at the first edge of the reset, so a beat that was offered with ready
@@ -520,8 +520,11 @@ register banks that need no reset sit behind them, because a gated register does
 clock edge that resets it.
 
 Scan flops replace plain flops after synthesis, and the chains are stitched by placement. There
-are 16 chains. Chains never mix clocks. One carries the hclk flops (about 500) and fifteen carry
-the clk flops, balanced to within one flop. ASAP7 scan flops have only QN, so the chains invert.
+are 16 chains. Chains never mix clocks. At depth 160, one carries the 363 hclk flops and fifteen
+carry the 24,707 clk flops, 1,647 or 1,648 each. ASAP7 scan flops have only QN, so every link
+inverts, and a chain's polarity is the parity of its flops and of any inverter that repair adds.
+Each ``scan_out`` is the output of its chain's last flop, which also keeps its functional loads,
+so in function ``scan_out`` toggles with that flop and is unknown in reset when the flop has none.
 The first stage of a synchronizer is stitched directly before its own second stage and never ends
 a chain, so it still drives only the second stage. In shift mode ``test_mode`` is 1 and the reset
 synchronizers are bypassed, so each reset is controlled from its pin. The ICG test enable is tied

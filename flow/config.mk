@@ -9,7 +9,9 @@ export DESIGN_NAME     = woodlark_iob
 export DESIGN_NICKNAME = woodlark_iob
 
 export VERILOG_FILES = $(sort $(wildcard $(WOODLARK_ROOT)/rtl/*.v))
-export SDC_FILE      = $(WOODLARK_ROOT)/constraints/woodlark_iob_func.sdc
+export SDC_FILE      = $(WOODLARK_ROOT)/constraints/woodlark_iob_flow.sdc
+# The same file again for the hooks after the clock tree, where SDC_FILE is unset
+export WOODLARK_SDC  = $(WOODLARK_ROOT)/constraints/woodlark_iob_flow.sdc
 
 # SRAM macros, one view for both corners
 WOODLARK_SRAMS = fakeram_256x128 fakeram_256x64
@@ -73,8 +75,13 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TIE_SEPARATION         = 10
-export POST_GLOBAL_PLACE_TCL  = $(WOODLARK_FLOW)/check_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(WOODLARK_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(WOODLARK_FLOW)/scan_enable.tcl
+
+# Clock tree: SRAM clock pins on the register tree, constraints read again after the tree
+export PRE_CTS_TCL            = $(WOODLARK_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(WOODLARK_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing layers: signal M2 to M7 above the cells' M1, supply alone on M8 and M9
 export MIN_ROUTING_LAYER     = M2

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(FLOW_EXTRA_CONFIG),FLOW_EXTRA_CONFIG=$(abspath $(FLOW_EXTRA_CONFIG)))
 
-.PHONY: place-report synth floorplan place place-gp redo-floorplan redo-place flow-check check-floorplan place-image
+.PHONY: place-report synth floorplan place place-gp cts grt route finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
 
 # Stages; each starts from the database that the previous one saved
 synth:
@@ -31,6 +31,19 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# Fill, final report, netlist and GDS
+finish:
+	$(ORFS) finish
+
 # CI's part: through global placement, whose hook runs the placement checks
 place-gp:
 	$(ORFS) 3_3_place_gp
@@ -40,6 +53,18 @@ redo-floorplan:
 
 redo-place:
 	$(ORFS) do-place
+
+redo-cts:
+	$(ORFS) do-cts
+
+redo-grt:
+	$(ORFS) do-grt
+
+redo-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+redo-finish:
+	$(ORFS) do-finish do-gds
 
 # Checks on saved databases. The flow's run target pipes openroad into tee,
 # which hides its exit status, so a check passes only on its closing line.

@@ -1,0 +1,123 @@
+# Clock tree hook, after: SRAM clocks on the register tree, port budgets from the tree, repair
+
+set post_cts_block [ord::get_db_block]
+
+proc post_cts_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc post_cts_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf nets below a root, through the tree's buffers: nets that clock at least one register
+proc post_cts_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# SRAMs on the register tree
+#
+# The register leaves near the north row all sit behind clock gates, so the nearest free leaf
+# buffer can be 80 um from an SRAM, and a pin hung on that leaf came 220 ps late. Each SRAM
+# therefore gets a buffer of its own at its clock pin, of the leaf buffers' master, fed from the
+# net that drives the nearest leaf buffer. It then sits one buffer below that net, as the leaf's
+# registers do.
+set post_cts_index 0
+foreach entry $::woodlark_sram_clocks {
+  lassign $entry name root_name
+  set inst [$post_cts_block findInst $name]
+  set pin [$inst findITerm clk]
+  set root [$post_cts_block findNet $root_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 973 "post_cts: clock net $root_name of $name is gone"
+  }
+  lassign [post_cts_center [$pin getBBox]] px py
+  set best "NULL"
+  set best_distance 0
+  foreach leaf [post_cts_leaves $root] {
+    set driver [post_cts_driver $leaf]
+    if {$driver eq "NULL" || [$leaf getName] eq $root_name} {
+      continue
+    }
+    lassign [post_cts_center [$driver getBBox]] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 974 "post_cts: no register leaf below $root_name for $name"
+  }
+  set leaf_buffer [[post_cts_driver $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $post_cts_block [$leaf_buffer getMaster] "sram_clkbuf_$post_cts_index"]
+  set net [odb::dbNet_create $post_cts_block "sram_clknet_$post_cts_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set width [[$leaf_buffer getMaster] getWidth]
+  set height [[$leaf_buffer getMaster] getHeight]
+  $buffer setLocation [expr {[[$pin getBBox] xMin] - 4 * $width}] [expr {$py - $height / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 975 "post_cts: $name clocked by sram_clkbuf_$post_cts_index ([[$leaf_buffer getMaster] getName]) from [$parent getName], beside leaf [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  incr post_cts_index
+}
+global_connect
+
+# Constraints again, with the tree built
+set ::clock_tree_built 1
+source $::env(WOODLARK_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+repair_timing_helper
+
+set post_cts_result [catch { detailed_placement } post_cts_message]
+if {$post_cts_result != 0} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+  error "Detailed placement failed after the clock tree repair: $post_cts_message"
+}
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,3 @@
+# Global placement hook: scan chains stitched by placement, then the placement checks
+source $::env(WOODLARK_ROOT)/scripts/scan_stitch.tcl
+source $::env(WOODLARK_FLOW)/check_place.tcl
