@@ -30,7 +30,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
+# Hold margin in ps, on top of the SDC's 10 ps. Every scan link (QN to the next SI, about 30 ps at
+# FF) failed a 20 ps margin by the skew between neighbours, and repair needed a buffer or more for
+# each of the 25,000 links; 5 ps leaves those with real skew.
+export HOLD_SLACK_MARGIN  = 5
 export TNS_END_PERCENT    = 100
 
 # Floorplan: outline 1.5 times as tall as wide and sized for 52% utilization
@@ -82,6 +85,9 @@ export PRE_RESIZE_TCL         = $(WOODLARK_FLOW)/scan_enable.tcl
 export PRE_CTS_TCL            = $(WOODLARK_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(WOODLARK_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global route: legalizer reach for repair buffers
+export PRE_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/pre_global_route.tcl
 
 # Routing layers: signal M2 to M7 above the cells' M1, supply alone on M8 and M9
 export MIN_ROUTING_LAYER     = M2
