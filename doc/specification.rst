@@ -221,6 +221,31 @@ TXDAT for lines in the order their DBIDs arrive. It looks at the beats of the cu
 line, which always include one in the bank that the writer leaves free, and a 2-beat reorder
 register puts each line's beats back in DataID order.
 
+Every input of the write buffer's SRAMs (address, chip enable, write enable and write data) comes
+straight from a register in front of its bank. The SRAM's setup and the hold buffers that the flow
+adds on its pins together take about 250 ps at the slow corner, which leaves too little of the
+cycle for the reader's pick. A write is registered in the cycle it is offered and reaches its
+macro in the next one. A read is picked in one cycle, reaches its macro in the next and returns in
+the cycle after that, so the pick treats the bank of the write being offered in the same cycle as
+busy. A request can be picked in the cycle the issue unit presents it, so the register costs no
+cycle:
+
+===== =========================================================================================
+Cycle Read of a request that finds its bank free and no earlier request waiting to be read
+===== =========================================================================================
+0     ``wbuf_rd_valid`` and ``wbuf_rd_ready`` high, request picked, bank registers loaded
+1     Read at the macro
+2     Data out of the macro, response register loaded
+3     ``wbuf_rdata_valid``
+===== =========================================================================================
+
+The issue unit holds a place in its 6-beat data queue for each request from the cycle in which it
+decides to send it, one cycle before ``wbuf_rd_valid``, to the cycle in which the beat leaves on
+TXDAT, one cycle after ``wbuf_rdata_valid``. With the timing above that is six cycles, so six
+places carry one beat a cycle. A response one cycle later would hold each place for seven cycles
+and cap TXDAT at 857 beats per 1000 cycles, which is why the pick also takes a request in the
+cycle it arrives.
+
 In the completion buffer the writer cannot be stalled, because a CompData flit must be taken in
 the cycle it arrives. The builder reads in ring order and has priority. A CompData beat whose bank
 is being read goes into a staging register for that bank and is written in the next cycle in which

@@ -85,8 +85,11 @@ Bits        Field
 
 Write buffer read (issue unit to write buffer): ``wbuf_rd_valid``, ``wbuf_rd_ready``,
 ``wbuf_rd_idx[7:0]``, ``wbuf_rd_beat``. The response (``wbuf_rdata_valid``, ``wbuf_rdata[255:0]``)
-comes in request order, one or more cycles later, with no ready, so the issue unit keeps room for
-every accepted request.
+comes in request order, with no ready, so the issue unit keeps room for every accepted request.
+It comes three cycles after the request is taken when no earlier request is still waiting to be
+read and the writer leaves its bank free, and later otherwise. The issue unit sends TXDAT at one
+beat a cycle only while responses take three cycles (*Woodlark-IOB specification*, Data buffer
+banks).
 
 Write table read (scoreboard and issue unit to write table): ``wtab_rd_valid``, ``wtab_rd_ready``,
 ``wtab_rd_idx[7:0]``. The response (``wtab_rdata_valid``, ``wtab_rdata[127:0]``) comes in request

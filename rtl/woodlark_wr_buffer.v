@@ -1,8 +1,9 @@
-// Write buffer: two beat banks of two 256x128 SRAMs, bank = beat XOR entry bit 0. The aligned
-// writer always wins its bank. Read requests wait in an eight-entry queue, and each cycle the
-// oldest of the first four whose bank is free is read, so a blocked head does not cost the reader
-// its slot. A beat read ahead of the head waits in one of two reorder registers, and responses
-// leave in request order.
+// Write buffer: two beat banks of two 256x128 SRAMs, bank = beat XOR entry bit 0, with every SRAM
+// input driven from a register in front of its macro. The aligned writer always wins its bank.
+// Read requests wait in an eight-entry queue, and each cycle the oldest of the first four whose
+// bank the writer leaves free is picked, counting a request that arrives in that cycle. The pick
+// reaches its macro in the next cycle and returns in the one after. A beat read ahead of the head
+// waits in one of two reorder registers, and responses leave in request order.
 module woodlark_wr_buffer (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,27 +22,12 @@ module woodlark_wr_buffer (
     output reg  [255:0] wbuf_rdata
 );
 
-    // Write port register
-    reg          write_valid;
-    reg  [7:0]   write_idx;
-    reg          write_bank;
+    // Write data register
     reg  [255:0] write_data;
+    wire         write_bank;
     wire         write_clk;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            write_valid <= 1'b0;
-        end else begin
-            write_valid <= buf_wr_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (buf_wr_valid) begin
-            write_idx  <= buf_wr_idx;
-            write_bank <= buf_wr_beat ^ buf_wr_idx[0];
-        end
-    end
+    assign write_bank = buf_wr_beat ^ buf_wr_idx[0];
 
     woodlark_clock_gate write_gate (
         .clk         (clk),
@@ -66,8 +52,11 @@ module woodlark_wr_buffer (
     reg  [1:0]   slot_busy;
 
     wire [2:0]   tail;
-    wire [1:0]   bank_busy;
+    wire [1:0]   bank_write;
+    wire         arrival_bank;
     wire [2:0]   entry [0:3];
+    wire [7:0]   candidate_idx [0:3];
+    wire [3:0]   candidate_bank;
     wire [3:0]   can;
     wire         slot_free;
     wire         free_slot;
@@ -78,33 +67,47 @@ module woodlark_wr_buffer (
     wire         read_bank;
     wire [7:0]   read_idx;
     wire         push;
+    wire         return_head;
+    wire         head_held;
 
-    assign tail = head + count[2:0];
+    assign tail         = head + count[2:0];
+    assign arrival_bank = wbuf_rd_beat ^ wbuf_rd_idx[0];
 
-    assign bank_busy[0] = write_valid & ~write_bank;
-    assign bank_busy[1] = write_valid & write_bank;
+    // A write offered now and a read picked now meet at the macro in the next cycle, so the
+    // writer's incoming bank is the busy one.
+    assign bank_write[0] = buf_wr_valid & ~write_bank;
+    assign bank_write[1] = buf_wr_valid & write_bank;
 
     // The first four requests are candidates. A request behind the head needs a reorder register,
-    // so it is read ahead only while one is free. The register of the head counts as free, because
-    // the head's beat leaves for the response register in this cycle.
+    // so it is read ahead only while one is free. The register of the head counts as free when the
+    // head's beat leaves for the response register in this cycle.
     wire [1:0]   slot_open;
     wire         head_returning;
 
-    assign head_returning = (count != 4'd0) &
-                            ((queue_issued[head] & queue_parked[head]) | queue_held[head]);
+    assign head_returning = (return_head & queue_parked[head]) | head_held;
     assign slot_open[0]   = ~slot_busy[0] | (head_returning & ~queue_slot[head]);
     assign slot_open[1]   = ~slot_busy[1] | (head_returning & queue_slot[head]);
     assign slot_free      = |slot_open;
     assign free_slot      = ~slot_open[0];
 
+    // A request arriving in this cycle is the candidate behind the last waiting one, with its bank
+    // and index taken from the port, so it can be picked without a cycle in the queue. Its entry is
+    // free, and the issued and held flags of a free entry are always clear.
     genvar position;
     generate
         for (position = 0; position < 4; position = position + 1) begin : candidates
-            assign entry[position] = head + position;
-            assign can[position]   = (count > position) & ~queue_issued[entry[position]] &
-                                     ~queue_held[entry[position]] &
-                                     ~bank_busy[queue_bank[entry[position]]] &
-                                     ((position == 0) | slot_free);
+            wire waiting;
+            wire arriving;
+
+            assign entry[position]          = head + position;
+            assign waiting                  = (count > position);
+            assign arriving                 = push & (count == position);
+            assign candidate_bank[position] = waiting ? queue_bank[entry[position]] : arrival_bank;
+            assign candidate_idx[position]  = waiting ? queue_idx[entry[position]] : wbuf_rd_idx;
+            assign can[position]            = (waiting | arriving) & ~queue_issued[entry[position]] &
+                                              ~queue_held[entry[position]] &
+                                              ~bank_write[candidate_bank[position]] &
+                                              ((position == 0) | slot_free);
         end
     endgenerate
 
@@ -121,10 +124,30 @@ module woodlark_wr_buffer (
 
     assign read_entry = entry[read_pick];
     assign read_ahead = (read_pick != 2'd0);
-    assign read_bank  = queue_bank[read_entry];
-    assign read_idx   = queue_idx[read_entry];
+    assign read_bank  = candidate_bank[read_pick];
+    assign read_idx   = candidate_idx[read_pick];
 
-    // Returning beat, one cycle after the read
+    // Read at the macro, one cycle after the pick
+    reg          access_valid;
+    reg  [2:0]   access_entry;
+    reg          access_bank;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            access_valid <= 1'b0;
+        end else begin
+            access_valid <= read_go;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_go) begin
+            access_entry <= read_entry;
+            access_bank  <= read_bank;
+        end
+    end
+
+    // Returning beat, two cycles after the pick
     reg          return_valid;
     reg  [2:0]   return_entry;
     reg          return_bank;
@@ -133,10 +156,8 @@ module woodlark_wr_buffer (
 
     wire [255:0] bank_rdata [0:1];
     wire [255:0] return_data;
-    wire         return_head;
     wire         return_park;
     wire         return_slot;
-    wire         head_held;
     wire         respond;
     wire         respond_clk;
     wire         park0_clk;
@@ -154,14 +175,14 @@ module woodlark_wr_buffer (
         if (!rst_n) begin
             return_valid <= 1'b0;
         end else begin
-            return_valid <= read_go;
+            return_valid <= access_valid;
         end
     end
 
     always @(posedge clk) begin
-        if (read_go) begin
-            return_entry <= read_entry;
-            return_bank  <= read_bank;
+        if (access_valid) begin
+            return_entry <= access_entry;
+            return_bank  <= access_bank;
         end
     end
 
@@ -180,22 +201,21 @@ module woodlark_wr_buffer (
             wbuf_rd_ready <= 1'b0;
         end else begin
             for (k = 0; k < 8; k = k + 1) begin
-                if (push & (tail == k)) begin
+                if (read_go & (read_entry == k)) begin
+                    queue_issued[k] <= 1'b1;
+                    queue_parked[k] <= read_ahead;
+                end else if (push & (tail == k)) begin
                     queue_issued[k] <= 1'b0;
-                    queue_held[k]   <= 1'b0;
                     queue_parked[k] <= 1'b0;
-                end else begin
-                    if (read_go & (read_entry == k)) begin
-                        queue_issued[k] <= 1'b1;
-                        queue_parked[k] <= read_ahead;
-                    end else if (return_valid & (return_entry == k)) begin
-                        queue_issued[k] <= 1'b0;
-                    end
-                    if (return_park & (return_entry == k)) begin
-                        queue_held[k] <= 1'b1;
-                    end else if (respond & (head == k)) begin
-                        queue_held[k] <= 1'b0;
-                    end
+                end else if (return_valid & (return_entry == k)) begin
+                    queue_issued[k] <= 1'b0;
+                end
+                if (push & (tail == k)) begin
+                    queue_held[k] <= 1'b0;
+                end else if (return_park & (return_entry == k)) begin
+                    queue_held[k] <= 1'b1;
+                end else if (respond & (head == k)) begin
+                    queue_held[k] <= 1'b0;
                 end
             end
             for (k = 0; k < 2; k = k + 1) begin
@@ -223,7 +243,7 @@ module woodlark_wr_buffer (
     always @(posedge clk) begin
         if (push) begin
             queue_idx[tail]  <= wbuf_rd_idx;
-            queue_bank[tail] <= wbuf_rd_beat ^ wbuf_rd_idx[0];
+            queue_bank[tail] <= arrival_bank;
         end
     end
 
@@ -271,26 +291,40 @@ module woodlark_wr_buffer (
     end
 
     // Banks: beat bank 0 in ram 0 and 1, beat bank 1 in ram 2 and 3
-    wire [1:0]   bank_write;
     wire [1:0]   bank_read;
 
-    assign bank_write[0] = write_valid & ~write_bank;
-    assign bank_write[1] = write_valid & write_bank;
-    assign bank_read[0]  = read_go & ~read_bank;
-    assign bank_read[1]  = read_go & read_bank;
+    assign bank_read[0] = read_go & ~read_bank;
+    assign bank_read[1] = read_go & read_bank;
 
+    // Macro registers. The SRAM pins need hold buffers on top of their setup, so every SRAM input
+    // comes straight from a flop and the pick logic ends here. A write reaches its macro in the
+    // cycle after it is offered and a read in the cycle after its pick.
     genvar bank;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
-            wire [7:0] bank_addr;
+            reg          bank_enable;
+            reg          bank_we;
+            reg  [7:0]   bank_addr;
 
-            assign bank_addr = bank_write[bank] ? write_idx : read_idx;
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    bank_enable <= 1'b0;
+                    bank_we     <= 1'b0;
+                end else begin
+                    bank_enable <= bank_write[bank] | bank_read[bank];
+                    bank_we     <= bank_write[bank];
+                end
+            end
+
+            always @(posedge clk) begin
+                bank_addr <= bank_write[bank] ? buf_wr_idx : read_idx;
+            end
 
             woodlark_sram_256x128 ram_low (
                 .clk     (clk),
                 .scan_en (scan_en),
-                .ce      (bank_write[bank] | bank_read[bank]),
-                .we      (bank_write[bank]),
+                .ce      (bank_enable),
+                .we      (bank_we),
                 .addr    (bank_addr),
                 .wdata   (write_data[127:0]),
                 .rdata   (bank_rdata[bank][127:0])
@@ -299,8 +333,8 @@ module woodlark_wr_buffer (
             woodlark_sram_256x128 ram_high (
                 .clk     (clk),
                 .scan_en (scan_en),
-                .ce      (bank_write[bank] | bank_read[bank]),
-                .we      (bank_write[bank]),
+                .ce      (bank_enable),
+                .we      (bank_we),
                 .addr    (bank_addr),
                 .wdata   (write_data[255:128]),
                 .rdata   (bank_rdata[bank][255:128])
