@@ -68,6 +68,7 @@
       "+test=random +seed=3",
       "+test=ordering +seed=4",
       "+test=np_saturation +seed=5",
+      "+test=np_descriptors +seed=12",
       "+test=write_burst +seed=6",
       "+test=errors +seed=7",
       "+test=malformed +seed=8",

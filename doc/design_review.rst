@@ -31,7 +31,7 @@ covers it.
      - Non-posted headers leave the pipeline for an 8-entry header queue and a 16-entry descriptor
        table. The flag is high only with room for two more, and only once ``np_space`` reflects
        every non-posted TLP taken.
-     - np_saturation
+     - np_saturation, np_descriptors
    * - R3
      - Serious
      - A splitter writing a 4 KB read's 64 completion-table rows on consecutive cycles locks the

@@ -108,7 +108,12 @@ MWr whose eop comes late                  Bytes beyond Length are discarded, mal
 
 EP on a TLP without payload is ignored. A non-posted TLP may start (sop beat taken) only in a
 cycle in which ``tlp_rx_np_ready`` is high, and the bridge may still refuse the beat with
-``tlp_rx_ready``.
+``tlp_rx_ready``. The flag is high only while the bridge has room for two more non-posted TLPs in
+its header queue (8) and its descriptor table (16), counting every non-posted TLP already taken,
+as *Woodlark-IOB specification*, "Non-posted header queue", gives in full. Two consequences can be
+seen at the port. After a non-posted TLP starts in cycle *n*, the flag is low in cycle *n* + 2, so
+at most two start in consecutive cycles. While every non-posted TLP taken waits behind an
+unobserved write, the flag is never high with 16 of them held.
 
 Write lines
 -----------

@@ -600,15 +600,22 @@ np_saturation     4 KB reads and back-to-back single-line reads that fill the re
                   descriptors while posted writes flow at full rate. Asserts that a posted TLP is
                   never refused while the write ring has room, and that no non-posted TLP starts
                   while ``tlp_rx_np_ready`` is low.
+np_descriptors    Single-line ordered reads in pairs behind a write whose Comp the mesh model
+                  holds, two posted writes behind each pair. Asserts that posted TLPs keep
+                  flowing, that ``tlp_rx_np_ready`` is never high with 16 reads held, and that
+                  every read completes in order with the write's data once the Comp arrives.
+                  Then back-to-back single-line reads with nothing older outstanding, which must
+                  be taken at least two in every six cycles (``FIGURE np_read_take_permille``).
 write_burst       32 back-to-back single-beat writes at line offset 0. Measures TXDAT beats per
                   1000 cycles from the first to the last TXDAT beat of the burst (at least 980).
 errors            Every UR type, poisoned MWr, messages, received completions, DERR and NDERR on
                   reads and writes, RetryAck on writes and on a middle line of a multi-line read,
-                  then a full lap of the write ring. No TLP of a request follows its UR or CA
-                  completion. Counters, STATUS and ERR_ADDR over AHB. A stale flit for an idle
-                  entry is dropped and counted.
-malformed         Early and late eop on writes of many lengths and offsets, against the
-                  reference model.
+                  RetryAck on writes at every ring entry, then a full lap of the write ring.
+                  No TLP of a request follows its UR or CA completion. Counters, STATUS and
+                  ERR_ADDR over AHB. A stale flit for an idle entry is dropped and counted.
+malformed         Early and late eop on writes of many lengths and offsets, writes with no byte
+                  in the first DW or none at all, and a zero-length read, against the reference
+                  model.
 reset_traffic     ``rst_n`` alone in mid-traffic with a TLP offered in the first cycle after
                   release, which must go out with the programmed node IDs. ``hresetn`` alone in
                   mid-traffic. The mesh model's port is reset with ``rst_n``.
@@ -620,7 +627,9 @@ link_regs         LINK_EN 0 drains and takes the transmit link down, then up aga
                   responses for a bad size or address.
 ================= ==========================================================================
 
-Tests that read counters or STATUS wait at least 64 clk cycles after the event (see Resets).
+Tests that read counters or STATUS wait at least 64 clk cycles after the event (see Resets). In
+every run the mesh model fails a write REQ that arrives before the Comp of an older write to the
+same line, and the TLP source fails a third non-posted TLP started in consecutive cycles.
 
 Before the scoreboard was written, the ordering protocol was checked with two small Murphi models,
 one of the CHI messages between the bridge and the home and one of the scoreboard pipeline cycle by

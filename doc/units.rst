@@ -56,7 +56,20 @@ Non-posted header at the allocation point (line splitter to scoreboard), no read
 ``np_lines[6:0]``        Its line count, 1 to 65 (0 for a UR request, which takes one read
                          ring entry and issues nothing)
 ``np_relaxed``           Relaxed Ordering set (a UR request is pushed as relaxed)
-``np_space``             (scoreboard out, registered) Room for two more pushes
+======================== ==================================================================
+
+The push never waits. ``woodlark_tlp_rx`` lets a non-posted TLP in only while a descriptor and a
+header queue entry are kept for it, and it counts non-posted TLPs from these signals:
+
+======================== ==================================================================
+``np_drop``              (decoder) Pulse: a non-posted TLP is discarded and never reaches the
+                         allocation point
+``np_push``              (splitter) As above
+``np_pop``               (splitter) Pulse: the header at the head of the header queue requests
+                         the read ring entry of its last line and leaves the queue. The entry
+                         is always granted in the next cycle
+``np_space``             (scoreboard, registered) Room for two more descriptors, counting
+                         every push and retirement up to the cycle before
 ======================== ==================================================================
 
 Read ring allocation (scoreboard to line splitter): ``rd_alloc_idx[7:0]``, ``rd_alloc_ok``, and

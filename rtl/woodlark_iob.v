@@ -322,7 +322,9 @@ module woodlark_iob #(
         .rx_data         (rx_data),
         .rx_dwen         (rx_dwen),
         .np_drop         (np_drop),
-        .np_pop          (np_pop)
+        .np_push         (np_push),
+        .np_pop          (np_pop),
+        .np_space        (np_space)
     );
 
     woodlark_hdr_decode hdr_decode (
@@ -426,7 +428,6 @@ module woodlark_iob #(
         .np_line_addr    (np_line_addr),
         .np_lines        (np_lines),
         .np_relaxed      (np_relaxed),
-        .np_space        (np_space),
         .np_pop          (np_pop),
         .rd_alloc_idx    (rd_alloc_idx),
         .rd_alloc_ok     (rd_alloc_ok),

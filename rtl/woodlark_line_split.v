@@ -1,8 +1,9 @@
 // Line splitter: the write allocation point and the read splitter. Aligned write beats take the
 // write ring's tail entry on the first beat of each line, and a line's table row and request are
 // issued once its last beat is written. Non-posted tokens reach this point behind every beat of
-// the writes before them, are pushed to the scoreboard and wait in a small header queue, from
-// which reads are cut into one read ring entry and completion table row per 64-byte line.
+// the writes before them and are pushed to the scoreboard into a header queue of 8. The head is
+// cut into one read ring entry and completion table row per 64-byte line, and leaves the queue
+// when its last line takes its entry.
 module woodlark_line_split (
     input  wire         clk,
     input  wire         rst_n,
@@ -44,7 +45,6 @@ module woodlark_line_split (
     output wire [51:6]  np_line_addr,
     output wire [6:0]   np_lines,
     output wire         np_relaxed,
-    input  wire         np_space,
     output wire         np_pop,
 
     input  wire [7:0]   rd_alloc_idx,
@@ -65,8 +65,8 @@ module woodlark_line_split (
     output wire [127:0] tab_wr_data
 );
 
-    localparam NP_QUEUE_DEPTH = 4;
-    localparam POINTER_WIDTH = 2;
+    localparam NP_QUEUE_DEPTH = 8;
+    localparam POINTER_WIDTH = 3;
     localparam ENTRY_WIDTH = 63;
 
     // Allocation point
@@ -92,7 +92,7 @@ module woodlark_line_split (
 
     assign opens    = al_valid & al_write & al_line_first;
     assign token    = al_valid & al_token;
-    assign al_ready = ~(opens & ~wr_alloc_ok) & ~(token & ~(np_space & queue_room));
+    assign al_ready = ~(opens & ~wr_alloc_ok) & ~(token & ~queue_room);
     assign accept   = al_valid & al_ready;
     assign wr_alloc = opens & wr_alloc_ok;
     assign line_idx = al_line_first ? wr_alloc_idx : open_idx;
@@ -149,8 +149,9 @@ module woodlark_line_split (
         end
     end
 
-    // Non-posted push
-    assign np_push      = token & np_space & queue_room;
+    // Non-posted push. The receive port lets a non-posted TLP in only while a descriptor and a
+    // queue entry are kept for it, so the push never waits and the queue check is only a guard.
+    assign np_push      = token & queue_room;
     assign np_line_addr = dec_addr[51:6];
     assign np_lines     = dec_ur ? 7'd0 : dec_lines;
     assign np_relaxed   = dec_relaxed;
@@ -207,10 +208,12 @@ module woodlark_line_split (
     reg          current_ur;
     reg          current_memory_read;
 
-    assign np_pop = ~current_valid & (queue_count != 0);
+    wire         split_start;
+
+    assign split_start = ~current_valid & (queue_count != 0);
 
     always @(posedge clk) begin
-        if (np_pop) begin
+        if (split_start) begin
             current_requester   <= queue_out[15:0];
             current_tag         <= queue_out[25:16];
             current_tc          <= queue_out[28:26];
@@ -240,6 +243,7 @@ module woodlark_line_split (
     wire [63:0]  row;
 
     assign go        = current_valid & rd_alloc_ok & ~rd_alloc;
+    assign np_pop    = go & last_line;
     assign first_dw  = (current_first & ~current_ur) ? current_addr[5:2] : 4'd0;
     assign room      = 5'd16 - {1'b0, first_dw};
     assign last_line = current_ur | (current_remaining <= {6'd0, room});
@@ -282,9 +286,9 @@ module woodlark_line_split (
             rd_alloc      <= 1'b0;
             ctab_wr_valid <= 1'b0;
         end else begin
-            if (np_pop) begin
+            if (split_start) begin
                 current_valid <= 1'b1;
-            end else if (go & last_line) begin
+            end else if (np_pop) begin
                 current_valid <= 1'b0;
             end
             rd_alloc      <= go;
@@ -293,7 +297,7 @@ module woodlark_line_split (
     end
 
     always @(posedge clk) begin
-        if (np_pop) begin
+        if (split_start) begin
             current_first     <= 1'b1;
             current_remaining <= queue_out[52:42];
             current_line      <= queue_out[41:36];

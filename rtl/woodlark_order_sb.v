@@ -86,7 +86,7 @@ module woodlark_order_sb #(
     // The write queue bounds the entries between allocation and REQ, because wreq has no ready
     localparam WRITE_QUEUE_DEPTH = 16;
     localparam READ_QUEUE_DEPTH = 4;
-    localparam NP_DEPTH = 8;
+    localparam NP_DEPTH = 16;
 
     integer e;
     integer s;
@@ -624,15 +624,14 @@ module woodlark_order_sb #(
     reg  [7:0]          np_first [0:NP_DEPTH-1];
     reg  [6:0]          np_allocated [0:NP_DEPTH-1];
     reg  [6:0]          np_issued [0:NP_DEPTH-1];
-    reg  [3:0]          np_head;
-    reg  [3:0]          np_tail;
-    reg  [3:0]          np_fill;
+    reg  [4:0]          np_head;
+    reg  [4:0]          np_tail;
+    reg  [4:0]          np_fill;
 
     reg  [NP_DEPTH-1:0] np_eligible;
     reg  [NP_DEPTH-1:0] np_upper;
     reg  [NP_DEPTH-1:0] np_order;
-    reg  [3:0]          walk_choice;
-    reg  [2:0]          walk_slot;
+    reg  [3:0]          walk_slot;
 
     reg         walk_valid;
     reg  [45:0] walk_base;
@@ -641,9 +640,9 @@ module woodlark_order_sb #(
 
     reg  [2:0]  read_queue_count;
 
-    wire [2:0]  head_slot = np_head[2:0];
-    wire [2:0]  fill_slot = np_fill[2:0];
-    wire [2:0]  tail_slot = np_tail[2:0];
+    wire [3:0]  head_slot = np_head[3:0];
+    wire [3:0]  fill_slot = np_fill[3:0];
+    wire [3:0]  tail_slot = np_tail[3:0];
 
     wire [6:0]  head_target = np_unsupported[head_slot] ? 7'd1 : np_count[head_slot];
     wire        np_retire = np_valid[head_slot] && np_allocated[head_slot] == head_target && np_issued[head_slot] == (np_unsupported[head_slot] ? 7'd0 : np_count[head_slot]);
@@ -658,9 +657,9 @@ module woodlark_order_sb #(
     wire        walk_room = read_queue_count + {2'd0, walk_valid} < READ_QUEUE_DEPTH;
     wire        walk_load = np_eligible != {NP_DEPTH{1'b0}} && walk_room;
 
-    wire [3:0]  np_tail_next = np_push ? np_tail + 4'd1 : np_tail;
-    wire [3:0]  np_head_next = np_retire ? np_head + 4'd1 : np_head;
-    wire [3:0]  np_used_next = np_tail_next - np_head_next;
+    wire [4:0]  np_tail_next = np_push ? np_tail + 5'd1 : np_tail;
+    wire [4:0]  np_head_next = np_retire ? np_head + 5'd1 : np_head;
+    wire [4:0]  np_used_next = np_tail_next - np_head_next;
 
     always @* begin
         for (s = 0; s < NP_DEPTH; s = s + 1) begin
@@ -672,28 +671,27 @@ module woodlark_order_sb #(
         end else begin
             np_order = np_eligible;
         end
-        walk_choice = first_of_sixteen({8'd0, np_order});
-        walk_slot = walk_choice[2:0];
+        walk_slot = first_of_sixteen(np_order);
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             np_valid <= {NP_DEPTH{1'b0}};
-            np_head <= 4'd0;
-            np_tail <= 4'd0;
-            np_fill <= 4'd0;
+            np_head <= 5'd0;
+            np_tail <= 5'd0;
+            np_fill <= 5'd0;
             np_space <= 1'b0;
         end else begin
             np_head <= np_head_next;
             np_tail <= np_tail_next;
             if (fill_complete) begin
-                np_fill <= np_fill + 4'd1;
+                np_fill <= np_fill + 5'd1;
             end
             np_space <= np_used_next <= NP_DEPTH - 2;
             for (s = 0; s < NP_DEPTH; s = s + 1) begin
-                if (np_push && {29'd0, tail_slot} == s) begin
+                if (np_push && {28'd0, tail_slot} == s) begin
                     np_valid[s] <= 1'b1;
-                end else if (np_retire && {29'd0, head_slot} == s) begin
+                end else if (np_retire && {28'd0, head_slot} == s) begin
                     np_valid[s] <= 1'b0;
                 end
             end
@@ -702,7 +700,7 @@ module woodlark_order_sb #(
 
     always @(posedge clk) begin
         for (s = 0; s < NP_DEPTH; s = s + 1) begin
-            if (np_push && {29'd0, tail_slot} == s) begin
+            if (np_push && {28'd0, tail_slot} == s) begin
                 np_base[s] <= np_line_addr;
                 np_count[s] <= np_lines;
                 np_relaxed_flag[s] <= np_relaxed;
@@ -720,13 +718,13 @@ module woodlark_order_sb #(
                 if (np_boundary[s] == write_obs) begin
                     np_reached[s] <= 1'b1;
                 end
-                if (fill_take && {29'd0, fill_slot} == s) begin
+                if (fill_take && {28'd0, fill_slot} == s) begin
                     np_allocated[s] <= np_allocated[s] + 7'd1;
                     if (np_allocated[s] == 7'd0) begin
                         np_first[s] <= read_tail[7:0];
                     end
                 end
-                if (walk_load && {29'd0, walk_slot} == s) begin
+                if (walk_load && {28'd0, walk_slot} == s) begin
                     np_issued[s] <= np_issued[s] + 7'd1;
                 end
             end

@@ -1,8 +1,9 @@
 // TLP receive port: every input lands in the capture register, and a one-beat skid register
 // holds the beat taken in the cycle in which the registered ready falls. The skid entry is always
-// the older one, so the decoder sees beats in port order. Non-posted headers are counted from
-// capture until they leave the header queue, and tlp_rx_np_ready is dropped early enough that the
-// header taken in the cycle it falls still has a queue entry.
+// the older one, so the decoder sees beats in port order. Non-posted TLPs are counted from capture
+// until their last line has a read ring entry, and separately until they are pushed to the
+// scoreboard. tlp_rx_np_ready is high only with header queue room for two more and with np_space
+// already covering every non-posted TLP taken.
 module woodlark_tlp_rx (
     input  wire         clk,
     input  wire         rst_n,
@@ -31,11 +32,13 @@ module woodlark_tlp_rx (
     output wire [7:0]   rx_dwen,
 
     input  wire         np_drop,
-    input  wire         np_pop
+    input  wire         np_push,
+    input  wire         np_pop,
+    input  wire         np_space
 );
 
     // Header queue depth of the line splitter
-    localparam NP_QUEUE_DEPTH = 4;
+    localparam NP_QUEUE_DEPTH = 8;
     localparam COUNT_WIDTH = 4;
 
     // Capture and skid registers
@@ -56,7 +59,8 @@ module woodlark_tlp_rx (
     reg  [7:0]   skid_dwen;
 
     reg          in_packet;
-    reg  [COUNT_WIDTH-1:0] np_count;
+    reg  [COUNT_WIDTH-1:0] np_waiting;
+    reg  [COUNT_WIDTH-1:0] np_unpushed;
 
     wire         take;
     wire         capture_nonposted;
@@ -67,8 +71,12 @@ module woodlark_tlp_rx (
     wire         capture_valid_next;
     wire         skid_valid_next;
     wire         in_packet_next;
-    wire [COUNT_WIDTH-1:0] np_count_next;
-    wire [COUNT_WIDTH-1:0] np_reserved;
+    wire         np_fresh;
+    wire [COUNT_WIDTH-1:0] np_waiting_next;
+    wire [COUNT_WIDTH-1:0] np_in_flight;
+    wire [COUNT_WIDTH-1:0] np_unpushed_next;
+    wire         queue_room;
+    wire         descriptors_known;
     wire         capture_clk;
     wire         skid_clk;
 
@@ -159,21 +167,30 @@ module woodlark_tlp_rx (
         end
     end
 
-    // Non-posted headers held between capture and the header queue
-    assign np_count_next = np_count + {{(COUNT_WIDTH-1){1'b0}}, capture_fresh & capture_nonposted} -
-                           {{(COUNT_WIDTH-1){1'b0}}, np_drop} - {{(COUNT_WIDTH-1){1'b0}}, np_pop};
+    // A non-posted TLP taken in the previous cycle
+    assign np_fresh = capture_fresh & capture_nonposted;
 
-    // The header taken in this cycle is not counted yet, so reserve one entry for it while the
-    // flag is high, plus one for the header that may be taken in the next cycle.
-    assign np_reserved = np_count_next + {{(COUNT_WIDTH-1){1'b0}}, tlp_rx_np_ready};
+    // Non-posted TLPs without all their read ring entries. A pop in this cycle is already
+    // subtracted, because the two TLPs that the flag lets in reach the queue two cycles later.
+    assign np_waiting_next = np_waiting + {{(COUNT_WIDTH-1){1'b0}}, np_fresh} -
+                             {{(COUNT_WIDTH-1){1'b0}}, np_drop} - {{(COUNT_WIDTH-1){1'b0}}, np_pop};
+    assign queue_room = (np_waiting_next <= NP_QUEUE_DEPTH - 2);
+
+    // Non-posted TLPs taken up to the previous cycle and neither pushed nor dropped before this
+    // one. A push in this cycle is not in np_space yet, so it is not subtracted here.
+    assign np_in_flight = np_unpushed + {{(COUNT_WIDTH-1){1'b0}}, np_fresh} - {{(COUNT_WIDTH-1){1'b0}}, np_drop};
+    assign np_unpushed_next = np_in_flight - {{(COUNT_WIDTH-1){1'b0}}, np_push};
+    assign descriptors_known = (np_in_flight == {COUNT_WIDTH{1'b0}});
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            np_count        <= {COUNT_WIDTH{1'b0}};
+            np_waiting      <= {COUNT_WIDTH{1'b0}};
+            np_unpushed     <= {COUNT_WIDTH{1'b0}};
             tlp_rx_np_ready <= 1'b0;
         end else begin
-            np_count        <= np_count_next;
-            tlp_rx_np_ready <= (np_reserved < NP_QUEUE_DEPTH);
+            np_waiting      <= np_waiting_next;
+            np_unpushed     <= np_unpushed_next;
+            tlp_rx_np_ready <= queue_room & np_space & descriptors_known;
         end
     end
 

@@ -19,6 +19,9 @@ module woodlark_iob_tb;
 
   localparam real WATCHDOG_NS = 400_000.0;
 
+  // Non-posted descriptors in the scoreboard, from the sizing of the specification
+  localparam int NP_DESCRIPTORS = 16;
+
   logic clk = 0;
   logic hclk = 0;
   logic rst_n = 0;
@@ -801,6 +804,113 @@ module woodlark_iob_tb;
     check_events("np saturation");
   endtask
 
+  // Small ordered reads behind a write whose Comp the mesh holds. Each read gets its ring entry at
+  // once but keeps its descriptor until the write is observed, so np_ready must fall before the 16
+  // descriptors are used up, while posted TLPs pass the waiting reads.
+  task automatic test_np_descriptors();
+    bit [63:0] base = 64'h0000_0000_1800_0000;
+    bit [63:0] slow = base + 64'h40;
+    bit [63:0] earlier = base + 64'h1000;
+    bit [63:0] behind = base + 64'h2000;
+    bit [63:0] spread = base + 64'h4000;
+    longint taken_start, completions_start, beats_seen, progress_cycle;
+    int reads, held, most_held, quiet, last, permille;
+    bit stalled = 0;
+
+    mesh.latency_min = 10;
+    mesh.latency_max = 40;
+    mesh.weight_combined = 100;
+    mesh.weight_dbid_first = 0;
+    mesh.weight_comp_first = 0;
+    power_on();
+    bring_up();
+
+    // The slow write, then writes to the lines that the reads return
+    mesh.held_line = longint'(slow >> 6);
+    mesh.hold_line_comp = 1;
+    send(write_tlp(slow, 16));
+    for (int i = 0; i < 8; i++) send(write_tlp(earlier + 64'(64 * i), 16));
+
+    // Pairs of reads within one line, each pair with two posted writes behind it, and more posted
+    // writes after. A pair can be taken back to back, so the last one can fill the table exactly.
+    reads = 40;
+    taken_start = source.non_posted_taken;
+    completions_start = model.completions_checked;
+    source.check_posted_flow = 1;
+    for (int i = 0; i < reads; i++) begin
+      int offset = range(0, 12);
+      bit [63:0] line = i % 4 == 0 ? slow : earlier + 64'(64 * (i % 8));
+      send(read_tlp(line + 64'(4 * offset), range(1, 16 - offset), 0, random_first_be(2), random_last_be()));
+      if (i % 2 == 1) begin
+        send(write_tlp(behind + 64'(64 * (i - 1)), 16));
+        send(write_tlp(behind + 64'(64 * i), 16));
+      end
+    end
+    for (int i = 0; i < 30; i++) send(write_tlp(behind + 64'(64 * (reads + i)), 16));
+
+    // No read can issue, so every read taken holds a descriptor. With np_ready high in cycle n
+    // a read can still be taken in n, so at most 15 may have been taken before it.
+    most_held = 0;
+    quiet = 0;
+    beats_seen = source.beats_taken;
+    progress_cycle = cycle;
+    while (source.posted_queued() != 0 || quiet < 400) begin
+      @(negedge clk);
+      held = int'(source.non_posted_taken - taken_start);
+      if (held > most_held) most_held = held;
+      if (held + int'(tlp_rx_np_ready) > NP_DESCRIPTORS)
+        fail($sformatf("np descriptors: tlp_rx_np_ready high with %0d reads held behind the slow write", held));
+      if (source.beats_taken != beats_seen || source.posted_queued() == 0) begin
+        beats_seen = source.beats_taken;
+        progress_cycle = cycle;
+      end
+      if (cycle - progress_cycle > 100 && !stalled && model.ring_occupancy() <= TRACKER_DEPTH - 16) begin
+        fail($sformatf("np descriptors: posted TLPs queued and nothing taken for 100 cycles, with %0d reads held and %0d write lines in the ring",
+                       held, model.ring_occupancy()));
+        stalled = 1;
+      end
+      if (source.posted_queued() == 0) quiet++;
+      if (cycle > 30000) begin
+        fail($sformatf("np descriptors: %0d posted TLPs still queued behind the held reads", source.posted_queued()));
+        break;
+      end
+    end
+    $display("np descriptors: %0d of %0d reads taken behind the held write, %0d posted beats refused", most_held, reads,
+             source.refused_posted);
+    $display("FIGURE np_descriptors_held %0d", most_held);
+    if (most_held == reads || tlp_rx_np_ready)
+      fail("np descriptors: tlp_rx_np_ready stayed high with every descriptor held behind the slow write");
+    if (model.completions_checked != completions_start)
+      fail("np descriptors: a read completed before the write ahead of it was observed");
+
+    // The Comp arrives: every read completes, in request order and with the held write's data
+    mesh.hold_line_comp = 0;
+    drain(20000, "reads behind the held write");
+    source.check_posted_flow = 0;
+    if (model.completions_checked - completions_start != reads)
+      fail($sformatf("np descriptors: %0d completions for %0d single-line reads",
+                     model.completions_checked - completions_start, reads));
+
+    // Back-to-back single-line reads with nothing older outstanding. Whole pairs of takes are
+    // counted, from the first take to the first take of the last pair.
+    source.np_take_cycles.delete();
+    for (int i = 0; i < 48; i++) send(read_tlp(spread + 64'(64 * i), 16, 0));
+    drain(8000, "back-to-back single-line reads");
+    if (source.np_take_cycles.size() != 48) begin
+      fail($sformatf("np descriptors: %0d of 48 back-to-back reads taken", source.np_take_cycles.size()));
+      return;
+    end
+    last = (source.np_take_cycles.size() - 1) & ~1;
+    permille = 1000 * last / int'(source.np_take_cycles[last] - source.np_take_cycles[0]);
+    $display("np descriptors: %0d single-line reads taken, %0d of them in %0d cycles", source.np_take_cycles.size(), last,
+             source.np_take_cycles[last] - source.np_take_cycles[0]);
+    $display("FIGURE np_read_take_permille %0d", permille);
+    if (permille < 333)
+      fail($sformatf("np descriptors: back-to-back single-line reads taken at %0d per 1000 cycles, below two in six",
+                     permille));
+    check_events("np descriptors");
+  endtask
+
   // Write burst at line offset 0, and the posted-write issue latency
   task automatic test_write_burst();
     bit [63:0] base = 64'h0000_0000_2000_0000;
@@ -963,6 +1073,17 @@ module woodlark_iob_tb;
     end
     drain(20000, "errors in traffic");
 
+    // Retried writes at every ring entry, mostly while older writes still wait for their Comp.
+    // Three laps of single-line writes, a third of them retried, shift the pattern by one entry
+    // a lap.
+    for (int i = 0; i < 3 * TRACKER_DEPTH; i++) begin
+      longint line = longint'((base + 64'h20_0000) >> 6) + i;
+      if (i % 3 == 1) model.error_on_write[line] = ERR_RETRY;
+      wait_queue(16);
+      send(write_tlp(64'(line) << 6, 16));
+    end
+    drain(20000, "retried writes at every entry");
+
     // A full lap of the write ring after the retries
     for (int i = 0; i < TRACKER_DEPTH + 40; i++) begin
       wait_queue(16);
@@ -1049,6 +1170,13 @@ module woodlark_iob_tb;
     send(empty_eop_write(base + 64'h4800 + 64'h20, 32, 1));
     send(write_tlp(base + 64'h4FC0, 32));
     send(read_tlp(base + 64'h5FE0, 16, 0));
+
+    // Byte enables: no byte in the first DW of a 2-DW write, no byte at all, and a zero-length read
+    send(write_tlp(base + 64'h4900, 2, 4'h0, 4'hF));
+    send(write_tlp(base + 64'h4940 + 64'h8, 2, 4'h0, 4'h0));
+    send(write_tlp(base + 64'h4980 + 64'h4, 1, 4'h0));
+    send(read_tlp(base + 64'h4900, 48, 0));
+    send(read_tlp(base + 64'h4980 + 64'h4, 1, 0, 4'h0));
     for (int i = 0; i < 6; i++) send(read_tlp(base + 64'(4096 * i), 1024, 0));
     drain(10000, "malformed writes");
     for (int i = 0; i < 900; i++) begin
@@ -1407,6 +1535,7 @@ module woodlark_iob_tb;
       "random": test_random(2400);
       "ordering": test_ordering();
       "np_saturation": test_np_saturation();
+      "np_descriptors": test_np_descriptors();
       "write_burst": test_write_burst();
       "errors": test_errors();
       "malformed": test_malformed();

@@ -115,6 +115,8 @@ module woodlark_mesh_model (
   bit random_beat_order = 1;
   bit in_order = 0;
   bit hold_comp = 0;
+  bit hold_line_comp = 0;
+  longint held_line = 0;
   bit hold_reads = 0;
   bit rx_link_enable = 1;
   int credit_return_order = RETURN_TOGETHER;
@@ -311,6 +313,7 @@ module woodlark_mesh_model (
   function automatic bit comp_allowed(mesh_txn txn);
     mesh_line entry;
     if (hold_comp) return 0;
+    if (hold_line_comp && txn.line == held_line) return 0;
     entry = line_of(txn.line);
     foreach (entry.writes[i]) begin
       if (entry.writes[i] == txn) return 1;
@@ -389,8 +392,14 @@ module woodlark_mesh_model (
       txn.write.error = ERR_NDERR;
     end
     txn.error = txn.write.error;
+
+    // A write waits for the Comp, CompDBIDResp or RetryAck of every older write to its line
     begin
       mesh_line entry = line_of(txn.line);
+      foreach (entry.writes[i])
+        if (!entry.writes[i].comp_sent)
+          fail($sformatf("%s: issued before the older write with TxnID %h to the line had its Comp", what,
+                         entry.writes[i].txn_id));
       entry.writes.push_back(txn);
     end
     if (txn.error == ERR_RETRY) begin
@@ -404,7 +413,7 @@ module woodlark_mesh_model (
       total = weight_combined + weight_dbid_first + weight_comp_first;
       plan = range(0, total - 1);
       plan = plan < weight_combined ? PLAN_COMBINED : (plan < weight_combined + weight_dbid_first ? PLAN_DBID_FIRST : PLAN_COMP_FIRST);
-      if (hold_comp) plan = PLAN_DBID_FIRST;
+      if (hold_comp || (hold_line_comp && txn.line == held_line)) plan = PLAN_DBID_FIRST;
       case (plan)
         PLAN_COMBINED: schedule(txn, RSP_COMP_DBID_RESP, cycle + latency, resp_err);
         PLAN_DBID_FIRST: begin

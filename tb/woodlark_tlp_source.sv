@@ -39,6 +39,10 @@ module woodlark_tlp_source (
   longint cycles = 0;
   longint refused_posted = 0;
   longint last_taken_cycle = 0;
+  longint non_posted_taken = 0;
+  longint np_take_cycles[$];
+  longint last_np_cycle = -1;
+  int np_in_row = 0;
   real sop_taken_time = 0;
   int links_up_cycles = 0;
 
@@ -96,6 +100,15 @@ module woodlark_tlp_source (
       beats_taken++;
       if (!current.non_posted) posted_beats_taken++;
       last_taken_cycle = cycles;
+      // The flag for cycle n + 2 cannot yet reflect a non-posted TLP taken in cycle n, so at most
+      // two start back to back
+      if (sop && current.non_posted) begin
+        np_in_row = last_np_cycle == cycles - 1 ? np_in_row + 1 : 1;
+        if (np_in_row > 2) fail("three non-posted TLPs started in consecutive cycles");
+        last_np_cycle = cycles;
+        non_posted_taken++;
+        np_take_cycles.push_back(cycles);
+      end
       if (sop) begin
         sop_taken_time = $realtime;
         // The bridge may issue a line before the eop, and the bench knows the whole TLP

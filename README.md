@@ -47,10 +47,6 @@ of each.
   address) has only 6.4 ps and no room yet for the clock tree.
 - Two mutants of the all-modules draw survive (an AHB read-data hold between transfers that the
   interface leaves open, and a parked-beat flag of the write buffer reader that no run reaches).
-- The specification requires `tlp_rx_np_ready` to also need the scoreboard's room for two more
-  non-posted descriptors; the RTL computes it from the header queue alone. Many small ordered
-  reads behind a slow write could then fill the eight descriptors and hold posted TLPs at the
-  allocation point. No run covers this yet.
 - The classification table gives no precedence for a request that both crosses 4 KB and has an
   address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
   bench run sends one.
