@@ -6,21 +6,32 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: test bench function early model signoff help
+.PHONY: test bench function early model signoff help fourstate fourstate-bad ir-map ir-map-bad
 
 help:
 	@echo "make test       checks that CI runs (bench, mutants, flow through global placement, early sign-off, floorplan)"
 	@echo "make bench      testbench runs on the RTL through signoff"
 	@echo "make model      Murphi ordering models (rumur; outside CI)"
+	@echo "make fourstate  four-state simulation (Icarus): no control output unknown after reset"
+	@echo "make fourstate-bad   the same with tlp_rx_valid left undriven, which must fail"
 	@echo "make synth floorplan place   flow stages, each from the last saved database"
 	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off"
+	@echo "make ir-map     IR drop map of the sign-off run (IR_DIR=$(IR_DIR)) in $(IR_MAP)"
+	@echo "make ir-map-bad the map on its small case, then on damaged copies that must stop it"
+	@echo "make check-chains   scan chain rules on CHECK_ODB (default 6_final.odb)"
+	@echo "make scan-shift     shift simulation through every chain of NETLIST (default 6_final.v)"
+	@echo "make scan-netlist   netlist of CHECK_ODB in build/scan, for scan-shift before 6_final.v exists"
+	@echo "make check-chains-bad, make scan-shift-bad   both checks on broken copies, which must fail"
+	@echo "make check-skew     clk skew at the slow and fast corners on CHECK_ODB (default 6_final.odb), extracted or CHECK_SPEF"
+	@echo "make check-routed   utilization, aspect and SLVT share of CHECK_ODB (default 6_final.odb)"
+	@echo "make check-skew-bad, make check-routed-bad   both checks on scratch copies with faults, which they must catch"
 
 # Testbench, coverage-free function checks and mutants
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the globally placed database
 early: place-gp
@@ -29,10 +40,148 @@ early: place-gp
 model:
 	$(MAKE) -C model
 
+# Four-state reset simulation. The clock gate wrapper needs the kit's ICG model, which is
+# read in place as a library, so only the cells that the design uses are compiled.
+FOURSTATE_DIR = build/fourstate
+FOURSTATE_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FOURSTATE_SOURCES = tb/fourstate/woodlark_iob_fourstate.sv $(sort $(wildcard rtl/*.v)) \
+  tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+FOURSTATE_COMPILE = TMPDIR=/tmp iverilog -g2012 -s woodlark_iob_fourstate -l $(FOURSTATE_CELLS)
+
+fourstate:
+	mkdir -p $(FOURSTATE_DIR)
+	$(FOURSTATE_COMPILE) -o $(FOURSTATE_DIR)/good.vvp $(FOURSTATE_SOURCES) > $(FOURSTATE_DIR)/good_compile.log 2>&1 || \
+	  { cat $(FOURSTATE_DIR)/good_compile.log; exit 1; }
+	timeout 120 vvp -n $(FOURSTATE_DIR)/good.vvp > $(FOURSTATE_DIR)/good.log 2>&1; status=$$?; \
+	  cat $(FOURSTATE_DIR)/good.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^fourstate: PASS' $(FOURSTATE_DIR)/good.log; then \
+	    echo "fourstate: failed, exit status $$status"; exit 1; fi
+
+# The run must stop on the undriven input at tlp_rx_ready, and on nothing else
+fourstate-bad:
+	mkdir -p $(FOURSTATE_DIR)
+	$(FOURSTATE_COMPILE) -DFOURSTATE_X_INPUT -o $(FOURSTATE_DIR)/bad.vvp $(FOURSTATE_SOURCES) > $(FOURSTATE_DIR)/bad_compile.log 2>&1 || \
+	  { cat $(FOURSTATE_DIR)/bad_compile.log; exit 1; }
+	timeout 120 vvp -n $(FOURSTATE_DIR)/bad.vvp > $(FOURSTATE_DIR)/bad.log 2>&1; status=$$?; \
+	  cat $(FOURSTATE_DIR)/bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'fourstate: FAIL, control output tlp_rx_ready ' $(FOURSTATE_DIR)/bad.log; then \
+	    echo "fourstate-bad: the undriven input was not caught"; exit 1; fi; \
+	  echo "fourstate-bad: pass, the undriven input was caught"
+
+# IR drop map from the voltage files of the sign-off ir check, on the layout that it read.
+# The supply is the nom_voltage of the kit's TT Liberty, which the check takes for VDD.
+IR_DIR ?= build/signoff/woodlark_iob/ir
+IR_ODB ?= $(FLOW_RESULTS)/6_final.odb
+IR_SUPPLY ?= 0.7
+IR_MAP ?= runs/ir_map.png
+IR_WORK = build/ir_map
+
+ir-map:
+	mkdir -p $(IR_WORK)
+	IR_ODB=$(IR_ODB) IR_SHAPES=$(IR_WORK)/shapes.txt openroad -exit -no_init -threads 1 scripts/ir_shapes.tcl \
+	  > $(IR_WORK)/shapes.log 2>&1 || { cat $(IR_WORK)/shapes.log; exit 1; }
+	set -o pipefail; QT_QPA_PLATFORM=offscreen klayout -b -r scripts/ir_map.py -rd ir_dir=$(IR_DIR) \
+	  -rd shapes=$(IR_WORK)/shapes.txt -rd config=$(CONFIG) -rd supply=$(IR_SUPPLY) -rd png=$(IR_MAP) \
+	  | tee $(IR_WORK)/summary.txt
+
+ir-map-bad:
+	scripts/ir_map_bad.sh
+
 # What CI runs; the function checks and the flow go side by side
 test:
 	scripts/ci_checks.sh
 
 signoff:
-	$(MAKE) synth floorplan place
+	$(MAKE) synth floorplan place cts grt route finish
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+# Scan chains: their structure on a database, and a shift simulation of its netlist.
+# The check runs in a plain openroad on the database, outside the flow's run
+# target, so that its exit status is kept and nothing is written to build/flow.
+.PHONY: check-chains check-chains-bad scan-netlist scan-shift scan-shift-bad
+
+SCAN_WORK     = build/scan
+SCAN_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+SCAN_ODB      = $(if $(filter /%,$(CHECK_ODB)),$(CHECK_ODB),$(FLOW_RESULTS)/$(or $(CHECK_ODB),6_final.odb))
+SCAN_CHAINS   = $(abspath $(SCAN_WORK))/chains.txt
+NETLIST      ?= $(FLOW_RESULTS)/6_final.v
+
+check-chains:
+	@test -f $(SCAN_ODB) || { echo "check-chains: database $(SCAN_ODB) not found"; exit 1; }
+	@mkdir -p $(SCAN_WORK)
+	@rm -f $(SCAN_CHAINS)
+	@CHECK_ODB=$(SCAN_ODB) CHAIN_LIST=$(SCAN_CHAINS) $(SCAN_OPENROAD) scripts/check_chains.tcl \
+	  > $(SCAN_WORK)/check_chains.log 2>&1; status=$$?; \
+	  cat $(SCAN_WORK)/check_chains.log; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(SCAN_WORK)/check_chains.log)" = "check_chains: 0 failed"
+
+scan-netlist:
+	@test -f $(SCAN_ODB) || { echo "scan-netlist: database $(SCAN_ODB) not found"; exit 1; }
+	@mkdir -p $(SCAN_WORK)
+	CHECK_ODB=$(SCAN_ODB) NETLIST_OUT=$(abspath $(SCAN_WORK))/$(basename $(notdir $(SCAN_ODB))).v \
+	  $(SCAN_OPENROAD) scripts/write_netlist.tcl
+
+# The simulation takes its chain list from check-chains on the database of the
+# netlist. A rule of that check may fail and the simulation still runs, but only
+# if every chain could be traced.
+SCAN_BENCH = tb/scan/woodlark_scan_tb.sv tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+define scan_chain_list
+@test -f $(NETLIST) || { echo "$@: netlist $(NETLIST) not found"; exit 1; }
+@$(MAKE) --no-print-directory check-chains || \
+  { test -f $(SCAN_CHAINS) && echo "$@: check-chains failed, the simulation runs on its chain list"; } || \
+  { echo "$@: no chain list, since not every chain could be traced"; exit 1; }
+endef
+
+# $(1) netlist, $(2) name of the run
+define scan_simulate
+python3 tb/scan/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(SCAN_WORK)/asap7_cells.v
+TMPDIR=/tmp iverilog -g2012 -s woodlark_scan_tb -o $(SCAN_WORK)/$(2).vvp $(SCAN_BENCH) $(SCAN_WORK)/asap7_cells.v $(1) \
+  > $(SCAN_WORK)/$(2)_compile.log 2>&1 || { grep -v sorry $(SCAN_WORK)/$(2)_compile.log | tail -n 20; exit 1; }
+@start=$$SECONDS; timeout 3600 vvp -n $(SCAN_WORK)/$(2).vvp +chains=$(SCAN_CHAINS) > $(SCAN_WORK)/$(2).log 2>&1; \
+  echo $$? > $(SCAN_WORK)/$(2).status; \
+  grep '^chain\|^scan shift' $(SCAN_WORK)/$(2).log; \
+  echo "simulation: $$((SECONDS - start)) s, exit status $$(cat $(SCAN_WORK)/$(2).status)"
+endef
+
+scan-shift:
+	$(scan_chain_list)
+	$(call scan_simulate,$(NETLIST),scan_shift)
+	@test "$$(cat $(SCAN_WORK)/scan_shift.status)" = 0 && grep -qx 'scan shift: 0 failed' $(SCAN_WORK)/scan_shift.log
+
+# Two clk chains swapped midway and the hclk chain cut, so exactly those three must miss
+scan-shift-bad:
+	$(scan_chain_list)
+	python3 tb/scan/break_netlist.py $(SCAN_CHAINS) $(NETLIST) $(SCAN_WORK)/scan_shift_bad.v
+	$(call scan_simulate,$(SCAN_WORK)/scan_shift_bad.v,scan_shift_bad)
+	@log=$(SCAN_WORK)/scan_shift_bad.log; \
+	  if test "$$(cat $(SCAN_WORK)/scan_shift_bad.status)" != 0 && \
+	     test "$$(grep -c ' MISS: ' $$log)" = 3 && test "$$(grep -c ' pass: ' $$log)" = 13 && \
+	     grep -q '^chain  0 .* MISS: ' $$log && grep -q '^chain  1 .* MISS: ' $$log && \
+	     grep -q '^chain 15 .* MISS: .* [1-9][0-9]* unknown' $$log && grep -qx 'scan shift: 3 failed' $$log; then \
+	    echo "scan-shift-bad: pass, the broken chains 0, 1 and 15 were caught"; \
+	  else echo "scan-shift-bad: the broken chains were not caught as expected"; exit 1; fi
+
+# One fault at a time, in memory. Each must fail its own rule, and that rule
+# must pass on the unmodified database, or the fault shows nothing.
+SCAN_FAULTS = cut:chain_ends fork:chain_forks loop:chain_revisits clock:chain_clocks \
+  enable:scan_enable sync:sync_stages extra:unchained_flops short:chain_balance
+
+check-chains-bad:
+	@$(MAKE) --no-print-directory check-chains > /dev/null || test -f $(SCAN_CHAINS) || \
+	  { echo "check-chains-bad: the unmodified database does not trace"; exit 1; }
+	@failed=0; \
+	for entry in $(SCAN_FAULTS); do \
+	  fault=$${entry%%:*}; rule=$${entry#*:}; log=$(SCAN_WORK)/fault_$$fault.log; \
+	  CHECK_ODB=$(SCAN_ODB) FAULT_CHAINS=$(SCAN_CHAINS) CHAIN_FAULT=$$fault \
+	    $(SCAN_OPENROAD) scripts/check_chains_faults.tcl > $$log 2>&1; status=$$?; \
+	  if ! grep -q "^PASS $$rule:" $(SCAN_WORK)/check_chains.log; then \
+	    echo "$$fault: not shown, $$rule fails on the unmodified database already"; failed=1; \
+	  elif test $$status -ne 0 && grep -q "^FAIL $$rule:" $$log && \
+	       tail -n 1 $$log | grep -qx 'check_chains: [1-9][0-9]* failed'; then \
+	    echo "$$fault: caught, $$(grep "^FAIL $$rule:" $$log | cut -c1-150)"; \
+	  else \
+	    echo "$$fault: NOT caught by $$rule ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -179,8 +179,9 @@ The second rule covers many small ordered reads behind a slow write. Each one ge
 once and leaves the header queue, but its descriptor stays until the write's Comp releases it.
 Without the rule the descriptor table would fill, the next non-posted header would wait at the
 allocation point, and every posted TLP behind it would wait too. The cost is that back-to-back
-reads of one line are taken two in every six cycles (two taken, four cycles to the push, two for
-``np_space`` and the flag to follow), which is two thirds of the completion rate. Reads of two
+reads of one line are taken two in every five cycles (the pair is taken, its push follows two
+cycles after the second, and ``np_space`` and the flag need two more), which is four fifths of
+the completion rate. The np_descriptors run measures 400 per 1000 cycles. Reads of two
 lines or more are limited by read ring allocation to one line every other cycle, so they lose
 nothing.
 
@@ -630,7 +631,8 @@ np_descriptors    Single-line ordered reads in pairs behind a write whose Comp t
                   flowing, that ``tlp_rx_np_ready`` is never high with 16 reads held, and that
                   every read completes in order with the write's data once the Comp arrives.
                   Then back-to-back single-line reads with nothing older outstanding, which must
-                  be taken at least two in every six cycles (``FIGURE np_read_take_permille``).
+                  be taken at least two in every six cycles (``FIGURE np_read_take_permille``;
+                  the rule gives two in five).
 write_burst       32 back-to-back single-beat writes at line offset 0. Measures TXDAT beats per
                   1000 cycles from the first to the last TXDAT beat of the burst (at least 980).
 errors            Every UR type, poisoned MWr, messages, received completions, DERR and NDERR on

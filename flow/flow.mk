@@ -83,13 +83,98 @@ check-floorplan:
 	  CHECK_ODB=$(or $(CHECK_ODB),3_place.odb)
 	grep -q '^check_floorplan: 0 failed' $(FLOW_LOGS)/3_check_floorplan.log
 
+# Checks on the routed design: clk skew at both corners, and utilization, aspect
+# and SLVT share. Logs and scratch files go to CHECK_DIR, never into the flow's
+# folders, so the checks can run beside a flow run.
+CHECK_DIR ?= $(WOODLARK_ROOT_DIR)/build/checks
+CHECK_THREADS ?= 4
+CHECK_FOLDER = $(abspath $(CHECK_DIR))
+CHECK_ROUTED_ODB = $(or $(CHECK_ODB),6_final.odb)
+CHECK_RUN = $(ORFS) NUM_CORES=$(CHECK_THREADS) LOG_DIR=$(CHECK_FOLDER) CHECK_DIR=$(CHECK_FOLDER) run
+
+.PHONY: check-skew check-routed check-skew-bad check-routed-bad
+
+check-skew:
+	rm -f $(CHECK_FOLDER)/check_skew.log
+	$(CHECK_RUN) RUN_SCRIPT=$(WOODLARK_ROOT_DIR)/scripts/check_skew.tcl RUN_LOG_NAME_STEM=check_skew \
+	  CHECK_ODB=$(CHECK_ROUTED_ODB) $(if $(CHECK_SPEF),CHECK_SPEF=$(abspath $(CHECK_SPEF)))
+	grep -q '^check_skew: 0 failed' $(CHECK_FOLDER)/check_skew.log
+
+check-routed:
+	rm -f $(CHECK_FOLDER)/check_routed.log
+	$(CHECK_RUN) RUN_SCRIPT=$(WOODLARK_ROOT_DIR)/scripts/check_routed.tcl RUN_LOG_NAME_STEM=check_routed \
+	  CHECK_ODB=$(CHECK_ROUTED_ODB)
+	grep -q '^check_routed: 0 failed' $(CHECK_FOLDER)/check_routed.log
+
+# The same checks on scratch copies of the database with faults put in. The
+# check's own exit status is ignored there, and the target passes only if its
+# log shows every fault caught, so a check that cannot fail shows here.
+check-skew-bad:
+	rm -f $(CHECK_FOLDER)/skew_fault.odb $(CHECK_FOLDER)/skew_fault.log $(CHECK_FOLDER)/check_skew_fault.log
+	$(CHECK_RUN) RUN_SCRIPT=$(WOODLARK_ROOT_DIR)/scripts/layout_faults.tcl RUN_LOG_NAME_STEM=skew_fault \
+	  CHECK_ODB=$(CHECK_ROUTED_ODB) FAULT=skew FAULT_ODB=$(CHECK_FOLDER)/skew_fault.odb
+	test -s $(CHECK_FOLDER)/skew_fault.odb
+	-$(CHECK_RUN) RUN_SCRIPT=$(WOODLARK_ROOT_DIR)/scripts/check_skew.tcl RUN_LOG_NAME_STEM=check_skew_fault \
+	  CHECK_ODB=$(CHECK_FOLDER)/skew_fault.odb $(if $(CHECK_SPEF),CHECK_SPEF=$(abspath $(CHECK_SPEF)))
+	@log=$(CHECK_FOLDER)/check_skew_fault.log; \
+	  flop=$$(sed -n 's/^fault: 12 buffers in front of //p' $(CHECK_FOLDER)/skew_fault.log); \
+	  test -n "$$flop" || { echo "check-skew-bad: no fault was put in"; exit 1; }; \
+	  grep -q '^FAIL skew_slow: ' $$log && grep -q '^FAIL skew_fast: ' $$log && \
+	  test "$$(grep -c "^  latest .* $$flop\$$" $$log)" -eq 2 || \
+	  { echo "check-skew-bad: the delayed clock pin $$flop was not caught at both corners"; exit 1; }; \
+	  echo "check-skew-bad: pass, $$flop caught at both corners"
+
+check-routed-bad:
+	rm -f $(CHECK_FOLDER)/routed_fault.odb $(CHECK_FOLDER)/check_routed_fault.log
+	$(CHECK_RUN) RUN_SCRIPT=$(WOODLARK_ROOT_DIR)/scripts/layout_faults.tcl RUN_LOG_NAME_STEM=routed_fault \
+	  CHECK_ODB=$(CHECK_ROUTED_ODB) FAULT=routed FAULT_ODB=$(CHECK_FOLDER)/routed_fault.odb
+	test -s $(CHECK_FOLDER)/routed_fault.odb
+	-$(CHECK_RUN) RUN_SCRIPT=$(WOODLARK_ROOT_DIR)/scripts/check_routed.tcl RUN_LOG_NAME_STEM=check_routed_fault \
+	  CHECK_ODB=$(CHECK_FOLDER)/routed_fault.odb
+	@log=$(CHECK_FOLDER)/check_routed_fault.log; \
+	  for item in utilization aspect slvt_share; do \
+	    grep -q "^FAIL $$item: " $$log || { echo "check-routed-bad: $$item was not caught"; exit 1; }; \
+	  done; \
+	  echo "check-routed-bad: pass, utilization, aspect and SLVT share caught"
+
 # Picture of the placed design
 place-image:
 	$(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=3_image \
 	  IMAGE_ODB=3_place.odb IMAGE_SHAPES=$(FLOW_RESULTS)/place_shapes.txt
-	QT_QPA_PLATFORM=offscreen IMAGE_SHAPES=$(FLOW_RESULTS)/place_shapes.txt IMAGE_PNG=$(FLOW_RESULTS)/place.png \
-	  klayout -z -r $(WOODLARK_FLOW_DIR)/image.py
+	QT_QPA_PLATFORM=offscreen klayout -b -r $(WOODLARK_FLOW_DIR)/image.py \
+	  -rd shapes=$(FLOW_RESULTS)/place_shapes.txt -rd png=$(FLOW_RESULTS)/place.png
 	test -s $(FLOW_RESULTS)/place.png
+
+# Pictures for the run records: the routed layout, and the congestion that the
+# global router saved. Both read the database in a plain openroad, so that the
+# exit status holds, and write only to IMAGE_DIR and runs/.
+IMAGE_DIR ?= $(WOODLARK_ROOT_DIR)/build/pictures
+IMAGE_ODB ?= 6_final.odb
+CONGESTION_ODB ?= 5_1_grt.odb
+IMAGE_FOLDER = $(abspath $(IMAGE_DIR))
+image_database = $(if $(filter /%,$(1)),$(1),$(FLOW_RESULTS)/$(1))
+IMAGE_OPENROAD = openroad -exit -no_init -no_splash -threads 1
+IMAGE_KLAYOUT = QT_QPA_PLATFORM=offscreen klayout -b
+
+.PHONY: layout-image congestion-image pictures-bad
+
+layout-image:
+	mkdir -p $(IMAGE_FOLDER)
+	IMAGE_ODB=$(call image_database,$(IMAGE_ODB)) IMAGE_SHAPES=$(IMAGE_FOLDER)/layout_shapes.txt \
+	  $(IMAGE_OPENROAD) $(WOODLARK_FLOW_DIR)/image.tcl
+	$(IMAGE_KLAYOUT) -r $(WOODLARK_FLOW_DIR)/image.py -rd shapes=$(IMAGE_FOLDER)/layout_shapes.txt \
+	  -rd png=$(WOODLARK_ROOT_DIR)/runs/layout.png
+
+congestion-image:
+	mkdir -p $(IMAGE_FOLDER)
+	CONGESTION_ODB=$(call image_database,$(CONGESTION_ODB)) CONGESTION_DATA=$(IMAGE_FOLDER)/congestion.txt \
+	  $(IMAGE_OPENROAD) $(WOODLARK_FLOW_DIR)/congestion.tcl
+	set -o pipefail; $(IMAGE_KLAYOUT) -r $(WOODLARK_FLOW_DIR)/congestion.py -rd data=$(IMAGE_FOLDER)/congestion.txt \
+	  -rd png=$(WOODLARK_ROOT_DIR)/runs/congestion.png | tee $(IMAGE_FOLDER)/congestion_table.txt
+
+# Both scripts on small cases and on damaged inputs, which must stop them
+pictures-bad:
+	PICTURES_WORK=$(IMAGE_FOLDER) UNROUTED_ODB=$(FLOW_RESULTS)/4_cts.odb $(WOODLARK_ROOT_DIR)/scripts/pictures_bad.sh
 
 # Timing and instance count of the placed design
 place-report:

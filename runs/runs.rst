@@ -1,21 +1,38 @@
 Runs
 ====
 
-One row for each run that decided something. Setup and hold are at the slow and fast corners with
-ideal clocks and placement parasitics (no clock tree yet), in the func mode. Overflow and DRC are
-blank where the run stopped before global and detailed routing.
+One row for each run that decided something. Setup and hold are at the slow and fast corners in
+the flow's own timing (ideal clocks at placement, the built tree from the clock tree on, placement
+or global route parasitics), in the func mode with ``scan_en`` free. Overflow and DRC are blank
+where the run stopped before global and detailed routing. No run has reached a routed database or
+sign-off yet.
 
-=========== ======== ========== ========= ========= ========== ========= ===== =================
-Run         Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Area
-=========== ======== ========== ========= ========= ========== ========= ===== =================
-trial-256   eab471d  placement  -58.8     -220.3    -17.4                      32,392 um2 synth,
-                                                                               37,214 um2 placed
-place-160   b6c3dc5  placement  +6.4      0         -17.4                      30,833 um2 synth,
-                                                                               143,363 instances
-function    b6c3dc5  bench,                                                    23 of 30 mutants
+=========== ======== ========== ========= ========= ========== ========= ======= =================
+Run         Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area
+=========== ======== ========== ========= ========= ========== ========= ======= =================
+trial-256   eab471d  placement  -58.8     -220.3    -17.4                        32,392 um2 synth,
+                                                                                 37,214 um2 placed
+place-160   b6c3dc5  placement  +6.4      0         -17.4                        30,833 um2 synth,
+                                                                                 143,363 instances
+function    b6c3dc5  bench,                                                      23 of 30 mutants
                      mutants
-function-2  21cca2a  bench,                                                    28 of 30 mutants
+function-2  21cca2a  bench,                                                      28 of 30 mutants
                      mutants
-=========== ======== ========== ========= ========= ========== ========= ===== =================
+pass1-160   c1befe3  placement  +15.6     0         -13.3                        140,340 instances
+pass1-160   c1befe3  clock tree +0.9      0         -22.5                        143,137 instances
+pass1-160   c1befe3  global     -52.7     -82.7     +2.9       0                 153,953 instances,
+                     route                                                       34,457 um2
+pass1-160   c1befe3  detailed                                            31,241  iteration 1 of
+                     route                                                       detailed route,
+                     (stopped)                                                   stopped
+function-3  6397cca  bench,                                                      28 of 30 mutants,
+                     mutants,                                                    coverage 99.6%
+                     coverage                                                    lines, 99.4%
+                                                                                 branches
+function-4  3318652  bench,                                                      28 of 30 and 18 of
+                     mutants,                                                    20 mutants, 99.6%
+                     coverage                                                    lines and branches,
+                                                                                 143,704 cells synth
+=========== ======== ========== ========= ========= ========== ========= ======= =================
 
-Records: trial-256.rst, size.rst, place-160.rst and function.rst.
+Records: trial-256.rst, size.rst, place-160.rst, function.rst and pass1-160.rst.

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Checks run on every landing: bench and mutants beside the flow through
-# global placement, then the early sign-off and the floorplan check.
+# Checks run on every landing: bench and mutants beside the four-state
+# simulation and the flow through global placement, then the early sign-off
+# and the floorplan check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -8,6 +9,16 @@ status=0
 
 make function > build/ci/function.log 2>&1 &
 function_pid=$!
+
+for step in fourstate fourstate-bad ir-map-bad; do
+  if make $step > build/ci/$step.log 2>&1; then
+    echo "$step: pass"
+  else
+    echo "$step: FAIL (build/ci/$step.log)"
+    tail -20 build/ci/$step.log
+    status=1
+  fi
+done
 
 if make place-gp > build/ci/place_gp.log 2>&1; then
   echo "flow through global placement: pass"
@@ -18,7 +29,7 @@ else
 fi
 
 if [ $status -eq 0 ]; then
-  for step in early check-floorplan; do
+  for step in early check-floorplan check-chains check-chains-bad; do
     if make $step CHECK_ODB=3_3_place_gp.odb > build/ci/$step.log 2>&1; then
       echo "$step: pass"
     else
