@@ -45,7 +45,10 @@ the write buffer SRAM clock arrived 220 ps after its flops::
 Each SRAM now gets a buffer of its own at its clock pin, fed from the net above that leaf. That
 brought the same pin to 553 ps, still 140 ps behind the flops near it, but 494 ps against 495 ps
 at the launch flop of the worst setup path after global route. The north row is still clocked
-late against the register mean and needs its own branch of the tree.
+late against the register mean and needs its own branch of the tree. ``make check-skew`` on the
+clock tree database, with placement estimates, gives 123.8 ps of clk skew at the slow corner
+(437.0 to 560.8 ps) and 111.5 ps at the fast one, against 80 ps. The flops alone spread over
+82.4 and 71.8 ps, and the latest pin is ``wr_buffer.banks[0].ram_low.ram/clk``.
 
 A hold margin of 20 ps failed every scan link (QN to the next SI is about 30 ps at FF, so the
 skew between neighbours decides), 26,576 endpoints in all, and repair crawled. With 5 ps on top
@@ -104,5 +107,5 @@ Not reached
 -----------
 
 No routed database, GDS, final netlist, extraction, power, IR drop or sign-off run came out of
-this pass, so none of those figures exist for it. The clock skew and routed utilization scripts
-ran only on the clock tree and global route databases.
+this pass, so none of those figures exist for it. The clock skew and routed-design scripts ran
+only on the clock tree and global route databases, with placement estimates for the skew.

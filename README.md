@@ -38,11 +38,11 @@ sign-off run yet.
 | Global route overflow | 0 | 0 (22.9% of M2 to M7 used) | pass1-160 (c1befe3) |
 | Detailed route violations | 0 | 31,241 after iteration 1, stopped | pass1-160 (c1befe3) |
 | clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/ |
-| SLVT share | at most 35% | 6.6% (placement check) | pass1-160 (c1befe3) |
+| SLVT share | at most 35% | 6.6% of cells after global route (`make check-routed`) | pass1-160 (c1befe3) |
 | Utilization, aspect | 52%, 1.5 | 50.6% of the core after global route (cells and SRAMs, taps left out), die 215.244 x 322.92 um (1.5003) | pass1-160 (c1befe3) |
 | Routing M1 to M7, power M8 and M9, M7 channels | | set in the flow; not routed to the end | |
 | Static IR drop at virus power | 2.4% | not run | |
-| clk skew | 80 ps | not met after the clock tree: the north SRAM row is clocked about 140 ps after its flops | pass1-160 (c1befe3) |
+| clk skew | 80 ps | 123.8 ps slow and 111.5 ps fast after the clock tree (placement estimate); flops alone 82.4 and 71.8 ps, the rest is the north SRAM row, clocked late | pass1-160 (c1befe3), `make check-skew` on the clock tree database |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
@@ -69,8 +69,9 @@ of each.
 - The classification table gives no precedence for a request that both crosses 4 KB and has an
   address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
   bench run sends one.
-- Not built yet: LEF and Liberty views, the virus IR map on a routed design, and the clk skew and
-  routed utilization checks on a routed design.
+- Not built yet: LEF and Liberty views. Not run yet for want of a routed design: the virus IR
+  map, the shift simulation on the final netlist, and the skew and routed checks on extracted
+  parasitics (they ran on the clock tree and global route databases).
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
   ports in every run (a write REQ never arrives before the Comp of an older write to its line),
