@@ -15,7 +15,7 @@ help:
 	@echo "make fourstate  four-state simulation (Icarus): no control output unknown after reset"
 	@echo "make fourstate-bad   the same with tlp_rx_valid left undriven, which must fail"
 	@echo "make synth floorplan place   flow stages, each from the last saved database"
-	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff    everything from a clean checkout to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project checks"
 	@echo "make ir-map     IR drop map of the sign-off run (IR_DIR=$(IR_DIR)) in $(IR_MAP)"
 	@echo "make ir-map-bad the map on its small case, then on damaged copies that must stop it"
 	@echo "make check-chains   scan chain rules on CHECK_ODB (default 6_final.odb)"
@@ -91,9 +91,16 @@ ir-map-bad:
 test:
 	scripts/ci_checks.sh
 
+# The whole sign-off, then the project's own checks on the same layout. Each step runs even when
+# an earlier one failed, so that every miss shows, and the target fails if any did.
+SIGNOFF_CHECKS = check-chains scan-shift check-skew check-routed ir-map layout-image
+
 signoff:
 	$(MAKE) synth floorplan place cts grt route finish
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; done; \
+	exit $$status
 
 # Scan chains: their structure on a database, and a shift simulation of its netlist.
 # The check runs in a plain openroad on the database, outside the flow's run
