@@ -9,7 +9,7 @@ include flow/flow.mk
 .PHONY: test bench function early model signoff help fourstate fourstate-bad ir-map ir-map-bad
 
 help:
-	@echo "make test       checks that CI runs (bench, mutants, flow through global placement, early sign-off, floorplan)"
+	@echo "make test       checks that CI runs (bench, coverage, mutants, four-state, flow through global placement, early sign-off, floorplan and chains)"
 	@echo "make bench      testbench runs on the RTL through signoff"
 	@echo "make model      Murphi ordering models (rumur; outside CI)"
 	@echo "make fourstate  four-state simulation (Icarus): no control output unknown after reset"
