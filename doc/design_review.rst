@@ -2,7 +2,7 @@ Woodlark-IOB design review
 ==========================
 
 Each row is a fault shown by working a concrete case through the plan. Rows R1 to R12 come from
-the review of the first plan and rows C1 to C4 from the review of the revised one. Row M1 was found by the ordering model. Every fix is in
+the review of the first plan and rows C1 to C4 from the review of the revised one. Row M1 was found by the ordering model and row P1 by the first layout pass. Every fix is in
 *Woodlark-IOB specification*, and the last column names the testbench run, model or check that
 covers it.
 
@@ -147,5 +147,14 @@ covers it.
        for the older write's Comp, which the home never sends.
      - A write line's REQ waits while an older issued write with the same line tag has had no
        Comp, CompDBIDResp or RetryAck.
-     - message model (its variant without the hold deadlocks). The top-level bench's mesh keeps
-       the order of requests to one line, so no bench run shows the deadlock; that test is open.
+     - message model (its variant without the hold deadlocks). The top-level bench's mesh checks
+       in every run that no write REQ arrives before the Comp of an older write to its line, but
+       it keeps the order of requests to one line, so no bench run shows the deadlock itself.
+   * - P1
+     - Serious
+     - Found after global route of the first layout pass (pass1-160). The write buffer's SRAM
+       address comes from 14 levels of read selection, and the hold buffers that every SRAM input
+       needs land on the same path, so it misses setup by 52.7 ps at the slow corner.
+     - Every SRAM input of the write buffer comes from a register. A read may be picked in the
+       cycle it arrives, so the reader's latency is unchanged.
+     - workload, write_burst and every other run; timing not yet seen in a layout
