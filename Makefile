@@ -91,6 +91,25 @@ ir-map-bad:
 test:
 	scripts/ci_checks.sh
 
+# The bump feed points of the sign-off configuration against those the flow derives from its grid
+BUMP_SOURCES = $(FLOW_RESULTS)/woodlark_iob_power_sources.toml
+
+.PHONY: check-bumps check-bumps-bad
+
+check-bumps:
+	@test -f $(BUMP_SOURCES) || { echo "check-bumps: $(BUMP_SOURCES) not found"; exit 1; }
+	python3 scripts/check_bumps.py $(CONFIG) $(BUMP_SOURCES)
+
+# One feed point moved a pitch north in a copy of the flow's list must fail the check
+check-bumps-bad:
+	@test -f $(BUMP_SOURCES) || { echo "check-bumps-bad: $(BUMP_SOURCES) not found"; exit 1; }
+	mkdir -p build/checks
+	python3 -c 'import re,sys; t=open(sys.argv[1]).read(); m=re.search(r"(\[\"M9\", [0-9.]+, )([0-9.]+)\]", t); assert m; print(t[:m.start()] + m.group(1) + str(float(m.group(2)) + 50) + "]" + t[m.end():], end="")' \
+	  $(BUMP_SOURCES) > build/checks/bumps_moved.toml
+	@if python3 scripts/check_bumps.py $(CONFIG) build/checks/bumps_moved.toml; then \
+	  echo "check-bumps-bad: the moved feed point was not caught"; exit 1; \
+	else echo "check-bumps-bad: pass, the moved feed point was caught"; fi
+
 # The whole sign-off, then the project's own checks on the same layout. Each step runs even when
 # an earlier one failed, so that every miss shows, and the target fails if any did.
 SIGNOFF_CHECKS = check-chains scan-shift check-skew check-routed ir-map layout-image

@@ -29,7 +29,7 @@ else
 fi
 
 if [ $status -eq 0 ]; then
-  for step in early check-floorplan check-chains check-chains-bad; do
+  for step in early check-floorplan check-chains check-chains-bad check-bumps check-bumps-bad; do
     if make $step CHECK_ODB=3_3_place_gp.odb > build/ci/$step.log 2>&1; then
       echo "$step: pass"
     else
