@@ -7,9 +7,10 @@
 #   flop count, with at least one for each clock that has scan flops;
 # - a synchronizer's first stage is always followed in its chain by its own second stage, so that
 #   the first stage's output reaches no other flop and no port;
-# - each clock's flops are cut into vertical strips of equal count, one a chain, and each strip is
-#   walked north along its west half and back south along its east half, in bands of
-#   SCAN_BAND_UM, so that both ends of a chain lie near the scan pins on the south edge.
+# - each clock's flops are cut into vertical strips of equal count (a synchronizer pair counts
+#   two), one a chain, and each strip is walked north along its west half and back south along
+#   its east half, in bands of SCAN_BAND_UM, so that both ends of a chain lie near the scan pins
+#   on the south edge.
 # SDFH has only QN, so every link inverts; the scan shift simulation accounts for it.
 # The script stops with an error on anything it cannot place in a chain.
 
@@ -202,20 +203,53 @@ foreach clock {clk hclk} {
   set items [lsort -real -index 1 $items]
   set strips [dict get $stitch_share $clock]
   set count [llength $items]
+
+  # Strips are filled to equal flop counts, a synchronizer pair weighing two. A pair that would
+  # overfill a strip is carried into the next one, and a single flop takes its place.
+  set total 0
+  foreach item $items {
+    incr total [expr {[dict exists $stitch_follower [lindex $item 0]] ? 2 : 1}]
+  }
+  set position 0
+  set carry {}
   for {set strip 0} {$strip < $strips} {incr strip} {
-    set first [expr {$strip * $count / $strips}]
-    set last [expr {($strip + 1) * $count / $strips - 1}]
+    set target [expr {$total / $strips + ($strip < $total % $strips ? 1 : 0)}]
+    set group {}
+    set size 0
+    set waiting $carry
+    set carry {}
+    while {$size < $target && ([llength $waiting] || $position < $count)} {
+      if {[llength $waiting]} {
+        set item [lindex $waiting 0]
+        set waiting [lrange $waiting 1 end]
+      } else {
+        set item [lindex $items $position]
+        incr position
+      }
+      set weight [expr {[dict exists $stitch_follower [lindex $item 0]] ? 2 : 1}]
+      if {$size + $weight <= $target} {
+        lappend group $item
+        incr size $weight
+      } else {
+        lappend carry $item
+      }
+    }
+    set carry [concat $carry $waiting]
+    if {$size != $target} {
+      scan_stitch_error 915 "chain $strip of $clock holds $size flops, $target wanted"
+    }
+
     set order {}
-    foreach name [scan_walk [lrange $items $first $last] $stitch_band_um] {
+    foreach name [scan_walk $group $stitch_band_um] {
       lappend order $name
       if {[dict exists $stitch_follower $name]} {
         lappend order [dict get $stitch_follower $name]
       }
     }
-    if {![llength $order]} {
-      scan_stitch_error 915 "chain of $clock with no flops"
-    }
     lappend stitch_orders [list $clock $order]
+  }
+  if {[llength $carry] || $position < $count} {
+    scan_stitch_error 926 "[expr {[llength $carry] + $count - $position}] flops of $clock left out of the chains"
   }
 }
 if {[llength $stitch_orders] != $stitch_chains} {
