@@ -33,6 +33,10 @@ function-4  3318652  bench,                                                     
                      mutants,                                                    20 mutants, 99.6%
                      coverage                                                    lines and branches,
                                                                                  143,704 cells synth
+pass2-160   6397cca  placement  +6.7                -13.4                        141,399 instances
+pass2-160   6397cca  clock tree +0.3                -22.0                        144,220 instances
+pass2-160   6397cca  global                                    0                 repair stopped,
+                     route                                                       GRT-0229
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
-Records: trial-256.rst, size.rst, place-160.rst, function.rst and pass1-160.rst.
+Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst and pass2-160.rst.

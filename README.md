@@ -18,8 +18,9 @@ signal wires are drawn.
 
 The design is **not signed off**. The RTL, testbench, ordering models, constraints, scan
 stitching, clock tree and global route are in. The first pass (pass1-160) reached detailed
-routing, which did not converge in the time it had, so there is no routed database, GDS or whole
-sign-off run yet.
+routing, which did not converge in the time it had, and the second (pass2-160) stopped after
+global route, so there is no routed database, GDS or whole sign-off run yet. The RTL has changed
+since both passes (commits 6397cca and 3318652).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -59,8 +60,14 @@ of each.
   shorts and end-of-line spacing on M2 and M3, and was stopped. No GDS, final netlist, parasitics,
   power, IR drop or whole sign-off run exist yet.
 - The write buffer's SRAM address missed setup by 52.7 ps after global route. Commit 6397cca
-  drives every SRAM input of the write buffer from a register; no layout has been run on it yet.
-  The completion buffer's SRAM address has the same kind of path and was not changed.
+  drives every SRAM input of the write buffer from a register. Its pass (pass2-160) stopped in
+  the repair after global route on a router error (GRT-0229, an edge usage of 65535), so its
+  routed timing is not known. The completion buffer's SRAM address has the same kind of path and
+  was not changed.
+- The grid's via stacks under the M8 and M9 straps block whole columns of M3 and M5 (about 16%
+  through the logic) and, with the channels, about 49% of M7, where the plan leaves the block two
+  thirds of M7 (pass1-160, congestion picture).
+- RTL freeze has not been declared, since no pass has run end to end.
 - The north SRAM row is clocked late: its nearest free register leaves sit up to 80 um away,
   because the flops near it are behind clock gates. It needs a branch of its own.
 - Two mutants of the all-modules draw survive (an AHB read-data hold between transfers that the
