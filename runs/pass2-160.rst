@@ -23,9 +23,9 @@ Global routing itself converged as in pass1-160. The repair that follows it then
 
 A usage of 65535 is the top of a 16-bit count, not a real demand, since the same edge was within
 its capacity in the router's final report a minute earlier. The cause was not found. The GCell
-(50, 153) lies near x 29 um, y 87 um, in the west logic band. The next run of this stage should
-first try it again unchanged, and then with a PRE_GLOBAL_ROUTE hook that reports the nets on that
-edge.
+(50, 153) lies near x 29 um, y 87 um, in the west logic band. A second run of the stage from the
+same clock tree database stopped at the same edge with the same count, so the fault is repeatable.
+The next step is a hook that reports the nets crossing that edge before the repair.
 
 The RTL of the next pass differs again (commit 3318652, the specified queue sizes), which grew the
 outline to 217.566 x 326.43 um and the synthesized netlist to 143,704 cells.
