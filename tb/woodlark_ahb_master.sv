@@ -27,6 +27,7 @@ module woodlark_ahb_master (
   int low_edges;
   int last_low_edges;
   int high_edges;
+  bit outputs_reset = 0;
   longint transfers = 0;
 
   // Single slave, so the bus ready is its own
@@ -67,15 +68,20 @@ module woodlark_ahb_master (
       $display("[%0.1f] ahb sel %0d trans %0d write %0d addr %h size %0d wdata %h | readyout %0d resp %0d rdata %h", $realtime,
                hsel, htrans, hwrite, haddr, hsize, hwdata, hreadyout, hresp, hrdata);
     // Null compares stay out of expressions with 4-state signals: Verilator 5.046 evaluates those wrongly
+    // Response checks start once a reset edge has defined the outputs. Before that a netlist
+    // that starts with random flop values may show anything.
+    if (!hresetn && low_edges >= 2) outputs_reset = 1;
     no_data_phase = data_op == null;
-    if (hresp && no_data_phase) fail("AHB: ERROR response with no transfer in its data phase");
-    if (hresp && !hreadyout) begin
-      if (error_first) fail("AHB: ERROR response longer than two cycles");
-      error_first = 1;
-    end else begin
-      if (hresp && hreadyout && !error_first) fail("AHB: one-cycle ERROR response");
-      if (!hresp && error_first) fail("AHB: ERROR response not completed in its second cycle");
-      error_first = 0;
+    if (outputs_reset) begin
+      if (hresp && no_data_phase) fail("AHB: ERROR response with no transfer in its data phase");
+      if (hresp && !hreadyout) begin
+        if (error_first) fail("AHB: ERROR response longer than two cycles");
+        error_first = 1;
+      end else begin
+        if (hresp && hreadyout && !error_first) fail("AHB: one-cycle ERROR response");
+        if (!hresp && error_first) fail("AHB: ERROR response not completed in its second cycle");
+        error_first = 0;
+      end
     end
 
     if (hreadyout) begin
