@@ -86,8 +86,26 @@ export PRE_CTS_TCL            = $(WOODLARK_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(WOODLARK_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Global route: legalizer reach for repair buffers
+# Global route: legalizer reach for repair buffers, layer adjustments
 export PRE_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/pre_global_route.tcl
+# No repair after global route. In pass2-160 the repair stopped twice at the same edge with
+# GRT-0229 (usage 65535, a count gone below zero in the router's incremental mode). Setup and
+# hold are repaired after the clock tree instead (two rounds), and what is left after routing
+# goes to the ECO stage on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route: at this size an iteration takes about 40 minutes on 8 threads (pass1-160), so
+# the router stops after DETAILED_ROUTE_END_ITERATION iterations with whatever violations remain,
+# and sign-off's DRC lists them. Antennas are repaired after global route only; a repair after
+# detailed route costs another whole detailed route.
+export DETAILED_ROUTE_END_ITERATION ?= 4
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The ECO's router works on the changed nets and on the violations left
+export ECO_ROUTE_END_ITERATION ?= 4
+
+# The kit gives the SRAMs as LEF and Liberty views only, with no layout: their cells stay empty
+# in the GDS.
+export GDS_ALLOW_EMPTY = fakeram_.*
 
 # Routing layers: signal M2 to M7 above the cells' M1, supply alone on M8 and M9
 export MIN_ROUTING_LAYER     = M2

@@ -58,7 +58,11 @@ foreach center {-6.0 2.0} {
     -spacing $::env(STRAP_PAIR_SPACING_UM) -pitch $pitch -offset $offset -starts_with POWER
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# Each stack from an M2 rail to an M9 strap is held to two cut columns. At the strap's full width
+# (1.6 um) the stacks, one every 0.54 um along each strap, closed whole columns of M3 to M7 under
+# every strap, and the detailed route of pass1-160 ended its second iteration with 23,260 shorts
+# on M3. Two columns a stack still give far more cuts in parallel than the rails can feed.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # SRAM grid: stacks from M9 to the M4 supply pins
 define_pdn_grid -name sram -voltage_domains CORE -macro \

@@ -121,3 +121,19 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# A second round for what legalization undid. Pass2-160 left hold at -22 ps after the first one,
+# and the flow repairs nothing after global route (SKIP_INCREMENTAL_REPAIR in the configuration).
+if {[sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0} {
+  repair_timing_helper
+  set post_cts_result [catch { detailed_placement } post_cts_message]
+  if {$post_cts_result != 0} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+    error "Detailed placement failed after the second clock tree repair: $post_cts_message"
+  }
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
