@@ -98,7 +98,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the router stops after DETAILED_ROUTE_END_ITERATION iterations with whatever violations remain,
 # and sign-off's DRC lists them. Antennas are repaired after global route only; a repair after
 # detailed route costs another whole detailed route.
-export DETAILED_ROUTE_END_ITERATION ?= 4
+export DETAILED_ROUTE_END_ITERATION ?= 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The ECO's router works on the changed nets and on the violations left
 export ECO_ROUTE_END_ITERATION ?= 4

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(FLOW_EXTRA_CONFIG),FLOW_EXTRA_CONFIG=$(abspath $(FLOW_EXTRA_CONFIG)))
 
-.PHONY: place-report synth floorplan place place-gp cts grt route finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
+.PHONY: place-report synth floorplan place place-gp cts grt route eco finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
 
 # Stages; each starts from the database that the previous one saved
 synth:
@@ -39,6 +39,17 @@ grt:
 
 route:
 	$(ORFS) route
+
+# ECO on the routed database: repair on extracted parasitics, incremental route, fill again.
+# The routed database as the router left it is kept as 5_2_route_routed.odb.
+ECO_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco.log
+
+eco:
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_routed.odb
+	rm -f $(ECO_LOG)
+	$(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	grep -q '^eco: done' $(ECO_LOG)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, final report, netlist and GDS
 finish:
@@ -66,8 +77,7 @@ redo-route:
 redo-finish:
 	$(ORFS) do-finish do-gds
 
-# Checks on saved databases. The flow's run target pipes openroad into tee,
-# which hides its exit status, so a check passes only on its closing line.
+# Checks on saved databases. Each passes only on its closing line in the log.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)
 
 flow-check:

@@ -1,0 +1,116 @@
+# ECO on the routed database: timing repair on extracted parasitics, then incremental routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set eco_spef $::env(RESULTS_DIR)/5_eco.spef
+
+# Parasitics from the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_spef
+read_spef $eco_spef
+
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# Instances and pin counts before the repair, to find the nets to route again
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [llength [$net getITerms]]
+}
+
+global_route -start_incremental
+repair_timing_helper
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, moved or were added lose their wires and are routed again
+set changed_insts 0
+set reroute [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq $now} {
+    continue
+  }
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
+    dict set reroute $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 990 "eco: $changed_insts instances new, resized or moved; $destroyed nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# Timing again on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_spef
+read_spef $eco_spef
+puts "eco: after repair and routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "eco: done"
