@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Setup and hold are at the slow and fast corners in
 the flow's own timing (ideal clocks at placement, the built tree from the clock tree on, placement
 or global route parasitics), in the func mode with ``scan_en`` free. Overflow and DRC are blank
-where the run stopped before global and detailed routing. No run has reached a routed database or
-sign-off yet.
+where the run stopped before global and detailed routing. Pass3-160 is the first run to reach a
+routed database and GDS; its final figures come from the flow's final report on extracted
+parasitics.
 
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 Run         Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area
@@ -37,6 +38,12 @@ pass2-160   6397cca  placement  +6.7                -13.4                       
 pass2-160   6397cca  clock tree +0.3                -22.0                        144,220 instances
 pass2-160   6397cca  global                                    0                 repair stopped,
                      route                                                       GRT-0229
+pass3-160   dbf4499  placement  +14.5     0                                  48% utilization
+pass3-160   dbf4499  clock tree +0.7      0         +5.0                         10,254 hold buffers
+pass3-160   dbf4499  global     -88.1     -7,300.9  -44.6      0                 no repair after
+                     route                                                       global route
+pass3-160   dbf4499  final,     -92.0     -2,886.4  -22.8      0         71      35,209 um2, 50%,
+                     extracted                                                   GDS written
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst and pass2-160.rst.

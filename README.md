@@ -6,21 +6,20 @@ them into the mesh as CHI WriteUnique and ReadOnce requests with ordered write o
 returns read completions in request order. It is one flat block, `woodlark_iob`, in ASAP7 at
 1.0 GHz, with ten SRAMs (write buffer, write table, completion buffer and completion table).
 
-![Design after global route, run pass1-160](runs/layout.png)
+![Routed design, run pass3-160](runs/layout.png)
 
-The picture is the design after global route in run pass1-160: write buffer and table in the
-north row, completion buffer and table in the south row, SRAM pins facing west, TLP pins on the
-west edge and CHI pins on the east edge, with the clock tree's buffers marked. The hatched
-columns are the M7 channels left to the top level. Detailed routing has not finished, so no
-signal wires are drawn.
+The picture is the routed design of run pass3-160: write buffer and table in the north row,
+completion buffer and table in the south row, SRAM pins facing west, TLP pins on the west edge
+and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns are the
+M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, ordering models, constraints, scan
-stitching, clock tree and global route are in. The first pass (pass1-160) reached detailed
-routing, which did not converge in the time it had, and the second (pass2-160) stopped after
-global route, so there is no routed database, GDS or whole sign-off run yet. The RTL has changed
-since both passes (commits 6397cca and 3318652).
+The design is **not signed off**. Pass3-160 took the RTL of commit 3318652 from synthesis to a
+routed database and GDS with the flow of commit dbf4499. Detailed routing stopped after its
+capped three iterations with 71 violations, setup misses by 92.0 ps at SS and hold by 22.8 ps at
+FF on extracted parasitics, and no repair after routing has run yet. runs/pass3-160.rst has the
+figures and causes, and the sign-off run on this pass is recorded in runs/signoff.rst.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -34,14 +33,15 @@ since both passes (commits 6397cca and 3318652).
 | Synthesized cells | at most 144,000 (1.5 x 96,000) | 138,550 at depth 160 (c1befe3); 143,704 with the specified queue sizes (3318652), 296 under the limit | pass1-160, function-4 |
 | Placed instances | about 48,000 | 140,340 after placement, 153,953 after global route (missed, see below) | pass1-160 (c1befe3) |
 | Scan chains | 16, one clock each | 15 on clk (1,647 or 1,648 flops), 1 on hclk (363); rules and shift simulation pass on the placed netlist | pass1-160 (c1befe3) |
-| Setup WNS at SS, func | 0 | +15.6 ps placed (ideal clocks), -52.7 ps after global route | pass1-160 (c1befe3) |
-| Hold at FF, func | 0 | +2.9 ps after global route | pass1-160 (c1befe3) |
-| Global route overflow | 0 | 0 (22.9% of M2 to M7 used) | pass1-160 (c1befe3) |
-| Detailed route violations | 0 | 31,241 after iteration 1, stopped | pass1-160 (c1befe3) |
+| Setup WNS at SS, func | 0 | -92.0 ps, TNS -2,886 ps (flow's final report, extracted) | pass3-160 (dbf4499) |
+| Hold at FF, func | 0 | -22.8 ps, TNS -1,020 ps (flow's final report, extracted) | pass3-160 (dbf4499) |
+| Global route overflow | 0 | 0 (22.3% of M2 to M7 used) | pass3-160 (dbf4499) |
+| Detailed route violations | 0 | 71 after the third (last allowed) iteration | pass3-160 (dbf4499) |
+| Antennas | 0 | 0 nets (flow's check after detailed route) | pass3-160 (dbf4499) |
 | clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/ |
-| SLVT share | at most 35% | 6.6% of cells after global route (`make check-routed`) | pass1-160 (c1befe3) |
-| Utilization, aspect | 52%, 1.5 | 50.6% of the core after global route (cells and SRAMs, taps left out), die 215.244 x 322.92 um (1.5003) | pass1-160 (c1befe3) |
-| Routing M1 to M7, power M8 and M9, M7 channels | | set in the flow; not routed to the end | |
+| SLVT share | at most 35% | 5.52% of 151,477 cells (`make check-routed`) | pass3-160 (dbf4499) |
+| Utilization, aspect | 52%, 1.5 | 50.41% of the core (`make check-routed`), die 217.566 x 326.43 um (1.5004) | pass3-160 (dbf4499) |
+| Routing M1 to M7, power M8 and M9, M7 channels | | routed so; M7 carries 862 signal wires | pass3-160 (dbf4499), layout picture |
 | Static IR drop at virus power | 2.4% | not run | |
 | clk skew | 80 ps | 123.8 ps slow and 111.5 ps fast after the clock tree (placement estimate); flops alone 82.4 and 71.8 ps, the rest is the north SRAM row, clocked late | pass1-160 (c1befe3), `make check-skew` on the clock tree database |
 
