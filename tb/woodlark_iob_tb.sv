@@ -282,14 +282,15 @@ module woodlark_iob_tb;
       clk_low_edges = 0;
       clk_high_edges++;
     end
+    // scan_out is left out: once the chains are stitched it follows a last flop with no reset
     if ((!rst_n && clk_low_edges >= 2) || (rst_n && clk_last_low_edges >= 1 && clk_high_edges < FIRST_LIVE_EDGE + 1))
       if (tlp_rx_ready || tlp_rx_np_ready || tlp_tx_valid || chi_txreq_flitv || chi_txrsp_flitv || chi_txdat_flitv ||
           chi_txreq_flitpend || chi_txrsp_flitpend || chi_txdat_flitpend || chi_rxrsp_lcrdv || chi_rxdat_lcrdv ||
-          chi_txlinkactivereq || chi_rxlinkactiveack || chi_txsactive || scan_out != 0)
-        fail($sformatf("clk ports active in reset: rx_ready %0d np_ready %0d tx_valid %0d flitpend %0d%0d%0d flitv %0d%0d%0d lcrdv %0d%0d linkreq %0d linkack %0d txsactive %0d scan_out %h",
+          chi_txlinkactivereq || chi_rxlinkactiveack || chi_txsactive)
+        fail($sformatf("clk ports active in reset: rx_ready %0d np_ready %0d tx_valid %0d flitpend %0d%0d%0d flitv %0d%0d%0d lcrdv %0d%0d linkreq %0d linkack %0d txsactive %0d",
                        tlp_rx_ready, tlp_rx_np_ready, tlp_tx_valid, chi_txreq_flitpend, chi_txrsp_flitpend, chi_txdat_flitpend,
                        chi_txreq_flitv, chi_txrsp_flitv, chi_txdat_flitv, chi_rxrsp_lcrdv, chi_rxdat_lcrdv,
-                       chi_txlinkactivereq, chi_rxlinkactiveack, chi_txsactive, scan_out));
+                       chi_txlinkactivereq, chi_rxlinkactiveack, chi_txsactive));
 
     // tlp_rx_ready only with both links in RUN, allowing the few cycles a link takes to leave it
     run_history = {run_history[3:0], links_up};
