@@ -1,8 +1,8 @@
 Pass3-160: first pass to GDS
 ============================
 
-Synthesis to GDS of the RTL at commit 3318652 (specified queue sizes, registered write buffer SRAM
-inputs) with the flow of commit dbf4499, in FLOW_VARIANT pass3 on 8 threads. Sign-off read this
+Synthesis to GDS of the RTL at commit eb28ab5 (the merge of 3318652, specified queue sizes, with
+6397cca, registered write buffer SRAM inputs) with the flow of commit dbf4499, in FLOW_VARIANT pass3 on 8 threads. Sign-off read this
 pass through the ``base`` folder of build/flow, which pointed at it.
 
 =================================== ================================ ==============================

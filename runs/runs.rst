@@ -46,4 +46,9 @@ pass3-160   dbf4499  final,     -92.0     -2,886.4  -22.8      0         71     
                      extracted                                                   GDS written
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
-Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst and pass2-160.rst.
+Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
+pass3-160.rst and signoff.rst.
+
+RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
+and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a
+failing test.

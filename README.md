@@ -15,7 +15,7 @@ M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**. Pass3-160 took the RTL of commit 3318652 from synthesis to a
+The design is **not signed off**. Pass3-160 took the RTL of commit eb28ab5 from synthesis to a
 routed database and GDS with the flow of commit dbf4499. Detailed routing stopped after its
 capped three iterations with 71 violations, setup misses by 92.0 ps at SS and hold by 22.8 ps at
 FF on extracted parasitics, and no repair after routing has run yet. runs/pass3-160.rst has the
@@ -30,9 +30,9 @@ figures and causes, and the sign-off run on this pass is recorded in runs/signof
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77) |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run |
 | Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | function-4 (3318652), np_descriptors run |
-| Synthesized cells | at most 144,000 (1.5 x 96,000) | 138,550 at depth 160 (c1befe3); 143,704 with the specified queue sizes (3318652), 296 under the limit | pass1-160, function-4 |
-| Placed instances | about 48,000 | 140,340 after placement, 153,953 after global route (missed, see below) | pass1-160 (c1befe3) |
-| Scan chains | 16, one clock each | 15 on clk (1,647 or 1,648 flops), 1 on hclk (363); rules and shift simulation pass on the placed netlist | pass1-160 (c1befe3) |
+| Synthesized cells | at most 144,000 (1.5 x 96,000) | 143,619 (sign-off's size check passes) | pass3-160 (eb28ab5 RTL) |
+| Placed instances | about 48,000 | 157,051 after routing, fill aside (missed, see Open items) | pass3-160 (dbf4499), layout picture |
+| Scan chains | 16, one clock each | 15 on clk (1,711 or 1,712 flops), 1 on hclk (363); `make check-chains` passes on the routed database | pass3-160 (dbf4499) |
 | Setup WNS at SS, func | 0 | -92.0 ps, TNS -2,886 ps (flow's final report, extracted) | pass3-160 (dbf4499) |
 | Hold at FF, func | 0 | -22.8 ps, TNS -1,020 ps (flow's final report, extracted) | pass3-160 (dbf4499) |
 | Global route overflow | 0 | 0 (22.3% of M2 to M7 used) | pass3-160 (dbf4499) |
@@ -43,46 +43,49 @@ figures and causes, and the sign-off run on this pass is recorded in runs/signof
 | Utilization, aspect | 52%, 1.5 | 50.41% of the core (`make check-routed`), die 217.566 x 326.43 um (1.5004) | pass3-160 (dbf4499) |
 | Routing M1 to M7, power M8 and M9, M7 channels | | routed so; M7 carries 862 signal wires | pass3-160 (dbf4499), layout picture |
 | Static IR drop at virus power | 2.4% | not run | |
-| clk skew | 80 ps | 123.8 ps slow and 111.5 ps fast after the clock tree (placement estimate); flops alone 82.4 and 71.8 ps, the rest is the north SRAM row, clocked late | pass1-160 (c1befe3), `make check-skew` on the clock tree database |
+| clk skew | 80 ps | 139.2 ps slow and 121.8 ps fast, extracted; the latest pin is a north-row SRAM | pass3-160 (dbf4499), `make check-skew` |
+| Scan shift through every chain | pass | 16 chains, 1,776 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass3-160 (dbf4499) |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
 
+## RTL freeze
+
+The RTL is frozen at commit eb28ab5, the RTL of pass3-160, which was the first pass to run from
+synthesis through GDS and a whole sign-off run. From here an RTL change needs a reason from a
+report, a review or a failing test, and coverage runs in CI with the rest of `make test`. At 52%
+utilization this RTL gives a die of 217.566 x 326.43 um (core 215.41 x 324.27 um).
+
 ## Open items
 
-- Size: the synthesized netlist is about three times the planned size. Depth 160, the lowest that
-  the specification allows, is used because it comes nearest to 48,000 placed instances. Most of
-  it is the per-entry state of the write ring (DBID, home node, line tag and flags) with its
-  256-way read multiplexers, and the wide staging of the completion buffer. runs/size.rst has
-  the breakdown. The size also sets the pace of the flow: detailed routing needed about 47 GB
-  and 40 minutes an iteration (pass1-160).
-- Detailed routing of pass1-160 had 31,241 violations after its second iteration, most of them
-  shorts and end-of-line spacing on M2 and M3, and was stopped. No GDS, final netlist, parasitics,
-  power, IR drop or whole sign-off run exist yet.
-- The write buffer's SRAM address missed setup by 52.7 ps after global route. Commit 6397cca
-  drives every SRAM input of the write buffer from a register. Its pass (pass2-160) stopped in
-  the repair after global route on a router error (GRT-0229, an edge usage of 65535), so its
-  routed timing is not known. The completion buffer's SRAM address has the same kind of path and
-  was not changed.
-- The grid's via stacks under the M8 and M9 straps block whole columns of M3 and M5 (about 16%
-  through the logic) and, with the channels, about 49% of M7, where the plan leaves the block two
-  thirds of M7 (pass1-160, congestion picture).
-- RTL freeze has not been declared, since no pass has run end to end.
-- The north SRAM row is clocked late: its nearest free register leaves sit up to 80 um away,
-  because the flops near it are behind clock gates. It needs a branch of its own.
-- Two mutants of the all-modules draw survive (an AHB read-data hold between transfers that the
-  interface leaves open, and a reorder-register release select of the write buffer that costs at
-  most a cycle and loses no data, which no run can see).
+Every miss of the sign-off run on pass3-160 is listed in signoff/pending with its cause, and
+runs/signoff.rst gives the figures. The main ones:
+
+- Timing: setup misses by 92 ps at SS on a high-fanout select in `chi_issue`, and hold by 25 ps
+  at FF on the write buffer SRAM inputs, because the flow repairs nothing after global route
+  (the repair stopped with GRT-0229 in pass2-160). The ECO stage (`make eco`) stopped with
+  RSZ-0074 in its first try and is not part of `make signoff` yet.
+- Detailed routing was capped at three iterations and left 71 violations, which show as 6 LVS
+  shorts. The third iteration took 3.6 minutes, so the cap can be raised.
+- DRC: 146 markers in four rules, the M7 ones under the M9 straps, not yet traced.
+- clk skew is 139.2 ps slow and 121.8 ps fast on extracted parasitics against 80 ps
+  (`make check-skew`). The latest pin is a north-row SRAM, which is fed from a level-7 tree net
+  through its own buffer; the row needs a branch of its own.
+- The scan enable network has up to 0.447 ns of slew, and the scan ports have no port buffers.
+- 197 constant outputs and 161 unread inputs still need [[allow]] entries with their reasons.
+- Size: the synthesized netlist (143,619 cells) is about three times the planned size and 381
+  cells under the ceiling of 144,000. runs/size.rst has the breakdown. Depth 160, the lowest that
+  the specification allows, is used.
+- The completion buffer's SRAM address has the same kind of deep path as the write buffer's had.
+- Two mutants of the all-modules draw survive (an AHB read-wait value and a parked-flag index of
+  the write buffer).
 - The classification table gives no precedence for a request that both crosses 4 KB and has an
   address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
   bench run sends one.
-- Not built yet: LEF and Liberty views. Not run yet for want of a routed design: the virus IR
-  map, the shift simulation on the final netlist, and the skew and routed checks on extracted
-  parasitics (they ran on the clock tree and global route databases).
+- Not built yet: LEF and Liberty views.
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
-  ports in every run (a write REQ never arrives before the Comp of an older write to its line),
-  but the deadlock is shown only by the model and a unit test.
+  ports in every run, but the deadlock is shown only by the model and a unit test.
 - Flat timing across a hierarchy does not apply: the block is one flat level, so its sign-off
   timing is the whole of it.
 
