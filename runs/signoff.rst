@@ -35,6 +35,9 @@ electrical   fail     slew on the scan enable network up to 0.447 ns (276 pins a
                       ports without a port buffer
 ============ ======== ==========================================================================
 
+In the checks that ended later, exceptions, constrained and sdc passed, and clocks failed on one
+port register: ``tlp_rx.capture_dwen[4]`` is clocked 50.4 ps before the mean of the clk port
+registers at SS, against 50 ps.
+
 The flow's own final report gave the same setup and hold figures (-92.03 and -22.82 ps), so the
-flow's timing can be trusted for the next pass. The remaining checks (power, ir, clocks, sdc,
-constrained, exceptions, goals, record) are listed below once the run ends.
+flow's timing can be trusted for the next pass. 
