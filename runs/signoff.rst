@@ -2,7 +2,7 @@ Sign-off of pass3-160
 =====================
 
 ``signoff run signoff/woodlark_iob.toml -j 12 --record`` (signoff 1.6d, patience 4) on the GDS,
-final database and netlists of pass3-160 (RTL eb28ab5, flow dbf4499, bench as at commit be801db).
+final database and netlists of pass3-160 (RTL eb28ab5, flow and bench as at commit dbf4499).
 Every miss is listed in signoff/pending with its cause.
 
 ============ ======== ==========================================================================
@@ -41,3 +41,9 @@ registers at SS, against 50 ps.
 
 The flow's own final report gave the same setup and hold figures (-92.03 and -22.82 ps), so the
 flow's timing can be trusted for the next pass. 
+
+The run was stopped after 72 minutes, while the routing check was still working through its tiles
+and before power, ir, goals and record had reported. Those checks were not judged on pass3-160,
+runs/signoff.csv was not written, and the virus IR map (``make ir-map``) could not be drawn. The
+next whole run should start as soon as the routed database exists, with routing, power and ir
+given their own ``--only`` run if time is short.
