@@ -82,6 +82,8 @@ runs/signoff.rst gives the figures. The main ones:
 - The classification table gives no precedence for a request that both crosses 4 KB and has an
   address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
   bench run sends one.
+- Not judged yet: the routing, power, ir, goals and record checks of the whole run, which was
+  stopped before they reported (runs/signoff.rst), and with them the virus IR map.
 - Not built yet: LEF and Liberty views.
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
