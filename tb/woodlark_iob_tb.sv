@@ -744,7 +744,7 @@ module woodlark_iob_tb;
   task automatic test_np_saturation();
     bit [63:0] base = 64'h0000_0000_1000_0000;
     longint start, posted_start;
-    int low_cycles, measured;
+    int low_cycles, measured, posted_permille;
 
     mesh.latency_min = 40;
     mesh.latency_max = 80;
@@ -780,10 +780,14 @@ module woodlark_iob_tb;
     end
     while (source.posted_queued() != 0) @(posedge clk);
     measured = int'(cycle - start);
+    posted_permille = int'((1000 * (source.posted_beats_taken - posted_start)) / measured);
     $display("np saturation: %0d posted beats in %0d cycles, np_ready low at %0d of 400 samples, %0d posted beats refused",
              source.posted_beats_taken - posted_start, measured, low_cycles, source.refused_posted);
-    $display("FIGURE np_saturated_posted_permille %0d", (1000 * (source.posted_beats_taken - posted_start)) / measured);
+    $display("FIGURE np_saturated_posted_permille %0d", posted_permille);
     if (low_cycles == 0) fail("np saturation: tlp_rx_np_ready never fell, so the read side was not saturated");
+    if (posted_permille < 980)
+      fail($sformatf("np saturation: posted writes taken at %0d beats per 1000 cycles beside the saturated reads, below 980",
+                     posted_permille));
     source.check_posted_flow = 0;
     sink.stall = 0;
     drain(20000, "np saturation");
@@ -906,17 +910,43 @@ module woodlark_iob_tb;
     $display("np descriptors: %0d single-line reads taken, %0d of them in %0d cycles", source.np_take_cycles.size(), last,
              source.np_take_cycles[last] - source.np_take_cycles[0]);
     $display("FIGURE np_read_take_permille %0d", permille);
-    if (permille < 333)
-      fail($sformatf("np descriptors: back-to-back single-line reads taken at %0d per 1000 cycles, below two in six",
+    if (permille < 400)
+      fail($sformatf("np descriptors: back-to-back single-line reads taken at %0d per 1000 cycles, below two in five",
                      permille));
     check_events("np descriptors");
   endtask
 
-  // Write burst at line offset 0, and the posted-write issue latency
+  // 32 back-to-back single-beat writes at one line offset, released together. TXDAT is measured
+  // from its first to its last beat of the burst.
+  task automatic single_beat_burst(bit [63:0] base, int offset, string what, inout int slowest);
+    longint first_data, last_data, data_start;
+    int permille;
+
+    data_start = mesh.write_data_beats;
+    source.hold = 1;
+    for (int i = 0; i < 32; i++) send(write_tlp(base + 64'(64 * i + offset), 8));
+    @(negedge clk);
+    source.hold = 0;
+    first_data = 0;
+    while (mesh.write_data_beats - data_start < 64) begin
+      @(posedge clk);
+      if (first_data == 0 && mesh.write_data_beats != data_start) first_data = cycle;
+      if (cycle > 60000) break;
+    end
+    last_data = cycle;
+    permille = int'((64 * 1000) / (last_data - first_data + 1));
+    $display("write burst %s: 64 TXDAT beats in %0d cycles", what, last_data - first_data + 1);
+    if (permille < 980)
+      fail($sformatf("write burst %s: TXDAT ran at %0d beats per 1000 cycles, below 980", what, permille));
+    if (permille < slowest) slowest = permille;
+    drain(4000, "write burst");
+  endtask
+
+  // Write bursts at line offsets 0 and 32, and the posted-write issue latency
   task automatic test_write_burst();
     bit [63:0] base = 64'h0000_0000_2000_0000;
-    longint first_data, last_data, data_start;
-    int latency, permille;
+    int latency;
+    int slowest = 1000;
 
     mesh.latency_min = 12;
     mesh.latency_max = 12;
@@ -927,6 +957,9 @@ module woodlark_iob_tb;
     mesh.credit_delay_max = 2;
     power_on();
     bring_up();
+
+    // The first burst after reset, with no earlier traffic through the write buffer
+    single_beat_burst(base + 64'h8_0000, 0, "from reset", slowest);
 
     // A single-beat and a two-beat first line, each alone
     for (int length = 8; length <= 64; length += 56) begin
@@ -941,28 +974,12 @@ module woodlark_iob_tb;
     end
     drain(2000, "issue latency");
 
-    // 32 back-to-back single-beat writes at line offset 0
-    data_start = mesh.write_data_beats;
-    source.hold = 1;
-    for (int i = 0; i < 32; i++) send(write_tlp(base + 64'(64 * i), 8));
-    @(negedge clk);
-    source.hold = 0;
-    first_data = 0;
-    last_data = 0;
-    while (mesh.write_data_beats - data_start < 64) begin
-      @(posedge clk);
-      if (first_data == 0 && mesh.write_data_beats != data_start) first_data = cycle;
-      if (cycle > 60000) break;
-    end
-    last_data = cycle;
-    permille = int'((64 * 1000) / (last_data - first_data + 1));
-    $display("write burst: 64 TXDAT beats in %0d cycles", last_data - first_data + 1);
-    $display("FIGURE write_burst_txdat_permille %0d", permille);
-    if (permille < 980) fail($sformatf("write burst: TXDAT ran at %0d beats per 1000 cycles, below 980", permille));
-    drain(4000, "write burst");
+    // The same bursts behind earlier traffic, at line offsets 0 and 32
+    single_beat_burst(base, 0, "at offset 0", slowest);
+    single_beat_burst(base, 32, "at offset 32", slowest);
+    $display("FIGURE write_burst_txdat_permille %0d", slowest);
 
-    // The same at line offset 32, two-beat lines, and reads of them
-    for (int i = 0; i < 32; i++) send(write_tlp(base + 64'(64 * i + 32), 8));
+    // Two-beat lines, and reads of the lines written
     for (int i = 0; i < 32; i++) send(write_tlp(base + 64'(64 * (64 + i)), 16));
     for (int i = 0; i < 8; i++) send(read_tlp(base + 64'(64 * 4 * i), 64, 0));
     drain(4000, "write burst");
