@@ -39,6 +39,7 @@ TLP transmit (``clk``, west edge, south half)
 ======================= ===== ======= ==========================================================
 
 CHI (``clk``, east edge). Each channel has ``flitpend``, ``flitv``, ``flit`` and ``lcrdv``.
+The bridge does not read ``chi_rxrsp_flitpend`` or ``chi_rxdat_flitpend``.
 
 ======================= ===== ======= ==========================================================
 ``chi_txreq_*``         out   152     Request flits (``chi_txreq_lcrdv`` is an input)
@@ -58,8 +59,12 @@ AHB-Lite slave (``hclk``, south edge). The inputs are ``ahb_hsel``, ``ahb_haddr[
 ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
 ``ahb_hwdata[31:0]`` and ``ahb_hready``, and the outputs are ``ahb_hreadyout``, ``ahb_hrdata[31:0]``
 and ``ahb_hresp``. Only 32-bit accesses are supported. Any other size, and any address outside the
-register map, gets an ERROR response (two cycles, as AHB-Lite requires). ``hburst`` and ``hprot``
-are taken and ignored.
+register map, gets an ERROR response (two cycles, as AHB-Lite requires). ``ahb_htrans[0]`` is not
+read, so SEQ is handled as NONSEQ and BUSY as IDLE. ``hburst`` and ``hprot``
+are taken and ignored. ``ahb_hrdata`` is valid only in the data phase of a read transfer with an
+OKAY response, in the cycle in which ``ahb_hreadyout`` is high. At any other time, including wait
+states, write transfers, ERROR responses, idle cycles and reset, its value is undefined, as the
+AMBA AHB protocol allows.
 
 Clocks, resets and test (south edge): ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``,
 ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``. In function, ``scan_en`` and ``test_mode``
@@ -78,12 +83,12 @@ Header fields used (DW0): Fmt [31:29], Type [28:24], T9 [23], TC [22:20], T8 [19
 TD [15], EP [14], Attr[1:0] [13:12], Length [9:0] (0 means 1024 DW). DW1 of a request: Requester
 ID [31:16], Tag[7:0] [15:8], Last DW BE [7:4], First DW BE [3:0]. The tag is 10 bits with T9 and T8
 above Tag[7:0]. The address is in DW2 [31:2] of a 3DW header, and in DW2 (Address[63:32]) and
-DW3 [31:2] of a 4DW header.
+DW3 [31:2] of a 4DW header. AT, TH, LN and the processing hint are taken and ignored.
 
 In the completion header sent, DW0 has Fmt 010 (CplD) or 000 (Cpl), Type 01010, T9, TC, T8 and
 Attr as the request, and Length. DW1 has Completer ID [31:16] (register), Status [15:13] (000 SC,
 001 UR, 100 CA), BCM 0 and Byte Count [11:0]. DW2 has Requester ID [31:16], Tag[7:0] [15:8] and
-Lower Address [6:0].
+Lower Address [6:0]. EP is set on a CplD whose line returned DERR, and all other header bits are 0.
 
 Classification
 --------------
@@ -152,11 +157,14 @@ for reads, Size 6 (64 bytes), Addr the line address with bits 5:0 zero, AllowRet
 MemAttr, SnpAttr and QoS from MEM_ATTR, ExpCompAck 1 on writes and 0 on reads, other fields 0.
 Write data: two beats a line, DataID 0 (bytes 0 to 31) and 2 (bytes 32 to 63), TgtID = SrcID of the
 DBIDResp or CompDBIDResp, TxnID = its DBID, BE per byte. CompAck: TgtID = the home's SrcID, TxnID =
-the DBID. CompData beats are matched by TxnID and DataID.
+the DBID. Write data and CompAck flits take SrcID and QoS as requests do and have all other fields
+at 0, and a link credit return flit is all zeros. CompData beats are matched by TxnID and DataID.
 
 The responses accepted on RSP are DBIDResp, Comp and CompDBIDResp for a write, RetryAck for either,
 and PCrdGrant (counted and dropped). A response or data flit that the addressed entry does not
-expect is counted and dropped.
+expect is counted and dropped. The bridge reads only Opcode, TxnID, SrcID, DBID and RespErr bit 1
+of a response, so DERR and NDERR both count as a write error. Of read data it reads only Opcode,
+TxnID, RespErr, DataID and Data.
 
 Link layer: standard CHI link activation (STOP, ACTIVATE, RUN, DEACTIVATE) on each direction. The
 bridge raises ``chi_txlinkactivereq`` once CTRL.LINK_EN is set and the configuration has arrived.
@@ -185,7 +193,7 @@ A posted TLP behind a non-posted one             Never blocked by it (``tlp_rx_n
 Registers
 ---------
 
-Registers are 32-bit, on ``hclk``. Reserved bits read 0.
+Registers are 32-bit, on ``hclk``. Reserved bits read 0. Writes to reserved bits have no effect.
 
 ======== ================ ===== ================================================================
 Offset   Name             Type  Fields (reset)

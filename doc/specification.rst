@@ -604,62 +604,175 @@ Verification plan
 -----------------
 
 The top-level testbench is written from this specification and *Woodlark-IOB interface*, with a
-transaction-level reference model and a mesh model, and runs under Verilator. Each run has its own
-seed and ends with BENCH PASS or a BENCH FAIL line that gives the reason.
+transaction-level reference model and a mesh model, and runs under Verilator. It has the twelve
+runs below, each named by its test and seed. A run ends with BENCH PASS, or with BENCH FAIL lines
+that give the reasons, and it stops after eight failures. The seed sets the stimulus and the start
+phase of ``hclk``, whose period steps between 3.994 and 3.998 ns so that its edges move across
+those of ``clk``. Sign-off repeats every run on the synthesized and the final netlist from random
+and from all-ones register values, and that is where the resets start from a random state.
 
-================= ==========================================================================
-Run               Stimulus and checks
-================= ==========================================================================
-workload          The workload above at the covered round trip, 15 credits a channel, each
-                  returned within 8 cycles, random CompData interleave with at most four lines
-                  partly sent. Prints ``FIGURE sustained_permille`` (goal 980). Then the power
-                  phase with its window.
-random            Random TLPs, lengths, offsets and attributes, random mesh latencies, credit
-                  delays, CompData order and ``tlp_tx_ready`` back-pressure. Memory contents,
-                  completion data, headers and order against the reference model.
-ordering          Ordered and relaxed reads mixed with writes to the same lines. A full write
-                  ring followed by an ordered read. The delayed read: reads held by
-                  ``tlp_tx_ready`` low while more than *D* later writes are observed, then
-                  writes stop and the waiting read must issue at once. A read right behind an
-                  unaligned write whose last line is still in the carry register.
-np_saturation     4 KB reads and back-to-back single-line reads that fill the read ring and the
-                  descriptors while posted writes flow at full rate. Asserts that a posted TLP is
-                  never refused while the write ring has room, and that no non-posted TLP starts
-                  while ``tlp_rx_np_ready`` is low.
-np_descriptors    Single-line ordered reads in pairs behind a write whose Comp the mesh model
-                  holds, two posted writes behind each pair. Asserts that posted TLPs keep
-                  flowing, that ``tlp_rx_np_ready`` is never high with 16 reads held, and that
-                  every read completes in order with the write's data once the Comp arrives.
-                  Then back-to-back single-line reads with nothing older outstanding, which must
-                  be taken at least two in every six cycles (``FIGURE np_read_take_permille``;
-                  the rule gives two in five).
-write_burst       32 back-to-back single-beat writes at line offset 0. Measures TXDAT beats per
-                  1000 cycles from the first to the last TXDAT beat of the burst (at least 980).
-errors            Every UR type, poisoned MWr, messages, received completions, DERR and NDERR on
-                  reads and writes, RetryAck on writes and on a middle line of a multi-line read,
-                  RetryAck on writes at every ring entry, then a full lap of the write ring.
-                  No TLP of a request follows its UR or CA completion. Counters, STATUS and
-                  ERR_ADDR over AHB. A stale flit for an idle entry is dropped and counted.
-malformed         Early and late eop on writes of many lengths and offsets, writes with no byte
-                  in the first DW or none at all, and a zero-length read, against the reference
-                  model.
-reset_traffic     ``rst_n`` alone in mid-traffic with a TLP offered in the first cycle after
-                  release, which must go out with the programmed node IDs. ``hresetn`` alone in
-                  mid-traffic. The mesh model's port is reset with ``rst_n``.
-reset_length      Each reset alone and both together at exactly 16 ns from a random state, with
-                  the reset edge placed in every cycle of a configuration transfer. An access in
-                  the first cycle after each reset ends, and no port accepting anything in reset.
-link_regs         LINK_EN 0 drains and takes the transmit link down, then up again. Every
-                  register's reset value, W1C, writes to RO registers ignored, and ERROR
-                  responses for a bad size or address.
-================= ==========================================================================
+================= ==== ======================================================================
+Run               Seed Stimulus and checks
+================= ==== ======================================================================
+workload          1    The workload above after 2,500 cycles of warm-up. The mesh model
+                       answers each request within the covered round trip, grants 15 credits
+                       a channel and returns each within 8 cycles, and interleaves the
+                       CompData of up to four lines at random. The run prints
+                       ``FIGURE sustained_permille`` over the next 80 workload periods
+                       (10,320 cycles) and the longest round trip seen. The run itself fails
+                       on neither, and the goal of 980 is judged by sign-off from the figure.
+                       Then the power phase with its window of 16 periods.
+random            2, 3 2,400 random requests per seed in a low window, in a window with high
+                       address bits set, and in a region where the reference model returns
+                       DERR on some read lines and NDERR or DERR on some write lines, with an
+                       occasional read of up to 4 KB. Lengths, offsets, byte enables,
+                       attributes, TC and EP on reads are random. The mesh model mixes
+                       CompDBIDResp, DBIDResp first and Comp first at latencies of 4 to 260
+                       cycles, with random CompData order and credit and response stalls.
+                       ``tlp_tx_ready`` is random with long stalls, and the receive port has
+                       gaps, bubbles and random values on idle fields. Memory, completion
+                       headers, data and order against the reference model.
+ordering          4    A full write ring whose Comps the mesh model holds, then an ordered
+                       read, whose REQ must not appear for 400 cycles. The delayed read: four
+                       4 KB reads fill the read ring while ``tlp_tx_ready`` is low, and an
+                       ordered 9-DW read waits behind them while a write to its line and
+                       *D* + 60 more writes are all observed. Once ``tlp_tx_ready`` rises,
+                       every read must complete within 3,000 cycles. An unaligned write whose
+                       last line waits for a write ring entry, with an ordered and a relaxed
+                       read of that line right behind it. Then 700 requests to eight lines,
+                       writes mixed with ordered and relaxed reads, at mesh latencies of 2 to
+                       300 cycles.
+np_saturation     5    With ``tlp_tx_ready`` low, twelve 4 KB reads and 28 shorter reads at
+                       unaligned offsets, some with a partial First DW BE, fill the read ring
+                       and the header queue, and 400 posted writes of 256 bytes follow. The
+                       run fails if ``tlp_rx_np_ready`` never falls, if posted beats are taken
+                       at fewer than 980 per 1000 cycles
+                       (``FIGURE np_saturated_posted_permille``), or if a posted beat is
+                       refused while at least 16 write ring entries are free. Then reads
+                       that overfill the read ring by eight lines while completions are held,
+                       ending in short reads that start mid-line, so that one of them waits
+                       in the splitter for its only entry.
+np_descriptors    12   A write whose Comp the mesh model holds and eight writes to other
+                       lines, then 40 single-line ordered reads in pairs, with two posted
+                       writes behind each pair and 30 more after them. The run fails if
+                       ``tlp_rx_np_ready`` is high with 16 reads held
+                       (``FIGURE np_descriptors_held``), if the flag is still high or all 40
+                       reads have been taken once the posted writes are through, if posted
+                       TLPs wait 100 cycles with nothing taken while at least 16 write ring
+                       entries are free, or if a read completes before the Comp. Once the
+                       Comp arrives, every read must complete in order with the data of the
+                       writes ahead of it. Then 48 back-to-back single-line reads with
+                       nothing older outstanding must be taken at two in every five cycles
+                       or faster (``FIGURE np_read_take_permille``, at least 400).
+write_burst       6    32 single-beat writes released together, first straight after reset
+                       and then behind earlier traffic at line offsets 0 and 32. In each burst
+                       TXDAT must carry at least 980 beats per 1000 cycles from its first to
+                       its last beat (``FIGURE write_burst_txdat_permille``, the slowest
+                       burst). A 32-byte and a 256-byte write, each alone, must reach
+                       ``chi_txreq_flitv`` at most 6 cycles after the sop beat is taken.
+                       Then 32 two-beat lines, reads of the burst lines, and 700 writes of
+                       every size and offset while the mesh model withholds TXDAT credits at
+                       random.
+errors            7    Every UR type (MRdLk, IO, Cfg and atomics), a read and a write with an
+                       address bit 52 or above, poisoned MWr, EP on an MRd (ignored),
+                       messages with and without header bytes 8 to 15 set, and received
+                       completions. DERR, NDERR and RetryAck on write lines, NDERR on line 10
+                       of an ordered 4 KB read and RetryAck on line 20 of a relaxed one, DERR,
+                       NDERR and RetryAck on shorter reads, and the same errors by line in 600
+                       requests of mixed traffic. Three laps of single-line writes with every
+                       third one retried, so that every ring entry gets a RetryAck, then a
+                       full lap of the write ring and a read. Stale Comp, DBIDResp and
+                       CompData for idle entries must be dropped and counted. Writing 1 to
+                       two STATUS bits must clear only those two.
+malformed         8    Early and late eop on writes of many lengths and offsets, writes that
+                       end in an extra eop beat with no DW enabled, a write and a read that
+                       cross a 4 KB boundary, writes with no byte in the first DW or none at
+                       all, and a zero-length read, with bubbles on the receive port. Then
+                       900 requests of ordinary traffic with cut and empty-eop writes among
+                       them, all against the reference model.
+reset_traffic     9    ``rst_n`` alone in traffic, with a write and a read offered during the
+                       reset and in the first cycle after release, which must go out with the
+                       programmed node IDs. ``hresetn`` alone in traffic, after which NODE_ID
+                       and CTRL read their reset values, the bridge drains and the registers
+                       are programmed again. Both resets together in traffic. Each reset is
+                       held for 18 to 28 ns, and the mesh model's port is reset with
+                       ``rst_n``.
+reset_length      10   Both resets from power-up for 16 ns, released at the following falling
+                       clock edges. Then ``rst_n`` alone, ``hresetn`` alone and both together,
+                       each at exactly 16 ns with random traffic in flight, and with the
+                       reset edge placed 0.3 + *k* ns after a NODE_ID write for *k* from 0 to
+                       31, so that it falls in every clk cycle of a configuration transfer.
+                       TLPs are offered through each ``rst_n`` pulse and in the first cycle
+                       after it. After ``hresetn``, a COMPLETER_ID write in the first cycle
+                       after release must read back either as written or as its reset value,
+                       and NODE_ID must read its reset value. After ``rst_n`` alone, NODE_ID
+                       keeps the value written. The traffic that follows must carry the node
+                       IDs in force.
+link_regs         11   Every register's reset value, read-write fields written with all ones,
+                       reserved bits, four random configurations read back, writes to RO
+                       registers ignored, ERROR with no effect for 13 unmapped addresses and
+                       for every size but 32 bits on reads and writes, IDLE and unselected
+                       transfers with no effect, and back-to-back transfers. No link request
+                       and no TLP taken before LINK_EN. Three rounds of LINK_EN 0 with traffic
+                       outstanding, which must drain and take the transmit link down, with no
+                       TLP taken until LINK_EN is set again. The mesh model takes the receive
+                       link down and up while idle, returning its RXRSP and RXDAT credits
+                       together or either channel first, and no TLP is taken while it is down.
+================= ==== ======================================================================
 
-Tests that read counters or STATUS wait at least 64 clk cycles after the event (see Resets). In
-every run the mesh model fails a write REQ that arrives before the Comp of an older write to the
-same line, and the TLP source fails a third non-posted TLP started in consecutive cycles.
+Tests that read counters or STATUS wait at least 64 clk cycles after the event (see Resets).
+Every run ends by checking the event counters, STATUS and ERR_ADDR over AHB against the reference
+model, memory against the model's image, and that nothing is left outstanding. In every run the
+bench also fails on any of the following:
+
+* a port that takes or offers anything while its domain is in reset (``scan_out`` aside), or
+  ``tlp_rx_ready`` high while a CHI link is out of RUN
+* an AHB ERROR response that does not take exactly two cycles, or ``ahb_hreadyout`` low or
+  ``ahb_hresp`` high in reset
+* a non-posted TLP started while ``tlp_rx_np_ready`` is low (a rule of the bench's own TLP
+  source), or a third non-posted TLP started in consecutive cycles
+* a completion beat that changes or is withdrawn before it is taken, or wrong sop and eop framing
+* a CHI flit without a credit or without ``flitpend`` in the cycle before, a link handshake out of
+  order, more than 15 receive credits granted, or ``chi_txsactive`` low while a transaction is
+  outstanding
+* a flit with wrong node IDs, attributes, TxnID or fixed fields, a CompAck before its Comp or
+  twice, write data before its DBIDResp, or wrong byte enables or data
+* a write REQ that reaches the mesh model before the Comp of an older write to the same line, a
+  CompAck out of TLP order, or an ordered ReadOnce before every older write is observed
+* a completion whose header, data or place in the order differs from the reference model, which
+  also catches any TLP of a request after its UR or CA completion
+* ``chi_txsactive`` still high 200 cycles after the traffic has ended, or no end within 400 us
 
 Before the scoreboard was written, the ordering protocol was checked with two small Murphi models,
 one of the CHI messages between the bridge and the home and one of the scoreboard pipeline cycle by
 cycle at the smallest ring depth. What they cover, what they leave out, and the decisions and
-counterexamples they produced are given in *Ordering model*. Each counterexample is a case of the
-ordering run.
+counterexamples they produced are given in *Ordering models*, which turns each counterexample
+into a bench test. The runs cover those tests as follows.
+
+==================================== ======== ================================================
+Test                                 Run      Case
+==================================== ======== ================================================
+``order_same_line_writes``           none     The mesh model keeps requests to one line in
+                                              order, so no run shows the deadlock. Every run
+                                              checks the hold at the ports.
+``order_read_waits_while_ring_laps`` ordering The delayed read, with a bound of 3,000 cycles
+                                              on its completion
+``order_full_write_ring``            ordering The full write ring, with its Comps released
+                                              together rather than one at a time, so the
+                                              release within *D* + 2 cycles is not checked
+``order_same_cycle_boundary``        ordering No directed case. The same-line mix and the
+                                              ordered-read check of every run cover it at
+                                              random.
+``order_retried_write_then_read``    errors   RetryAck on two lines of a write, then an
+                                              ordered read of them
+==================================== ======== ================================================
+
+Two more simulations stand beside the testbench. The four-state simulation (Icarus) starts every
+register at X, holds both resets for 16 ns, brings the links up, passes one write and one read of
+a line through the block and takes the transmit link down again. It fails if any of 17 control
+outputs is unknown at a clock edge after reset, or if a payload bus is unknown while its valid is
+high. The scan shift simulation (Icarus) shifts a pseudo-random sequence through every chain of a
+gate-level netlist in shift mode, and compares each ``scan_out`` with its chain's input delayed by
+the chain length and inverted by its polarity. ``make fourstate-bad`` and ``make scan-shift-bad``
+show each of them failing, on an undriven ``tlp_rx_valid`` and on a netlist with two chains
+swapped and one cut.
