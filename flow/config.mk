@@ -88,17 +88,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Global route: legalizer reach for repair buffers, layer adjustments
 export PRE_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/pre_global_route.tcl
-# No repair after global route. In pass2-160 the repair stopped twice at the same edge with
-# GRT-0229 (usage 65535, a count gone below zero in the router's incremental mode). Setup and
-# hold are repaired after the clock tree instead (two rounds), and what is left after routing
-# goes to the ECO stage on the routed database.
+# No stock repair after global route. In pass2-160 it stopped twice at the same edge with
+# GRT-0229 (usage 65535, a count gone below zero in the router's incremental mode). The hook after
+# global route repairs on the global routes instead and routes every net again from scratch.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/post_global_route.tcl
 
-# Detailed route: at this size an iteration takes about 40 minutes on 8 threads (pass1-160), so
-# the router stops after DETAILED_ROUTE_END_ITERATION iterations with whatever violations remain,
-# and sign-off's DRC lists them. Antennas are repaired after global route only; a repair after
-# detailed route costs another whole detailed route.
-export DETAILED_ROUTE_END_ITERATION ?= 3
+# Detailed route: the first iteration takes about 25 minutes on 8 threads and the third under 4
+# (pass3-160, 71 violations left after three), so the router may go on to ten iterations; it
+# stops early once no violation is left. Antennas are repaired after global route only; a repair
+# after detailed route costs another whole detailed route.
+export DETAILED_ROUTE_END_ITERATION ?= 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The ECO's router works on the changed nets and on the violations left
 export ECO_ROUTE_END_ITERATION ?= 4

@@ -33,7 +33,13 @@ foreach net [$block getNets] {
   dict set before_pins [$net getName] [llength [$net getITerms]]
 }
 
+# The incremental router makes the resizer estimate changed nets from global routes, which a
+# routed database read from disk does not have (RSZ-0074 in the first try on pass3-160). Changed
+# nets are therefore estimated from placement, and every other net keeps its extracted values.
 global_route -start_incremental
+estimate_parasitics -placement
+read_spef $eco_spef
+repair_design_helper
 repair_timing_helper
 
 # Only new and resized cells move in legalization

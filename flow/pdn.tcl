@@ -65,6 +65,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # SRAM grid: stacks from M9 to the M4 supply pins
+#
+# Two cut columns here too. Stacks as wide as the strap left M7 pads 1.536 um wide where the deck
+# allows 0.64 (M7.W.2), and where a strap overhangs an SRAM's edge the M5 pad came out at an even
+# multiple of the minimum width (M5.W.3), both in pass3-160's GDS.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeram_256x64} -halo {0 0 0 0} -grid_over_pg_pins
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 2

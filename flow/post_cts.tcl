@@ -54,9 +54,12 @@ proc post_cts_leaves {root} {
 #
 # The register leaves near the north row all sit behind clock gates, so the nearest free leaf
 # buffer can be 80 um from an SRAM, and a pin hung on that leaf came 220 ps late. Each SRAM
-# therefore gets a buffer of its own at its clock pin, of the leaf buffers' master, fed from the
-# net that drives the nearest leaf buffer. It then sits one buffer below that net, as the leaf's
-# registers do.
+# therefore gets a buffer of its own, of the leaf buffers' master, fed from the net that drives
+# the nearest leaf buffer. It then sits one buffer below that net, as the leaf's registers do.
+# The buffer stands beside that leaf buffer, not at the SRAM: placed at the SRAM in pass3-160, it
+# drew the parent net up to 80 um out, and the north SRAMs were clocked 80 ps after the mean of
+# the flops (121 ps of slew on the parent). Its own net, one pin on a strong buffer, takes the
+# distance instead.
 set post_cts_index 0
 foreach entry $::woodlark_sram_clocks {
   lassign $entry name root_name
@@ -94,8 +97,8 @@ foreach entry $::woodlark_sram_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
   set width [[$leaf_buffer getMaster] getWidth]
-  set height [[$leaf_buffer getMaster] getHeight]
-  $buffer setLocation [expr {[[$pin getBBox] xMin] - 4 * $width}] [expr {$py - $height / 2}]
+  lassign [$leaf_buffer getLocation] lx ly
+  $buffer setLocation [expr {$lx + $width}] $ly
   $buffer setPlacementStatus PLACED
   utl::info FLW 975 "post_cts: $name clocked by sram_clkbuf_$post_cts_index ([[$leaf_buffer getMaster] getName]) from [$parent getName], beside leaf [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
   incr post_cts_index
@@ -108,7 +111,11 @@ source $::env(WOODLARK_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+source $::env(WOODLARK_FLOW)/clock_balance.tcl
 
+# Slew and capacitance first: the flow repairs them only in placement, and cells have moved since.
+# scan_en reached the SE pins with up to 0.447 ns at sign-off in pass3-160.
+repair_design_helper
 repair_timing_helper
 
 set post_cts_result [catch { detailed_placement } post_cts_message]

@@ -1,0 +1,114 @@
+# Clock tree hook: one delay stage on the earliest clk leaves
+#
+# The tree builder left clk's register pins spread over 100 ps at SS in pass3-160 (373.6 to
+# 473.6 ps extracted, mean 431): the leaves nearest the root at the south pin came 40 to 60 ps
+# early. Each leaf net whose latest pin is more than CLOCK_BALANCE_PS ahead of the mean gets one
+# buffer of its driver's master between the driver and its pins, which delays the whole leaf by
+# about one stage and leaves its slew as it was. Latencies are placement estimates at the slow
+# corner, which see a narrower early tail than extraction does (40 ps below the mean on
+# pass3-160's tree, 8 leaves over 30 ps), so the step is a small one. The flow's SDC must be
+# loaded with propagated clocks.
+
+proc clock_balance_latencies {clock_name corner} {
+  set clock [sta::find_clock $clock_name]
+  set times [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock $clock_name] {
+    if {[string match ICG* [[[$pin instance] cell] name]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> path_corner name edge kind]} {
+          continue
+        }
+        if {$path_corner ne $corner || $name ne $clock_name || $edge ne "^"} {
+          continue
+        }
+        set latency [expr {1e12 * ([$path arrival] - [$clock time rise])}]
+        set key [get_full_name $pin]
+        if {![dict exists $times $key] || $latency > [dict get $times $key]} {
+          dict set times $key [list $latency [get_full_name [$pin net]]]
+        }
+      }
+      $paths finish
+    }
+  }
+  return $times
+}
+
+proc clock_balance_summary {times} {
+  set low ""
+  set high ""
+  set sum 0.0
+  dict for {pin entry} $times {
+    set latency [lindex $entry 0]
+    if {$low eq "" || $latency < $low} { set low $latency }
+    if {$high eq "" || $latency > $high} { set high $latency }
+    set sum [expr {$sum + $latency}]
+  }
+  return [list $low $high [expr {$sum / max(1, [dict size $times])}]]
+}
+
+proc clock_balance {clock_name corner margin_ps} {
+  set block [ord::get_db_block]
+  sta::find_timing
+  set times [clock_balance_latencies $clock_name $corner]
+  if {![dict size $times]} {
+    utl::error FLW 940 "clock_balance: no latency for $clock_name at $corner"
+  }
+  lassign [clock_balance_summary $times] low high mean
+  utl::info FLW 941 [format "clock_balance: before, %d pins, %.1f to %.1f ps, mean %.1f ps" \
+    [dict size $times] $low $high $mean]
+
+  # Latest pin of each leaf net
+  set leaves [dict create]
+  dict for {pin entry} $times {
+    lassign $entry latency net
+    if {![dict exists $leaves $net] || $latency > [dict get $leaves $net]} {
+      dict set leaves $net $latency
+    }
+  }
+  set count 0
+  dict for {net_name latest} $leaves {
+    if {$latest >= $mean - $margin_ps} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 942 "clock_balance: leaf net $net_name not in the database"
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -net $net_name -buffer_cell $master \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbal_$count -net_name clkbal_net_$count
+    foreach name [list $net_name clkbal_net_$count] {
+      set inserted [$block findNet $name]
+      if {$inserted ne "NULL"} {
+        $inserted setSigType CLOCK
+      }
+    }
+    incr count
+  }
+  estimate_parasitics -placement
+  sta::find_timing
+  lassign [clock_balance_summary [clock_balance_latencies $clock_name $corner]] low high mean
+  utl::info FLW 943 [format "clock_balance: %d leaves delayed by one stage; after, %.1f to %.1f ps, mean %.1f ps" \
+    $count $low $high $mean]
+}
+
+set clock_balance_ps [expr {[info exists ::env(CLOCK_BALANCE_PS)] ? $::env(CLOCK_BALANCE_PS) : 25}]
+clock_balance clk slow $clock_balance_ps

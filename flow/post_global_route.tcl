@@ -1,0 +1,39 @@
+# Global route hook, after: repair on global-route parasitics, then a fresh global route
+#
+# The stock repair after global route runs inside the router's incremental mode, which stopped
+# pass2-160 twice with GRT-0229, so the flow skips it (SKIP_INCREMENTAL_REPAIR). Without any
+# repair here, pass3-160 lost 90 ps of setup between the clock tree's placement estimate and
+# global route, and kept it to the end (-88 ps at global route, -92 ps extracted). So the repair
+# runs here on the global routes, the cells are legalized, and every net is routed again from
+# scratch, with new pin access for the moved cells. The guides are then written again.
+
+proc post_grt_report {label} {
+  puts "post_grt: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+estimate_parasitics -global_routing
+post_grt_report "before repair"
+
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper
+
+set post_grt_result [catch { detailed_placement } post_grt_message]
+if {$post_grt_result != 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+  error "Detailed placement failed after the repair on global routes: $post_grt_message"
+}
+check_placement -verbose
+
+grt::clear_route_guides
+log_cmd pin_access
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+estimate_parasitics -global_routing
+post_grt_report "after repair and a fresh global route"
+write_guides $::env(RESULTS_DIR)/route.guide

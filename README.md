@@ -87,7 +87,7 @@ runs/signoff.rst gives the figures. The main ones:
 - Not built yet: LEF and Liberty views.
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
-  ports in every run, but the deadlock is shown only by the model and a unit test.
+  ports in every run, but the deadlock is shown only by the message model.
 - Flat timing across a hierarchy does not apply: the block is one flat level, so its sign-off
   timing is the whole of it.
 
