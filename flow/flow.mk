@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(FLOW_EXTRA_CONFIG),FLOW_EXTRA_CONFIG=$(abspath $(FLOW_EXTRA_CONFIG)))
 
-.PHONY: place-report synth floorplan place place-gp cts grt route eco finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
+.PHONY: place-report synth floorplan place place-gp cts grt route eco scan-out-names finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
 
 # Stages; each starts from the database that the previous one saved
 synth:
@@ -50,6 +50,12 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	grep -q '^eco: done' $(ECO_LOG)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Net names of the scan output buffers on a final database made before the fix in
+# flow/scan_ports.tcl (pass4-160); a database from the current flow needs nothing here.
+scan-out-names:
+	$(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/scan_out_names.tcl RUN_LOG_NAME_STEM=6_scan_out_names
+	grep -q '^scan_out_names: done' $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/6_scan_out_names.log
 
 # Fill, final report, netlist and GDS
 finish:

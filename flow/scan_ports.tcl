@@ -41,11 +41,15 @@ foreach bterm [$::scan_ports_block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    # The port moves to the new net, the old one keeps QN and its functional loads
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    # QN and its functional loads move to the new net, so that the port's net keeps the port's
+    # name. Moving the port instead left a net named scan_out[i] off the port, and the netlist
+    # written from the database then joined it to the port (pass4-160).
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   scan_ports_place $buffer $bterm
   incr scan_ports_count

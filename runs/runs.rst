@@ -44,10 +44,15 @@ pass3-160   dbf4499  global     -88.1     -7,300.9  -44.6      0                
                      route                                                       global route
 pass3-160   dbf4499  final,     -92.0     -2,886.4  -22.8      0         71      35,209 um2, 50%,
                      extracted                                                   GDS written
+pass4-160   fc06d28  clock tree +0.03     0         +5.0                         6,068 hold buffers
+pass4-160   fc06d28  global     -27.8     -662.0    -16.8      0                 after repair and a
+                     route                                                       fresh global route
+pass4-160   fc06d28  final,     -54.6     -232.2    -9.3       0         0       50.56%, GDS
+                     extracted                                                   written
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
-pass3-160.rst and signoff.rst.
+pass3-160.rst, pass4-160.rst and signoff.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a
