@@ -2,8 +2,9 @@
 #
 # There the port scan_out[i] hung on scan_out_chain_i while the last flop's QN net kept the name
 # scan_out[i], and write_verilog then tied that net to the port as well (two drivers, and a loop
-# through the buffer). The two nets swap names here, which gives the names that scan_ports.tcl
-# now makes. Connections, placement and wires are not touched.
+# through the buffer). The two nets swap names here, and a QN segment that kept the old name gets
+# a new one, so that only the port's net carries the port's name, as scan_ports.tcl now ensures.
+# Connections, placement and wires are not touched.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -28,6 +29,14 @@ for {set index 0} {$index < 16} {incr index} {
   $port_net rename "scan_out\[$index\]"
   $qn_net rename "scan_out_chain_$index"
   incr renamed
+}
+# Repair buffers on the long QN nets split them, and the segment nearest the flop kept the old
+# name as well
+foreach net [$block getNets] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$net getName] -> index] && ![llength [$net getBTerms]]} {
+    $net rename "scan_out_q_$index"
+    incr renamed
+  }
 }
 utl::info FLW 952 "scan_out_names: $renamed scan output nets renamed"
 

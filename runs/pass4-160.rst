@@ -44,6 +44,11 @@ the last flop's QN net under the name ``scan_out[i]``, and the netlist written f
 joined that net to the port as well. The database itself was connected correctly. The run was
 stopped, ``make scan-out-names`` (flow/scan_out_names.tcl) swapped the two nets' names on the
 final database and wrote its DEF and netlist again, and the whole sign-off run was started anew.
+That run still found 10 loops: where repair had buffered a long QN net, the segment at the flop
+had kept the name ``scan_out[i]`` too. A second version of the step renames those segments as
+well (20 nets in all), and structure, equivalence and the RTL comparison were run again on the
+result (runs/signoff.rst). The project's scan shift simulation failed 10 chains on the netlist
+before the second renaming, which is the same fault seen from the netlist side.
 scan_ports.tcl now makes those names itself, so a rebuild does not need the step. Connections,
 placement, wires and the GDS are unchanged by it.
 
