@@ -1,49 +1,58 @@
-Sign-off of pass3-160
+Sign-off of pass4-160
 =====================
 
-``signoff run signoff/woodlark_iob.toml -j 12 --record`` (signoff 1.6d, patience 4) on the GDS,
-final database and netlists of pass3-160 (RTL eb28ab5, flow and bench as at commit dbf4499).
-Every miss is listed in signoff/pending with its cause.
+``signoff run signoff/woodlark_iob.toml -j 14 --record`` (signoff 1.6d, patience 4) on the GDS,
+final database and netlists of pass4-160 (RTL eb28ab5, flow fc06d28), after the first renaming of
+the scan output nets (runs/pass4-160.rst). Its figures are in runs/signoff.csv. Structure,
+equivalence and the RTL comparison were run again with ``--only`` on the database after the second
+renaming, and those results stand for the three checks. Every miss is listed in signoff/pending
+with its cause.
 
 ============ ======== ==========================================================================
 Check        Result   Figures and causes
 ============ ======== ==========================================================================
 lock         pass
 design       pass
-bench        pass     16 of 16 items, sustained 992 permille
+bench        pass     16 of 16 items
 coverage     pass
-mutants      pass     survivors: regs.v:77 (read wait) and wr_buffer.v:224 (parked-flag index)
-gatesim      fail     synthesized netlist 12 of 12 runs pass from every start; the final netlist
-                      fails from random starts because the bench counted scan_out as an output
-                      that must idle in reset (bench fixed afterwards, not run again)
+mutants      pass     all 29 of 30 (survivor regs.v:77), control 18 of 20 (line_split.v:125,
+                      order_sb.v:703)
+gatesim      pass     every run on the synthesized and final netlists, from every start; the
+                      whole run failed only the pending row that pass3-160 had left
 size         pass
-equiv        pass     with scan_en = 0, scan_out not compared
-rtl          pass     with scan_en = 0
-structure    fail     197 constant outputs and 161 unread inputs not yet listed under [[allow]]
+structure    open     whole run: 10 loops and 10 fighting drivers at the scan outputs (names);
+                      after the second renaming only NS tied and TD unread remain, both pending
+equiv        pass     after the second renaming (whole run: 368 registers, from the names)
+rtl          pass     after the second renaming (whole run: failed on the same loops)
 crossings    pass
 placement    pass
 grid         pass
-lvs          fail     6 shorts, left by detailed routing's 71 violations; SRAMs are black boxes
-                      and the kit has no LVS deck (sign-off traced metal to the cells' pins)
-drc          fail     M4.AUX.3 (2), M4.S.2 (2), M5.W.3 (26), M7.W.2 (116) on 146 of 726 windows
+macros       pass
+power        pass     162.1 mW on the workload's power window
+ir           fail     13.9% VDD, 14.5% VSS at cpl_buffer.beat_bank[0].ram_low (limit 2.4%)
+lvs          pass     whole run failed only the stale pending row for pass3-160's shorts
+drc          pass     whole run failed only the stale pending row for pass3-160's markers
 antenna      n/a      the kit has no antenna rules
 parasitics   pass
 corners      pass
-slack        fail     setup -92.0 ps at SS (85 endpoints, TNS -2.886 ns); hold -25.0 ps at FF
-                      (263 endpoints, write buffer SRAM inputs) and -23.1 ps at SS on scan_in[11]
-electrical   fail     slew on the scan enable network up to 0.447 ns (276 pins at SS); 8 scan
-                      ports without a port buffer
+slack        fail     setup -54.6 ps at SS (5 endpoints, TNS -0.232 ns, order_sb.rsp_retry to
+                      order_sb.ev_retry); hold -20.5 ps at FF (29 endpoints, scan_in[6] to a
+                      cpl_buffer SI) and -8.3 ps at SS
+electrical   fail     slew: 22 pins at SS over 0.32 ns, worst 0.350 ns on functional nets;
+                      port buffers pass
 ============ ======== ==========================================================================
 
-In the checks that ended later, exceptions, constrained and sdc passed, and clocks failed on one
-port register: ``tlp_rx.capture_dwen[4]`` is clocked 50.4 ps before the mean of the clk port
-registers at SS, against 50 ps.
+The checks that the pending file of pass3-160 still named but that now pass (gatesim on the final
+netlist, lvs shorts, drc rules, port buffers) each failed in the whole run with "nothing fails
+under the pending row", because a stale row is itself a miss. Those rows are removed.
 
-The flow's own final report gave the same setup and hold figures (-92.03 and -22.82 ps), so the
-flow's timing can be trusted for the next pass. 
+The virus IR map of this run is runs/ir_map.png (``make ir-map``).
 
-The run was stopped after 72 minutes, while the routing check was still working through its tiles
-and before power, ir, goals and record had reported. Those checks were not judged on pass3-160,
-runs/signoff.csv was not written, and the virus IR map (``make ir-map``) could not be drawn. The
-next whole run should start as soon as the routed database exists, with routing, power and ir
-given their own ``--only`` run if time is short.
+Pass3-160
+---------
+
+The whole run on pass3-160 was stopped after 72 minutes, before routing, power, ir, goals and
+record had reported. Routing, power and ir were then run alone on it (``--only``): power 162.1 mW,
+ir 69.0% VDD and 67.5% VSS (worst at the south-row SRAMs, whose supply stacks had fourteen cut
+columns), and routing failed on the 71 violations that its capped detailed route had left. The
+other figures of that run are in runs/pass3-160.rst.

@@ -6,45 +6,45 @@ them into the mesh as CHI WriteUnique and ReadOnce requests with ordered write o
 returns read completions in request order. It is one flat block, `woodlark_iob`, in ASAP7 at
 1.0 GHz, with ten SRAMs (write buffer, write table, completion buffer and completion table).
 
-![Routed design, run pass3-160](runs/layout.png)
+![Routed design, run pass4-160](runs/layout.png)
 
-The picture is the routed design of run pass3-160: write buffer and table in the north row,
+The picture is the routed design of run pass4-160: write buffer and table in the north row,
 completion buffer and table in the south row, SRAM pins facing west, TLP pins on the west edge
 and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns are the
 M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**. Pass3-160 took the RTL of commit eb28ab5 from synthesis to a
-routed database and GDS with the flow of commit dbf4499. Detailed routing stopped after its
-capped three iterations with 71 violations, setup misses by 92.0 ps at SS and hold by 22.8 ps at
-FF on extracted parasitics, and no repair after routing has run yet. runs/pass3-160.rst has the
-figures and causes, and the sign-off run on this pass is recorded in runs/signoff.rst.
+The design is **not signed off**. Pass4-160 took the RTL of commit eb28ab5 to a routed database
+and GDS with the flow of commit fc06d28, and detailed routing ended with no violation. The whole
+sign-off run on it (runs/signoff.rst, runs/signoff.csv) leaves setup short by 54.6 ps at SS on 5
+endpoints, hold short by 20.5 ps at FF on 29, 22 pins over the slew limit, and static IR drop at
+13.9% (VDD) and 14.5% (VSS) against 2.4%. runs/pass4-160.rst has the figures and causes.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 12 of 12 pass | function-4 (3318652) |
-| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 85 cycles | function-4 (3318652), workload run |
+| Testbench, all runs | pass | 16 of 16 items pass in sign-off's bench check | pass4-160 sign-off (fb8429c) |
+| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 85 cycles | function-4 (3318652), workload run; again in the sign-off run's activity run |
 | Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | function-4 (3318652) |
 | Line and branch coverage | 90% | 99.6% / 99.6% | function-4 (3318652) |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77) |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run |
 | Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | function-4 (3318652), np_descriptors run |
-| Synthesized cells | at most 144,000 (1.5 x 96,000) | 143,619 (sign-off's size check passes) | pass3-160 (eb28ab5 RTL) |
-| Placed instances | about 48,000 | 157,051 after routing, fill aside (missed, see Open items) | pass3-160 (dbf4499), layout picture |
-| Scan chains | 16, one clock each | 15 on clk (1,711 or 1,712 flops), 1 on hclk (363); `make check-chains` passes on the routed database | pass3-160 (dbf4499) |
-| Setup WNS at SS, func | 0 | -92.0 ps, TNS -2,886 ps (flow's final report, extracted) | pass3-160 (dbf4499) |
-| Hold at FF, func | 0 | -22.8 ps, TNS -1,020 ps (flow's final report, extracted) | pass3-160 (dbf4499) |
-| Global route overflow | 0 | 0 (22.3% of M2 to M7 used) | pass3-160 (dbf4499) |
-| Detailed route violations | 0 | 71 after the third (last allowed) iteration | pass3-160 (dbf4499) |
-| Antennas | 0 | 0 nets (flow's check after detailed route) | pass3-160 (dbf4499) |
+| Synthesized cells | at most 144,000 (1.5 x 96,000) | 143,619 (sign-off's size check passes) | pass3-160 (eb28ab5 RTL), used again in pass4-160 |
+| Placed instances | about 48,000 | 152,761 standard cells after routing, fill aside (missed, see Open items) | pass4-160 (fc06d28), `make check-routed` |
+| Scan chains | 16, one clock each | 15 on clk (1,711 or 1,712 flops), 1 on hclk (363); `make check-chains` passes on the routed database | pass4-160 (fc06d28) |
+| Setup WNS at SS, func | 0 | -54.6 ps, TNS -232 ps, 5 endpoints (sign-off, extracted) | pass4-160 (fc06d28) |
+| Hold at FF, func | 0 | -20.5 ps, 29 endpoints (sign-off, extracted) | pass4-160 (fc06d28) |
+| Global route overflow | 0 | 0 (22.0% of M2 to M7 used) | pass4-160 (fc06d28) |
+| Detailed route violations | 0 | 0 after seven iterations | pass4-160 (fc06d28) |
+| DRC and LVS | stock block's classes only | both pass in sign-off | pass4-160 (fc06d28) |
 | clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/ |
-| SLVT share | at most 35% | 5.52% of 151,477 cells (`make check-routed`) | pass3-160 (dbf4499) |
-| Utilization, aspect | 52%, 1.5 | 50.41% of the core (`make check-routed`), die 217.566 x 326.43 um (1.5004) | pass3-160 (dbf4499) |
-| Routing M1 to M7, power M8 and M9, M7 channels | | routed so; M7 carries 862 signal wires | pass3-160 (dbf4499), layout picture |
-| Static IR drop at virus power | 2.4% | not run | |
-| clk skew | 80 ps | 139.2 ps slow and 121.8 ps fast, extracted; the latest pin is a north-row SRAM | pass3-160 (dbf4499), `make check-skew` |
-| Scan shift through every chain | pass | 16 chains, 1,776 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass3-160 (dbf4499) |
+| SLVT share | at most 35% | 5.52% of 152,761 cells (`make check-routed`) | pass4-160 (fc06d28) |
+| Utilization, aspect | 52%, 1.5 | 50.56% of the core (`make check-routed`), die 217.566 x 326.43 um (1.5004) | pass4-160 (fc06d28) |
+| Routing M1 to M7, power M8 and M9, M7 channels | | routed so; sign-off's routing check in runs/signoff.rst | pass4-160 (fc06d28), layout picture |
+| Static IR drop at virus power | 2.4% | 13.9% VDD, 14.5% VSS, worst at a south-row SRAM; worst cell 12.1% (estimates, SRAM powers assumed) | pass4-160 sign-off, `make ir-map` (runs/ir_map.png) |
+| clk skew | 80 ps | 140.4 ps slow and 127.7 ps fast, extracted; the latest pin is a north-row SRAM | pass4-160 (fc06d28), `make check-skew` |
+| Scan shift through every chain | pass | 16 chains, 1,776 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass4-160 (fb8429c) |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
@@ -58,36 +58,56 @@ utilization this RTL gives a die of 217.566 x 326.43 um (core 215.41 x 324.27 um
 
 ## Open items
 
-Every miss of the sign-off run on pass3-160 is listed in signoff/pending with its cause, and
+Every miss of the sign-off run on pass4-160 is listed in signoff/pending with its cause, and
 runs/signoff.rst gives the figures. The main ones:
 
-- Timing: setup misses by 92 ps at SS on a high-fanout select in `chi_issue`, and hold by 25 ps
-  at FF on the write buffer SRAM inputs, because the flow repairs nothing after global route
-  (the repair stopped with GRT-0229 in pass2-160). The ECO stage (`make eco`) stopped with
-  RSZ-0074 in its first try and is not part of `make signoff` yet.
-- Detailed routing was capped at three iterations and left 71 violations, which show as 6 LVS
-  shorts. The third iteration took 3.6 minutes, so the cap can be raised.
-- DRC: 146 markers in four rules, the M7 ones under the M9 straps, not yet traced.
-- clk skew is 139.2 ps slow and 121.8 ps fast on extracted parasitics against 80 ps
-  (`make check-skew`). The latest pin is a north-row SRAM, which is fed from a level-7 tree net
-  through its own buffer; the row needs a branch of its own.
-- The scan enable network has up to 0.447 ns of slew, and the scan ports have no port buffers.
-- 197 constant outputs and 161 unread inputs still need [[allow]] entries with their reasons.
+- Static IR drop is 13.9% (VDD) and 14.5% (VSS) against 2.4%, worst at the south-row SRAMs, and
+  12.1% at the worst cell (runs/ir_map.png). The grid has M9 straps only in the columns between
+  the M7 channels and thin M8 straps (0.288 um every 12.42 um) that stop short of the SRAM rows,
+  and no M9 strap over the channels. A
+  candidate grid with wider M9, M9 pairs over the channels and M8 straps between the rails and
+  along the SRAM rows was tried on copies of the database with OpenROAD's own solver set up as
+  sign-off's: about 34 mV (4.9%) worst, 7.9 mV median, with the east strip (no stack beside the
+  last M7 channel) left over the limit. These are design estimates, not sign-off figures, and the
+  candidate is not in the flow yet.
+- Timing: setup misses by 54.6 ps at SS on 5 endpoints (a high-fanout retry flag in `order_sb`)
+  and hold by 20.5 ps at FF on 29 (a scan input into the completion buffer). The repair after
+  global route closed both on global-route parasitics, and the fresh global route and detailed
+  route took them back. The ECO stage (`make eco`) gets through its repair on pass3-160's
+  database but was not run on pass4-160 (its detailed route needs about 45 GB and most of an
+  hour), and it is not part of `make signoff`.
+- 22 pins are over the slew limit at SS (up to 0.350 ns against 0.32), on functional nets, after
+  the last repair.
+- clk skew is 140.4 ps slow and 127.7 ps fast against 80 ps (`make check-skew`). The latest pins
+  are the north-row SRAMs, whose own clock nets run up to 84 um from the nearest free leaf; the
+  row needs a branch of its own from higher in the tree.
+- Structure: `chi_txreq_flit[124]` (NS) is tied to 0, so every request goes out as Secure, and
+  TD (`tlp_rx_hdr[15]`) is never read; the specification decides neither. AT is ignored, so a
+  translation request would be served as a plain read.
 - Size: the synthesized netlist (143,619 cells) is about three times the planned size and 381
   cells under the ceiling of 144,000. runs/size.rst has the breakdown. Depth 160, the lowest that
   the specification allows, is used.
 - The completion buffer's SRAM address has the same kind of deep path as the write buffer's had.
-- Two mutants of the all-modules draw survive (an AHB read-wait value and a parked-flag index of
-  the write buffer).
+- Mutants: one survivor in the all-modules draw (`regs.v:77`, an AHB read-wait value that only
+  reloads `hrdata` between data phases, which the interface now leaves undefined) and two in the
+  control draw (`line_split.v:125` and `order_sb.v:703`), which are equivalent under the
+  interface's input rules as far as was reasoned. The scoreboard's bypass at `order_sb.v:711` is
+  unreachable, since a read's first allocation comes at least three cycles after its push.
 - The classification table gives no precedence for a request that both crosses 4 KB and has an
   address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
   bench run sends one.
-- Not judged yet: the routing, power, ir, goals and record checks of the whole run, which was
-  stopped before they reported (runs/signoff.rst), and with them the virus IR map.
-- Not built yet: LEF and Liberty views.
+- Bench gaps: the workload run does not fail below 980 by itself (only sign-off's goals check
+  judges it, and CI does not run it); the posted-flow assertion allows refusals once fewer than
+  16 write ring entries are free, where the review asks for none while the ring has room; the
+  release of a read within D + 2 cycles of a full ring's observation and the carry-register case
+  are hit only at random; RTL runs start from zeroed registers (random starts only in sign-off's
+  netlist runs); the reset is stepped against the configuration transfer but not the status
+  transfer; the first AHB access after `hresetn` accepts either outcome; the AHB master never
+  drives `ahb_hready` low and does not count wait states.
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
   ports in every run, but the deadlock is shown only by the message model.
+- Not built yet: LEF and Liberty views.
 - Flat timing across a hierarchy does not apply: the block is one flat level, so its sign-off
   timing is the whole of it.
 
@@ -113,6 +133,7 @@ runs/signoff.rst gives the figures. The main ones:
 | `make ir-map` | The virus IR map from the sign-off run's voltage files (runs/ir_map.png) |
 | `make layout-image`, `make congestion-image` | Pictures of the layout and of global route usage for runs/ |
 | `make model` | The two Murphi ordering models and their broken variants |
+| `make eco`, `make scan-out-names` | Repair and incremental route on the routed database; net names of the scan output buffers on a final database made before their fix |
 | `make signoff` | Every stage from a clean checkout to GDS, then the whole sign-off run |
 
 The four-state, scan chain, shift, skew, routed-design and IR map checks each have a `-bad` twin
