@@ -40,13 +40,21 @@ slack        fail     setup -54.6 ps at SS (5 endpoints, TNS -0.232 ns, order_sb
                       cpl_buffer SI) and -8.3 ps at SS
 electrical   fail     slew: 22 pins at SS over 0.32 ns, worst 0.350 ns on functional nets;
                       port buffers pass
+routing      pass     every net routed, the technology LEF's rules hold
+clocks       pass     whole run failed only the stale pending row for port skew
+sdc          pass
+constrained  pass
+exceptions   pass
+goals        pass     sustained 992 permille
+record       pass     runs/signoff.csv written; whole run failed only the stale pending row
 ============ ======== ==========================================================================
 
 The checks that the pending file of pass3-160 still named but that now pass (gatesim on the final
-netlist, lvs shorts, drc rules, port buffers) each failed in the whole run with "nothing fails
+netlist, lvs shorts, drc rules, port buffers, clocks' port skew, record) each failed in the whole run with "nothing fails
 under the pending row", because a stale row is itself a miss. Those rows are removed.
 
-The virus IR map of this run is runs/ir_map.png (``make ir-map``).
+The verdict line was ``SIGNOFF FAIL`` (18 passed; failed: gatesim, equiv, rtl, structure, ir, drc,
+lvs, clocks, electrical, record; open: slack). The run took 67 minutes on 14 cores. The virus IR map of this run is runs/ir_map.png (``make ir-map``).
 
 Pass3-160
 ---------

@@ -17,7 +17,8 @@ M7 channels left to the top level.
 
 The design is **not signed off**. Pass4-160 took the RTL of commit eb28ab5 to a routed database
 and GDS with the flow of commit fc06d28, and detailed routing ended with no violation. The whole
-sign-off run on it (runs/signoff.rst, runs/signoff.csv) leaves setup short by 54.6 ps at SS on 5
+sign-off run on it (runs/signoff.rst, runs/signoff.csv) passes routing, DRC, LVS, clocks,
+constraints, power, bench, coverage and mutants, and leaves setup short by 54.6 ps at SS on 5
 endpoints, hold short by 20.5 ps at FF on 29, 22 pins over the slew limit, and static IR drop at
 13.9% (VDD) and 14.5% (VSS) against 2.4%. runs/pass4-160.rst has the figures and causes.
 
@@ -41,7 +42,7 @@ endpoints, hold short by 20.5 ps at FF on 29, 22 pins over the slew limit, and s
 | clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/ |
 | SLVT share | at most 35% | 5.52% of 152,761 cells (`make check-routed`) | pass4-160 (fc06d28) |
 | Utilization, aspect | 52%, 1.5 | 50.56% of the core (`make check-routed`), die 217.566 x 326.43 um (1.5004) | pass4-160 (fc06d28) |
-| Routing M1 to M7, power M8 and M9, M7 channels | | routed so; sign-off's routing check in runs/signoff.rst | pass4-160 (fc06d28), layout picture |
+| Routing M1 to M7, power M8 and M9, M7 channels | | routed so; sign-off's routing check passes | pass4-160 (fc06d28), layout picture |
 | Static IR drop at virus power | 2.4% | 13.9% VDD, 14.5% VSS, worst at a south-row SRAM; worst cell 12.1% (estimates, SRAM powers assumed) | pass4-160 sign-off, `make ir-map` (runs/ir_map.png) |
 | clk skew | 80 ps | 140.4 ps slow and 127.7 ps fast, extracted; the latest pin is a north-row SRAM | pass4-160 (fc06d28), `make check-skew` |
 | Scan shift through every chain | pass | 16 chains, 1,776 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass4-160 (fb8429c) |
@@ -63,13 +64,12 @@ runs/signoff.rst gives the figures. The main ones:
 
 - Static IR drop is 13.9% (VDD) and 14.5% (VSS) against 2.4%, worst at the south-row SRAMs, and
   12.1% at the worst cell (runs/ir_map.png). The grid has M9 straps only in the columns between
-  the M7 channels and thin M8 straps (0.288 um every 12.42 um) that stop short of the SRAM rows,
-  and no M9 strap over the channels. A
-  candidate grid with wider M9, M9 pairs over the channels and M8 straps between the rails and
-  along the SRAM rows was tried on copies of the database with OpenROAD's own solver set up as
-  sign-off's: about 34 mV (4.9%) worst, 7.9 mV median, with the east strip (no stack beside the
-  last M7 channel) left over the limit. These are design estimates, not sign-off figures, and the
-  candidate is not in the flow yet.
+  the M7 channels, none over the channels, and thin M8 straps (0.288 um every 12.42 um) that stop
+  short of the SRAM rows. A candidate grid with wider M9, M9 pairs over the channels and M8 straps
+  between the rails and along the SRAM rows was tried on copies of the database with OpenROAD's
+  own solver set up as sign-off's: about 34 mV (4.9%) worst and 7.9 mV median, with the east
+  strip (no stack beside the last M7 channel) still over the limit. These are design estimates,
+  not sign-off figures, and the candidate is not in the flow yet.
 - Timing: setup misses by 54.6 ps at SS on 5 endpoints (a high-fanout retry flag in `order_sb`)
   and hold by 20.5 ps at FF on 29 (a scan input into the completion buffer). The repair after
   global route closed both on global-route parasitics, and the fresh global route and detailed
