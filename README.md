@@ -24,7 +24,7 @@ endpoints, hold short by 20.5 ps at FF on 29, 22 pins over the slew limit, and s
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 16 of 16 items pass in sign-off's bench check | pass4-160 sign-off (fb8429c) |
+| Testbench, all runs | pass | 16 of 16 items pass in sign-off's bench check | pass4-160 sign-off run (bench of adc5635) |
 | Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 85 cycles | function-4 (3318652), workload run; again in the sign-off run's activity run |
 | Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | function-4 (3318652) |
 | Line and branch coverage | 90% | 99.6% / 99.6% | function-4 (3318652) |
