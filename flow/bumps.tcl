@@ -29,6 +29,22 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# A pad touches each strap under it along its whole 16 um, so each strap gets
+# BUMP_FEEDS points spread over the pad, 0.8 um in from its edges. A single
+# point at the pad's centre overstated the drop in the straps near every pad.
+proc feed_rows {y} {
+  set feeds $::env(BUMP_FEEDS)
+  set half_pad [expr {$::env(BUMP_PAD_UM) / 2.0}]
+  if {$feeds == 1} {
+    return [list $y]
+  }
+  set rows {}
+  for {set k 0} {$k < $feeds} {incr k} {
+    lappend rows [expr {$y - $half_pad + 0.8 + $k * (2 * $half_pad - 1.6) / ($feeds - 1)}]
+  }
+  return $rows
+}
+
 set sources {VDD {} VSS {}}
 set pads 0
 for {set column 0} {$bump_origin + $column * $bump_pitch + $half_pad <= $die_width} {incr column} {
@@ -42,7 +58,9 @@ for {set column 0} {$bump_origin + $column * $bump_pitch + $half_pad <= $die_wid
       if {$x2 <= $x - $half_pad || $x1 >= $x + $half_pad || $y1 > $y || $y2 < $y} {
         continue
       }
-      dict lappend sources $net_name [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2}] $y]
+      foreach feed_y [feed_rows $y] {
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2}] $feed_y]
+      }
       incr fed
     }
     if {$fed == 0} {

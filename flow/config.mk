@@ -60,11 +60,12 @@ export MACRO_ROW_SOUTH    = cpl_table* cpl_buffer*
 
 # Power grid and M7 channels
 export STRAP_PITCH_UM        = 25.0
-export STRAP_WIDTH_UM        = 1.6
-export STRAP_PAIR_SPACING_UM = 2.4
+export STRAP_WIDTH_UM        = 1.8
+export STRAP_PAIR_SPACING_UM = 2.2
 export BUMP_PITCH_UM         = 50.0
 export BUMP_ORIGIN_UM        = 25.0
 export BUMP_PAD_UM           = 16.0
+export BUMP_FEEDS            = 5
 export M7_CHANNEL_SHARE      = 0.3334
 
 # Pins
@@ -93,6 +94,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/pre_global_route.tcl
 # global route repairs on the global routes instead and routes every net again from scratch.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/post_global_route.tcl
+# Repair margins in that hook, in ps and percent
+export GRT_SETUP_MARGIN        = 30
+export GRT_HOLD_MARGIN         = 20
+export GRT_SLEW_MARGIN         = 15
 
 # Detailed route: the first iteration takes about 25 minutes on 8 threads and the third under 4
 # (pass3-160, 71 violations left after three), so the router may go on to ten iterations; it

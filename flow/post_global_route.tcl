@@ -18,9 +18,12 @@ proc post_grt_report {label} {
 estimate_parasitics -global_routing
 post_grt_report "before repair"
 
-repair_design_helper
+# Margins above the flow's own, since the fresh global route and extraction
+# cost pass4-160 55 ps of setup and 25 ps of hold (and 22 slew misses) after
+# this repair had closed both on global-route parasitics.
+log_cmd repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 estimate_parasitics -global_routing
-repair_timing_helper
+log_cmd repair_timing -verbose -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
 
 set post_grt_result [catch { detailed_placement } post_grt_message]
 if {$post_grt_result != 0} {

@@ -1,91 +1,201 @@
-# M8 straps, then the bump feed points
+# M8 along the SRAM rows, then the bump feed points
 
-# M8 runs parallel to the rails. pdngen treats every rail under an M8 strap
-# as cut off from M9 (PDN-0179), so the M8 straps are drawn here instead.
-# Each strap is narrow and centred on a rail of its own net, where it joins
-# the M2 to M9 stack of that rail under every M9 strap of its net and keeps
-# clear of the stacks of the other net's rails 0.27 um away. VDD rails lie
-# 0.27 um above the VSS rails, which start at the core's bottom edge. The
-# straps stop at the SRAM keep-out, since the M4 supply pins of the SRAMs
-# follow another pitch and the channels between them have no rails.
+# Over the macros the M4 supply pins alternate VSS and VDD every 0.384 um. An
+# M8 strap runs along each pin row, on its own net, from the west end of the
+# macro row to the east end, and merges with the stack pads of that net where
+# an M9 strap crosses the macro. M9 straps that cross the row without a stack
+# (in the gaps between macros) get an M8 to M9 via of the kind pdngen drew for
+# the core straps. Straps of the two nets are 0.384 um apart, so each is held
+# to 0.3 um.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set core [$block getCoreArea]
 set m8 [$tech findLayer M8]
-set m8_width [ord::microns_to_dbu 0.288]
-set rail_pair [ord::microns_to_dbu 0.54]
-set m8_pitch [expr {23 * $rail_pair}]
-set sram_margin [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set strap_width [ord::microns_to_dbu 0.3]
+set reach [ord::microns_to_dbu [expr {$::env(MACRO_CHANNEL_UM) / 2}]]
 
-set srams {}
+# Macro spans, merged across the gaps between neighbours
+set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend srams [list [expr {[$box xMin] - $sram_margin}] [$box yMin] \
-      [expr {[$box xMax] + $sram_margin}] [$box yMax]]
+    lappend macros [list [$box yMin] [$box yMax] [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
   }
 }
 
-# A segment is kept only where it crosses an M9 strap of its own net
-set swires {}
+# Pin rows of each net, from the macros' own pins
+set pin_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set origin_y [lindex [$inst getOrigin] 1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set center [expr {$origin_y + ([$geometry yMin] + [$geometry yMax]) / 2}]
+        dict set pin_rows $center [$net getName]
+      }
+    }
+  }
+}
+
+# Existing vias of each net, by position, so that stacks are not doubled
 set m9_straps {VDD {} VSS {}}
+set via_sites {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getTopLayer] getName] eq "M9"} {
+          dict lappend via_sites "$net_name [expr {([$box yMin] + [$box yMax]) / 2}]" [list [$box xMin] [$box xMax]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M9"} {
         dict lappend m9_straps $net_name [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M9"} {
+          dict lappend m9_straps $net_name [list [$box xMin] [$box xMax]]
+        }
       }
     }
   }
   dict set swires $net_name [odb::dbSWire_create $net ROUTED]
 }
 
-set segments 0
-for {set y [expr {[$core yMin] + $rail_pair / 2}]} {$y + $rail_pair / 2 < [$core yMax]} {incr y $m8_pitch} {
-  foreach {net_name center} [list VDD $y VSS [expr {$y + 3 * $rail_pair / 2}]] {
-    set y1 [expr {$center - $m8_width / 2}]
-    set y2 [expr {$center + $m8_width / 2}]
-    if {$y2 > [$core yMax]} {
-      continue
-    }
-
-    # Free spans of the core along this strap
-    set spans [list [list [$core xMin] [$core xMax]]]
-    foreach sram $srams {
-      lassign $sram sx1 sy1 sx2 sy2
-      if {$sy2 <= $y1 || $sy1 >= $y2} {
+# M8 of the core straps that reaches into the macro rows' ends
+set row_bottom [tcl::mathfunc::min {*}[lmap macro $macros {lindex $macro 0}]]
+set row_top [tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 1}]]
+set m8_shapes {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {"M8" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ne "M8"} {
         continue
       }
-      set cut {}
-      foreach span $spans {
-        lassign $span x1 x2
-        if {$sx1 > $x1} {
-          lappend cut [list $x1 [expr {min($x2, $sx1)}]]
-        }
-        if {$sx2 < $x2} {
-          lappend cut [list [expr {max($x1, $sx2)}] $x2]
-        }
-      }
-      set spans $cut
-    }
-
-    foreach span $spans {
-      lassign $span x1 x2
-      set crossings 0
-      foreach strap [dict get $m9_straps $net_name] {
-        lassign $strap strap_x1 strap_x2
-        if {$strap_x1 >= $x1 && $strap_x2 <= $x2} {
-          incr crossings
-        }
-      }
-      if {$crossings > 0} {
-        odb::dbSBox_create [dict get $swires $net_name] $m8 $x1 $y1 $x2 $y2 STRIPE
-        incr segments
+      if {[$box yMax] > $row_bottom - $strap_width && [$box yMin] < $row_top + $strap_width} {
+        dict lappend m8_shapes $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
 }
-utl::info FLW 921 "post_pdn: $segments M8 strap segments"
+set m8_spacing [ord::microns_to_dbu 0.04]
+
+# The core straps' M8 to M9 via, which fits inside a 0.3 um strap
+set via ""
+set strap_nm [expr {round($::env(STRAP_WIDTH_UM) * 1000)}]
+foreach block_via [$block getVias] {
+  if {[string match "via8_9_${strap_nm}_150_1_*" [$block_via getName]]} {
+    set via $block_via
+  }
+}
+if {$via eq ""} {
+  utl::error FLW 925 "post_pdn: no M8 to M9 via of the core straps"
+}
+
+set segments 0
+set vias 0
+dict for {center net_name} $pin_rows {
+  set spans {}
+  foreach macro [lsort -index 2 -integer $macros] {
+    lassign $macro y1 y2 x1 x2
+    if {$center < $y1 || $center > $y2} {
+      continue
+    }
+    if {[llength $spans] && [lindex $spans end 1] + $reach >= $x1} {
+      lset spans end 1 [expr {max([lindex $spans end 1], $x2)}]
+    } else {
+      lappend spans [list $x1 $x2]
+    }
+  }
+  set y1 [expr {$center - $strap_width / 2}]
+  set y2 [expr {$center + $strap_width / 2}]
+  foreach span $spans {
+    lassign $span x1 x2
+
+    # The strap ends at the row's outer macro edges. Carried on into the
+    # core, its ends met the core's M8 straps and vias in gaps and notches
+    # below the deck's spacing, edge length and cut rules (pass5 probe).
+    set x1 [expr {$x1 + $reach}]
+    set x2 [expr {$x2 - $reach}]
+
+    # Ends pulled back from the core's M8 where it comes closer than the
+    # spacing rule. This holds for the strap's own net too, since a narrow gap
+    # to a shape of the same net breaks the rule just as well (pass5 probe).
+    # Only a shape of the own net that overlaps the strap may stay. A pulled
+    # end can meet another shape, so the search repeats until the ends hold.
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach shape_net {VDD VSS} {
+        foreach shape [dict get $m8_shapes $shape_net] {
+          lassign $shape shape_x1 shape_y1 shape_x2 shape_y2
+          if {$shape_y2 + $m8_spacing <= $y1 || $shape_y1 - $m8_spacing >= $y2} {
+            continue
+          }
+          if {$shape_net eq $net_name && $shape_y2 > $y1 && $shape_y1 < $y2 \
+              && $shape_x2 > $x1 && $shape_x1 < $x2} {
+            continue
+          }
+          if {$shape_x2 + $m8_spacing > $x1 && $shape_x1 < $x1 + $reach} {
+            set x1 [expr {$shape_x2 + $m8_spacing}]
+            set moved 1
+          }
+          if {$shape_x1 - $m8_spacing < $x2 && $shape_x2 > $x2 - $reach} {
+            set x2 [expr {$shape_x1 - $m8_spacing}]
+            set moved 1
+          }
+        }
+      }
+    }
+    if {$x2 - $x1 < $reach} {
+      continue
+    }
+    odb::dbSBox_create [dict get $swires $net_name] $m8 $x1 $y1 $x2 $y2 STRIPE
+    incr segments
+    foreach strap [lsort -unique [dict get $m9_straps $net_name]] {
+      lassign $strap strap_x1 strap_x2
+      if {$strap_x1 < $x1 || $strap_x2 > $x2} {
+        continue
+      }
+      set taken 0
+      if {[dict exists $via_sites "$net_name $center"]} {
+        foreach site [dict get $via_sites "$net_name $center"] {
+          lassign $site site_x1 site_x2
+          if {$site_x2 > $strap_x1 && $site_x1 < $strap_x2} {
+            set taken 1
+            break
+          }
+        }
+      }
+      if {!$taken} {
+        odb::dbSBox_create [dict get $swires $net_name] $via \
+          [expr {($strap_x1 + $strap_x2) / 2}] $center STRIPE
+        incr vias
+      }
+    }
+  }
+}
+utl::info FLW 924 "post_pdn: $segments M8 segments on the macro rows, $vias added M8 to M9 vias"
 
 source $::env(WOODLARK_FLOW)/bumps.tcl

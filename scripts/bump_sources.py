@@ -43,6 +43,14 @@ def straps(centres, pitch, width, die_width):
     return sorted(found)
 
 
+def feed_rows(y, feeds):
+    """Points along a strap under one pad, spread over the pad as flow/bumps.tcl spreads them."""
+    if feeds == 1:
+        return [y]
+    half_pad = PAD_SIZE / 2
+    return [y - half_pad + 0.8 + k * (PAD_SIZE - 1.6) / (feeds - 1) for k in range(feeds)]
+
+
 def feed_points(width, height, args):
     half_pad = PAD_SIZE / 2
     reach = half_pad - args.strap_width / 2
@@ -68,7 +76,7 @@ def feed_points(width, height, args):
             under = [s for s in rails[net] if abs(s - x) <= reach + 1e-9]
             if not under:
                 sys.exit(f"error: the {net} pad at ({x:g}, {y:g}) um has no {net} strap under it")
-            points[net].extend((round(s, 3), round(y, 3)) for s in under)
+            points[net].extend((round(s, 3), round(row, 3)) for s in under for row in feed_rows(y, args.feeds))
 
     for net in points:
         if not points[net]:
@@ -96,14 +104,17 @@ def main():
     parser.add_argument("height", type=positive, help="die height in um")
     # M9 pattern of flow/pdn.tcl: VDD/VSS pairs repeated at the strap pitch
     parser.add_argument("--strap-pitch", type=positive, default=25.0, help="pitch of each pair in um")
-    parser.add_argument("--strap-width", type=positive, default=1.6, help="strap width in um")
-    parser.add_argument("--pair-spacing", type=positive, default=2.4,
+    parser.add_argument("--strap-width", type=positive, default=1.8, help="strap width in um")
+    parser.add_argument("--pair-spacing", type=positive, default=2.2,
                         help="gap from a VDD strap to its VSS strap in um")
     parser.add_argument("--pair-centres", type=centres, default=[-6.0, 2.0],
                         help="VDD strap centres of the pairs in one pitch, um from the die origin")
+    parser.add_argument("--feeds", type=int, default=5, help="feed points along each strap under a pad")
     parser.add_argument("--toml", help="rewrite the generated block of this configuration")
     args = parser.parse_args()
 
+    if args.feeds < 1:
+        parser.error("a strap needs at least one feed point under each pad")
     if args.strap_width >= PAD_SIZE:
         parser.error("a strap as wide as a pad cannot lie under it")
     if len(args.pair_centres) * 2 * args.strap_width + args.pair_spacing >= args.strap_pitch:
