@@ -5,6 +5,7 @@ CONFIG := signoff/woodlark_iob.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: test bench function early model signoff help fourstate fourstate-bad ir-map ir-map-bad
 
@@ -25,6 +26,8 @@ help:
 	@echo "make check-skew     clk skew at the slow and fast corners on CHECK_ODB (default 6_final.odb), extracted or CHECK_SPEF"
 	@echo "make check-routed   utilization, aspect and SLVT share of CHECK_ODB (default 6_final.odb)"
 	@echo "make check-skew-bad, make check-routed-bad   both checks on scratch copies with faults, which they must catch"
+	@echo "make views      LEF abstract and Liberty views (SS, FF) of VIEWS_ODB (default 6_final.odb) in build/views, checked"
+	@echo "make views-bad  the views' checker on damaged copies, which it must fail"
 
 # Testbench, coverage-free function checks and mutants
 bench:
@@ -112,7 +115,7 @@ check-bumps-bad:
 
 # The whole sign-off, then the project's own checks on the same layout. Each step runs even when
 # an earlier one failed, so that every miss shows, and the target fails if any did.
-SIGNOFF_CHECKS = check-chains scan-shift check-skew check-routed ir-map layout-image
+SIGNOFF_CHECKS = check-chains scan-shift check-skew check-routed ir-map layout-image views
 
 signoff:
 	$(MAKE) synth floorplan place cts grt route finish
