@@ -510,9 +510,10 @@ SRAM power pins take more, so we plan for M6 at up to 70% over the rows. Both en
 are registered.
 
 Signal routing uses M1 to M7. A third of M7 is left to the top's mesh wiring as evenly spaced
-vertical channels of routing blockage, which the LEF abstract leaves open. At a 64 nm pitch the
-174 um width holds about 2,720 M7 tracks, so the channels take about 900 tracks (58 um), for
-example six channels about 9.7 um wide on a 29 um pitch.
+vertical channels of routing blockage, which the LEF abstract leaves open. The die is 217.6 um
+wide, so the channels take 8 x 142 tracks (9.088 um each) on the 25 um strap pitch. Each channel
+lies between two strap columns, and the last one keeps a whole pitch of die east of its centre, so
+the east edge gets a column with via stacks of its own.
 
 Power grid and bumps
 --------------------
@@ -522,18 +523,35 @@ joined by via stacks, so M3 to M7 keep their tracks for signals. The SRAM power 
 reached by stacks from M9. Supply enters from the package bumps on a 50 um grid anchored at
 (25 um, 25 um) from the die origin, with VDD where the sum of the column and row index is even and
 VSS where it is odd. Each bump lands on a 16 um square pad, and every strap of its rail under a pad
-is a feed point.
+is a feed point. The pad touches the strap along its whole 16 um, so the sign-off configuration
+gives each such strap five points spread over the pad.
+
+The grid repeats every 25 um across the die:
+
+============================ ================================================================
+Layer                        Shapes
+============================ ================================================================
+M1, M2                       Rails on every row (0.018 um)
+M9 over the strap columns    Two VDD/VSS pairs, 1.8 um wide, each strap joined to the rails
+                             of its net by stacks of two cut columns
+M9 over each M7 channel      One VDD/VSS pair, 1.8 um wide, 1.0 um apart, without stacks
+M8 in the core               A 0.15 um strap between each pair of rails, joined to M9 only
+M8 over the SRAM rows        A 0.3 um strap along each M4 supply pin row, joined to M9
+============================ ================================================================
+
+The M9 width stays below 1.805 um, where the technology asks for two cuts in every via. The M8
+straps between the rails keep 0.04 um from the stack pads on both sides.
 
 Static IR drop must stay within 3% of the supply per rail at 1.25 times the virus power. Static
 drop is linear in current, so the limit is 2.4% at the virus power as measured. The SRAMs count as
 3 mW for each 256x128 and 2 mW for the 256x64 at that load, 29 mW in all, and IR figures that rest
 on these are estimates.
 
-With a 174 um core, full pads lie over columns at 25, 75 and 125 um. The pad at 175 um is not fully
-on the die, so the eastmost strip of about 40 um has no full pad above it. That strip holds the CHI
-link layer, whose flit registers toggle every cycle under the virus load, so we expect the first
-hot spot there. It is cleared with added M8 and M9 straps and via stacks in the strip and by
-spreading the clock buffers, with timing kept closed.
+With the 217.6 x 326.4 um die, full pads lie over columns at 25, 75, 125 and 175 um and rows at 25
+to 275 um, so the eastmost strip of about 35 um and the north strip of about 43 um have no full
+pad above them. The east strip was expected to be the first hot spot. In the estimates for the
+current grid it lies in the north-west corner instead, beyond the last pad row and next to the
+write table SRAM (see the run records).
 
 Clock tree and scan
 -------------------

@@ -105,6 +105,10 @@ export GRT_SLEW_MARGIN         = 15
 # after detailed route costs another whole detailed route.
 export DETAILED_ROUTE_END_ITERATION ?= 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Fill: M8 joints between the SRAM row straps and the core mesh, drawn after routing
+export PRE_FILLCELL_TCL = $(WOODLARK_FLOW)/row_joints.tcl
+
 # The ECO's router works on the changed nets and on the violations left
 export ECO_ROUTE_END_ITERATION ?= 4
 
