@@ -96,7 +96,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/post_global_route.tcl
 # Repair margins in that hook, in ps and percent
 export GRT_SETUP_MARGIN        = 30
-export GRT_HOLD_MARGIN         = 20
+export GRT_HOLD_MARGIN         = 10
 export GRT_SLEW_MARGIN         = 15
 
 # Detailed route: the first iteration takes about 25 minutes on 8 threads and the third under 4
