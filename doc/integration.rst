@@ -137,5 +137,25 @@ SDC                                     Constraints for ``func`` and ``shift``
 Virus IR map                            Static IR drop per rail at the virus power
 ======================================= ===================================================
 
-All views are built by ``make`` from the repository. IR figures that rest on the SRAM power
-figures (3 mW for each 256x128 and 2 mW for the 256x64) are estimates.
+All views are built by ``make`` from the repository. ``make views`` writes the LEF abstract and
+the two Liberty views into build/views and checks them against the database and the netlist. IR
+figures that rest on the SRAM power figures (3 mW for each 256x128 and 2 mW for the 256x64) are
+estimates.
+
+A few things to know about the Liberty views:
+
+- Each corner is written in an OpenSTA session of its own, with only that corner's libraries
+  loaded, so the FF view carries the fast clock-to-output delays.
+- They are written without the input driving cell of the block's SDC, which would otherwise be
+  counted into every arc a second time at the top.
+- The clock-to-output arcs include the block's clk tree latency (about 490 ps at SS), so the input
+  hold requirements are large (257 ps at SS on ``tlp_rx_valid``, for example). The top's tree
+  should allow for that latency.
+- They model the ``func`` mode only. ``scan_en`` and ``test_mode`` are held by case analysis and
+  have no arcs, and there is no shift-mode view.
+- The 5% OCV derates and clock uncertainty of the block's SDC are not in the model, and only the
+  late clock-to-output delay is written, also in the FF view.
+
+The LEF abstract obstructs M1 to M6 over the whole block and M7 outside the channels. M8 and M9
+are obstructed over the whole block, the supply pins included, as ``write_abstract_lef`` gives
+them.

@@ -132,6 +132,7 @@ runs/signoff.rst gives the figures. The main ones:
 | `make check-skew`, `make check-routed` | clk skew at both corners, and utilization, aspect and SLVT share, on the routed database |
 | `make ir-map` | The virus IR map from the sign-off run's voltage files (runs/ir_map.png) |
 | `make layout-image`, `make congestion-image` | Pictures of the layout and of global route usage for runs/ |
+| `make views`, `make views-bad` | LEF abstract and Liberty views (SS, FF) of the final database in build/views, checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
 | `make eco`, `make scan-out-names` | Repair and incremental route on the routed database; net names of the scan output buffers on a final database made before their fix |
 | `make signoff` | Every stage from a clean checkout to GDS, then the whole sign-off run |
