@@ -619,9 +619,9 @@ workload          1    The workload above after 2,500 cycles of warm-up. The mes
                        a channel and returns each within 8 cycles, and interleaves the
                        CompData of up to four lines at random. The run prints
                        ``FIGURE sustained_permille`` over the next 80 workload periods
-                       (10,320 cycles) and the longest round trip seen. The run itself fails
-                       on neither, and the goal of 980 is judged by sign-off from the figure.
-                       Then the power phase with its window of 16 periods.
+                       (10,320 cycles) and the longest round trip seen, and fails if the
+                       figure is below the goal of 980. Then the power phase with its window
+                       of 16 periods.
 random            2, 3 2,400 random requests per seed in a low window, in a window with high
                        address bits set, and in a region where the reference model returns
                        DERR on some read lines and NDERR or DERR on some write lines, with an

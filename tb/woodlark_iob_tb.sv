@@ -17,6 +17,9 @@ module woodlark_iob_tb;
   // at which a transfer can take effect.
   localparam int FIRST_LIVE_EDGE = 3;
 
+  // Throughput goal of the workload, in beats per 1000 cycles each way
+  localparam int SUSTAINED_GOAL = 980;
+
   localparam real WATCHDOG_NS = 400_000.0;
 
   // Non-posted descriptors in the scoreboard, from the sizing of the specification
@@ -579,6 +582,8 @@ module woodlark_iob_tb;
     permille = (1000 * (data_beats < completion_beats ? data_beats : completion_beats)) / window;
     $display("workload: %0d write data beats and %0d completion beats in %0d cycles", data_beats, completion_beats, window);
     $display("FIGURE sustained_permille %0d", permille);
+    if (permille < SUSTAINED_GOAL)
+      fail($sformatf("workload: %0d beats per 1000 cycles each way, below the goal of %0d", permille, SUSTAINED_GOAL));
     $display("workload: longest mesh round trip %0d cycles, %0d answers later than %0d", mesh.longest_round_trip,
              mesh.late_answers, COVERED_LATENCY);
 
