@@ -645,10 +645,15 @@ ordering          4    A full write ring whose Comps the mesh model holds, then 
 np_saturation     5    With ``tlp_tx_ready`` low, twelve 4 KB reads and 28 shorter reads at
                        unaligned offsets, some with a partial First DW BE, fill the read ring
                        and the header queue, and 400 posted writes of 256 bytes follow. The
-                       run fails if ``tlp_rx_np_ready`` never falls, if posted beats are taken
-                       at fewer than 980 per 1000 cycles
-                       (``FIGURE np_saturated_posted_permille``), or if a posted beat is
-                       refused while at least 16 write ring entries are free. Then reads
+                       run fails if ``tlp_rx_np_ready`` never falls or if posted beats are
+                       taken at fewer than 980 per 1000 cycles
+                       (``FIGURE np_saturated_posted_permille``). With the reads still
+                       waiting, the mesh model then holds every Comp until the write ring has
+                       been full for 300 cycles, and releases them while 120 more writes
+                       follow. The run fails if no posted beat was refused at the full ring.
+                       Next, a write whose Comp is held for 600 cycles, four writes to lines
+                       that share its 64 KB tag, and 60 writes to other lines behind them.
+                       Only the four may wait, and the ring keeps room throughout. Then reads
                        that overfill the read ring by eight lines while completions are held,
                        ending in short reads that start mid-line, so that one of them waits
                        in the splitter for its only entry.
@@ -658,12 +663,12 @@ np_descriptors    12   A write whose Comp the mesh model holds and eight writes 
                        ``tlp_rx_np_ready`` is high with 16 reads held
                        (``FIGURE np_descriptors_held``), if the flag is still high or all 40
                        reads have been taken once the posted writes are through, if posted
-                       TLPs wait 100 cycles with nothing taken while at least 16 write ring
-                       entries are free, or if a read completes before the Comp. Once the
-                       Comp arrives, every read must complete in order with the data of the
-                       writes ahead of it. Then 48 back-to-back single-line reads with
-                       nothing older outstanding must be taken at two in every five cycles
-                       or faster (``FIGURE np_read_take_permille``, at least 400).
+                       TLPs wait 100 cycles with nothing taken while the write ring is not
+                       full, or if a read completes before the Comp. Once the Comp arrives,
+                       every read must complete in order with the data of the writes ahead of
+                       it. Then 48 back-to-back single-line reads with nothing older
+                       outstanding must be taken at two in every five cycles or faster
+                       (``FIGURE np_read_take_permille``, at least 400).
 write_burst       6    32 single-beat writes released together, first straight after reset
                        and then behind earlier traffic at line offsets 0 and 32. In each burst
                        TXDAT must carry at least 980 beats per 1000 cycles from its first to
@@ -719,6 +724,14 @@ link_regs         11   Every register's reset value, read-write fields written w
                        link down and up while idle, returning its RXRSP and RXDAT credits
                        together or either channel first, and no TLP is taken while it is down.
 ================= ==== ======================================================================
+
+In np_saturation and np_descriptors a posted beat may be refused only while the write ring is full.
+The bench counts the ring at the ports. A line holds an entry from the cycle in which the beat with
+its first byte is taken, and entries are freed in ring order, each once its CompAck and its second
+write data beat have both been sent, or once its RetryAck has arrived. The count never falls below
+the entries in use, but it includes lines that were taken and still wait in the receive path for an
+entry, so a receive path that stops two entries short of a full ring is not caught, while one that
+stops three short is.
 
 Tests that read counters or STATUS wait at least 64 clk cycles after the event (see Resets).
 Every run ends by checking the event counters, STATUS and ERR_ADDR over AHB against the reference

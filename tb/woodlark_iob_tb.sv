@@ -748,8 +748,8 @@ module woodlark_iob_tb;
   // Reads saturate the non-posted side while posted writes run at full rate
   task automatic test_np_saturation();
     bit [63:0] base = 64'h0000_0000_1000_0000;
-    longint start, posted_start;
-    int low_cycles, measured, posted_permille;
+    longint start, posted_start, refused_start;
+    int low_cycles, measured, posted_permille, full_refusals;
 
     mesh.latency_min = 40;
     mesh.latency_max = 80;
@@ -793,6 +793,49 @@ module woodlark_iob_tb;
     if (posted_permille < 980)
       fail($sformatf("np saturation: posted writes taken at %0d beats per 1000 cycles beside the saturated reads, below 980",
                      posted_permille));
+
+    // The write ring fills behind held Comps while the reads still wait. Posted beats may then be
+    // refused, and must flow again as soon as the released Comps free entries. The lines lie
+    // outside the 64 KB tags of the writes above, which are held too.
+    mesh.hold_comp = 1;
+    refused_start = source.refused_posted;
+    for (int i = 0; i < TRACKER_DEPTH / 4 + 8; i++) send(write_tlp(base + 64'h4000 + 64'(256 * i), 64));
+    while (model.ring_held() < TRACKER_DEPTH) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("np saturation: the write ring holds only %0d lines behind the held Comps", model.ring_held()));
+        break;
+      end
+    end
+    wait_cycles(300);
+    full_refusals = int'(source.refused_posted - refused_start);
+    mesh.hold_comp = 0;
+    for (int i = 0; i < 120; i++) begin
+      while (source.posted_queued() > 8) @(posedge clk);
+      send(write_tlp(base + 64'h4000 + 64'(256 * (TRACKER_DEPTH / 4 + 8 + i)), 64));
+    end
+    while (source.posted_queued() != 0) @(posedge clk);
+    $display("np saturation: %0d posted beats refused at the full write ring and %0d after it", full_refusals,
+             source.refused_posted - refused_start - full_refusals);
+    if (full_refusals == 0) fail("np saturation: no posted beat was refused at the full write ring, so the ring never filled");
+
+    // A write whose Comp the mesh holds, four writes to lines that share its 64 KB tag, and
+    // writes to other lines behind them. Only the four may wait, and the ring keeps room.
+    while (model.ring_held() != 0 && cycle - start < 40000) @(posedge clk);
+    mesh.held_line = longint'((base + 64'h2_0000) >> 6);
+    mesh.hold_line_comp = 1;
+    refused_start = source.refused_posted;
+    send(write_tlp(base + 64'h2_0000, 16));
+    for (int i = 1; i <= 4; i++) send(write_tlp(base + 64'h2_0000 + 64'(64'h1_0000 * i), 16));
+    for (int i = 0; i < 60; i++) send(write_tlp(base + 64'h8_C000 + 64'(256 * i), 64));
+    begin
+      longint hold_start = cycle;
+      while (source.posted_queued() != 0 && cycle - hold_start < 600) @(posedge clk);
+    end
+    $display("np saturation: %0d posted beats refused behind the held write, %0d TLPs still queued with %0d write ring entries held",
+             source.refused_posted - refused_start, source.posted_queued(), model.ring_held());
+    mesh.hold_line_comp = 0;
+    while (source.posted_queued() != 0) @(posedge clk);
     source.check_posted_flow = 0;
     sink.stall = 0;
     drain(20000, "np saturation");
@@ -874,9 +917,9 @@ module woodlark_iob_tb;
         beats_seen = source.beats_taken;
         progress_cycle = cycle;
       end
-      if (cycle - progress_cycle > 100 && !stalled && model.ring_occupancy() <= TRACKER_DEPTH - 16) begin
+      if (cycle - progress_cycle > 100 && !stalled && source.cycles_since_full > 100) begin
         fail($sformatf("np descriptors: posted TLPs queued and nothing taken for 100 cycles, with %0d reads held and %0d write lines in the ring",
-                       held, model.ring_occupancy()));
+                       held, model.ring_held()));
         stalled = 1;
       end
       if (source.posted_queued() == 0) quiet++;

@@ -118,8 +118,9 @@ package woodlark_ref_pkg;
     longint error_line;
     bit error_line_valid;
 
-    int ring_allocated;
-    int ring_freed;
+    int lines_taken;
+    int ring_first;
+    int free_pointer;
     int writes_open;
     longint tlps_taken;
     longint completions_checked;
@@ -130,6 +131,9 @@ package woodlark_ref_pkg;
       active = RESET_CONFIG;
       next_seq = 0;
       next_write = 0;
+      ring_first = 0;
+      free_pointer = 0;
+      lines_taken = 0;
       observe_pointer = 0;
       ack_pointer = 0;
       error_line_valid = 0;
@@ -249,6 +253,7 @@ package woodlark_ref_pkg;
       bit [63:0] enables;
       bit [511:0] data;
       bit have_line;
+      int line_start;
 
       if (dw0[14]) begin
         count(EV_POISONED);
@@ -284,10 +289,11 @@ package woodlark_ref_pkg;
         int offset = int'(byte_address[5:0]);
         bit [3:0] be = i == 0 ? first_be : (i == length - 1 ? last_be : 4'hF);
         if (have_line && line != current_line) begin
-          add_write(seq, current_line, enables, data);
+          if (add_write(seq, current_line, enables, data)) item.line_start_beats.push_back(line_start / 8);
           enables = '0;
           data = '0;
         end
+        if (!have_line || line != current_line) line_start = i;
         current_line = line;
         have_line = 1;
         for (int k = 0; k < 4; k++)
@@ -296,13 +302,13 @@ package woodlark_ref_pkg;
             data[8 * (offset + k) +: 8] = payload[i][8 * k +: 8];
           end
       end
-      if (have_line) add_write(seq, current_line, enables, data);
+      if (have_line && add_write(seq, current_line, enables, data)) item.line_start_beats.push_back(line_start / 8);
     endfunction
 
-    function void add_write(longint seq, longint line, bit [63:0] enables, bit [511:0] data);
+    function bit add_write(longint seq, longint line, bit [63:0] enables, bit [511:0] data);
       write_line write;
       line_info info;
-      if (enables == 0) return;
+      if (enables == 0) return 0;
       write = new();
       write.id = next_write++;
       write.seq = seq;
@@ -315,8 +321,8 @@ package woodlark_ref_pkg;
       info = get_line(line);
       info.unissued_writes.push_back(write);
       info.open_writes.push_back(write);
-      ring_allocated++;
       writes_open++;
+      return 1;
     endfunction
 
     function void add_request(tlp_item item, longint seq, int kind, bit [63:0] address, int length, bit [31:0] dw0,
@@ -470,7 +476,6 @@ package woodlark_ref_pkg;
       if (write.orphan) return;
       if (write.freed) return;
       write.freed = 1;
-      ring_freed++;
       writes_open--;
     endfunction
 
@@ -650,8 +655,9 @@ package woodlark_ref_pkg;
       observe_pointer = next_write;
       ack_pointer = next_write;
       requests.delete();
-      ring_allocated = 0;
-      ring_freed = 0;
+      ring_first = next_write;
+      free_pointer = next_write;
+      lines_taken = 0;
       writes_open = 0;
     endfunction
 
@@ -659,8 +665,15 @@ package woodlark_ref_pkg;
       return requests.size() == 0 && writes_open == 0;
     endfunction
 
-    function int ring_occupancy();
-      return ring_allocated - ring_freed;
+    // Write ring entries held as seen at the ports: a line from the beat in which its first byte
+    // is taken, until it and every older line are freed, since the ring frees in order
+    function void line_taken(int count);
+      lines_taken += count;
+    endfunction
+
+    function int ring_held();
+      while (free_pointer < next_write && writes.exists(free_pointer) && writes[free_pointer].freed) free_pointer++;
+      return lines_taken - (free_pointer - ring_first);
     endfunction
 
     // End of a run: nothing left behind, and the mesh memory is what the model predicts

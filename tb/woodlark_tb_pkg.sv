@@ -94,6 +94,8 @@ package woodlark_tb_pkg;
     bit [7:0] dwen[$];
     bit non_posted;
     string name;
+    // Beat in which each write line of the TLP starts, filled in when the TLP is taken
+    int line_start_beats[$];
   endclass
 
   // Attr is {IDO, RO, NS}

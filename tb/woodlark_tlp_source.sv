@@ -45,6 +45,8 @@ module woodlark_tlp_source (
   int np_in_row = 0;
   real sop_taken_time = 0;
   int links_up_cycles = 0;
+  longint cycles_since_full = 1 << 30;
+  bit refusal_reported = 0;
 
   bit offered_non_posted;
   bit offered_sop;
@@ -115,6 +117,7 @@ module woodlark_tlp_source (
         model.accept(current);
         if (trace) $display("[%0.1f] rx take %s hdr %h beats %0d", $realtime, current.name, current.hdr, current.data.size());
       end
+      foreach (current.line_start_beats[i]) if (current.line_start_beats[i] == beat) model.line_taken(1);
       started = 1;
       if (eop) begin
         foreach (queue[i])
@@ -130,10 +133,20 @@ module woodlark_tlp_source (
       end
     end else if (valid && !ready && check_posted_flow && !offered_non_posted && links_up_cycles > 16) begin
       refused_posted++;
-      if (model.ring_occupancy() <= TRACKER_DEPTH - 16)
-        fail($sformatf("posted beat refused while the write ring holds at most %0d of %0d lines",
-                       model.ring_occupancy(), TRACKER_DEPTH));
+      // One failure for each stall, so that a stall does not end the run
+      if (cycles_since_full != 0 && !refusal_reported) begin
+        fail($sformatf("posted beat refused with %0d of %0d write ring entries held, %s", model.ring_held(), TRACKER_DEPTH,
+                       cycles_since_full >= 1 << 30 ? "the ring not yet full in this run" :
+                       $sformatf("%0d cycles after the ring was last full", cycles_since_full)));
+        refusal_reported = 1;
+      end
     end
+    if (valid && ready) refusal_reported = 0;
+  end
+
+  // Cycles since the write ring was last full, as counted at the ports
+  always @(negedge clk) begin
+    if (model != null) cycles_since_full = model.ring_held() >= TRACKER_DEPTH ? 0 : cycles_since_full + 1;
   end
 
   // Next beat, decided mid-cycle from the registered ready and np_ready
