@@ -630,8 +630,9 @@ random            2, 3 2,400 random requests per seed in a low window, in a wind
                        CompDBIDResp, DBIDResp first and Comp first at latencies of 4 to 260
                        cycles, with random CompData order and credit and response stalls.
                        ``tlp_tx_ready`` is random with long stalls, and the receive port has
-                       gaps, bubbles and random values on idle fields. Memory, completion
-                       headers, data and order against the reference model.
+                       gaps, bubbles and random values on idle fields. The other AHB slave
+                       takes one in five free bus cycles. Memory, completion headers, data
+                       and order against the reference model.
 ordering          4    A full write ring whose Comps the mesh model holds, then an ordered
                        read, whose REQ must not appear for 400 cycles. The delayed read: four
                        4 KB reads fill the read ring while ``tlp_tx_ready`` is low, and an
@@ -682,13 +683,15 @@ errors            7    Every UR type (MRdLk, IO, Cfg and atomics), a read and a 
                        address bit 52 or above, poisoned MWr, EP on an MRd (ignored),
                        messages with and without header bytes 8 to 15 set, and received
                        completions. DERR, NDERR and RetryAck on write lines, NDERR on line 10
-                       of an ordered 4 KB read and RetryAck on line 20 of a relaxed one, DERR,
-                       NDERR and RetryAck on shorter reads, and the same errors by line in 600
-                       requests of mixed traffic. Three laps of single-line writes with every
-                       third one retried, so that every ring entry gets a RetryAck, then a
-                       full lap of the write ring and a read. Stale Comp, DBIDResp and
-                       CompData for idle entries must be dropped and counted. Writing 1 to
-                       two STATUS bits must clear only those two.
+                       of an ordered 4 KB read and RetryAck on line 20 of a relaxed one,
+                       DERR, NDERR and RetryAck on shorter reads, and the same errors by line
+                       in 600 requests of mixed traffic. Three laps of single-line writes
+                       with every third one retried, so that every ring entry gets a
+                       RetryAck, then a full lap of the write ring and a read. Stale Comp,
+                       DBIDResp and CompData for idle entries must be dropped and counted.
+                       Writing 1 to two STATUS bits must clear only those two, and that write
+                       waits 3 cycles behind a write to the other AHB slave. The other slave
+                       takes three in ten free bus cycles throughout.
 malformed         8    Early and late eop on writes of many lengths and offsets, writes that
                        end in an extra eop beat with no DW enabled, a write and a read that
                        cross a 4 KB boundary, writes with no byte in the first DW or none at
@@ -717,12 +720,17 @@ link_regs         11   Every register's reset value, read-write fields written w
                        reserved bits, four random configurations read back, writes to RO
                        registers ignored, ERROR with no effect for 13 unmapped addresses and
                        for every size but 32 bits on reads and writes, IDLE and unselected
-                       transfers with no effect, and back-to-back transfers. No link request
-                       and no TLP taken before LINK_EN. Three rounds of LINK_EN 0 with traffic
+                       transfers with no effect, and back-to-back transfers. Then 40 writes
+                       and reads of COMPLETER_ID and unmapped addresses, each behind a
+                       transfer to the other AHB slave with 1 to 5 wait states. The run fails
+                       if none of them waited with ``ahb_hready`` low, and from then on the
+                       other slave takes three in ten free bus cycles. No link request and no
+                       TLP taken before LINK_EN. Three rounds of LINK_EN 0 with traffic
                        outstanding, which must drain and take the transmit link down, with no
                        TLP taken until LINK_EN is set again. The mesh model takes the receive
                        link down and up while idle, returning its RXRSP and RXDAT credits
-                       together or either channel first, and no TLP is taken while it is down.
+                       together or either channel first, and no TLP is taken while it is
+                       down.
 ================= ==== ======================================================================
 
 In np_saturation and np_descriptors a posted beat may be refused only while the write ring is full.
@@ -733,6 +741,14 @@ the entries in use, but it includes lines that were taken and still wait in the 
 entry, so a receive path that stops two entries short of a full ring is not caught, while one that
 stops three short is.
 
+The bench's AHB master shares the bus with a second slave of its own, which answers after up to 5
+wait states and drives all ones on ``ahb_hwdata`` in its write data phases, so ``ahb_hready`` is
+low for the register file meanwhile. A register transfer whose address phase falls in those cycles
+waits for ``ahb_hready`` and is sometimes shown as IDLE first, the one change that AHB-Lite allows
+while the bus waits. *Woodlark-IOB interface* does not give the number of wait states, so the bench
+requires only that every OKAY read of the running register file takes as many as the first read
+that did not wait behind the other slave, and likewise every OKAY write.
+
 Tests that read counters or STATUS wait at least 64 clk cycles after the event (see Resets).
 Every run ends by checking the event counters, STATUS and ERR_ADDR over AHB against the reference
 model, memory against the model's image, and that nothing is left outstanding. In every run the
@@ -740,8 +756,9 @@ bench also fails on any of the following:
 
 * a port that takes or offers anything while its domain is in reset (``scan_out`` aside), or
   ``tlp_rx_ready`` high while a CHI link is out of RUN
-* an AHB ERROR response that does not take exactly two cycles, or ``ahb_hreadyout`` low or
-  ``ahb_hresp`` high in reset
+* an AHB ERROR response that does not take exactly two cycles or comes outside the data phase of
+  a register transfer, an OKAY transfer whose wait states differ as above, or ``ahb_hreadyout`` low
+  or ``ahb_hresp`` high in reset
 * a non-posted TLP started while ``tlp_rx_np_ready`` is low (a rule of the bench's own TLP
   source), or a third non-posted TLP started in consecutive cycles
 * a completion beat that changes or is withdrawn before it is taken, or wrong sop and eop framing

@@ -511,6 +511,8 @@ module woodlark_iob_tb;
     if (chi_txsactive) fail("chi_txsactive still high with nothing outstanding");
     $display("test %s: %0d TLPs taken, %0d completions, %0d write lines performed, %0d CHI requests",
              test_name, model.tlps_taken, model.completions_checked, model.write_lines_committed, mesh.requests_seen);
+    $display("ahb: %0d register transfers (reads %0d and writes %0d wait states), %0d to the other slave, %0d cycles waited behind it",
+             ahb.transfers, ahb.read_waits, ahb.write_waits, ahb.other_transfers, ahb.held_by_other);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
@@ -632,6 +634,7 @@ module woodlark_iob_tb;
     source.gap_permille = 60;
     source.bubble_permille = 60;
     source.idle_noise = 1;
+    ahb.other_permille = 200;
     power_on();
     bring_up();
 
@@ -1062,6 +1065,7 @@ module woodlark_iob_tb;
 
     mesh.latency_min = 10;
     mesh.latency_max = 90;
+    ahb.other_permille = 300;
     power_on();
     bring_up();
 
@@ -1170,6 +1174,9 @@ module woodlark_iob_tb;
     begin
       bit [31:0] earlier, later;
       ahb.read(REG_STATUS, earlier);
+
+      // The other slave's write ahead of it drives all ones on hwdata while ahb_hready is low
+      ahb.other_transfer(3, 1);
       ahb.write(REG_STATUS, 32'h0000_0009);
       wait_cycles(80);
       ahb.read(REG_STATUS, later);
@@ -1529,6 +1536,24 @@ module woodlark_iob_tb;
       settings.completer_id = 16'hABCD;
       program_config(settings);
     end
+
+    // Transfers whose address phase waits while the other slave on the bus holds ahb_hready low,
+    // some shown first as IDLE. Each must be taken once, after the wait, with its own write data.
+    for (int i = 0; i < 40; i++) begin
+      ahb.other_transfer(range(1, 5), chance(700));
+      case (range(0, 3))
+        0: begin
+          settings.completer_id = 16'(rand32());
+          ahb.write(REG_COMPLETER_ID, {16'h0, settings.completer_id});
+        end
+        1: ahb.expect_read(REG_COMPLETER_ID, {16'h0, settings.completer_id}, "COMPLETER_ID behind a waiting slave");
+        2: ahb.write(holes[range(0, holes.size() - 1)], rand32(), 1);
+        default: ahb.read(holes[range(0, holes.size() - 1)], value, 1);
+      endcase
+    end
+    program_config(settings);
+    if (ahb.held_by_other == 0) fail("no register transfer waited while the other slave held ahb_hready low");
+    ahb.other_permille = 300;
 
     // Link up, traffic, then LINK_EN 0 drains and takes the transmit link down
     ahb.write(REG_CTRL, 32'h1);

@@ -304,6 +304,13 @@ package woodlark_tb_pkg;
     bit done;
     bit select = 1;
     bit [1:0] trans = 2'b10;
+    // A transfer to the other slave on the bus, which adds this many wait states (-1: random)
+    bit other = 0;
+    int other_waits = -1;
+    // Edge after hresetn rose at which the address phase was taken (0 while hresetn was low)
+    int taken_edge;
+    int waits;
+    bit held;
   endclass
 
   // Register map
