@@ -706,16 +706,24 @@ reset_traffic     9    ``rst_n`` alone in traffic, with a write and a read offer
                        held for 18 to 28 ns, and the mesh model's port is reset with
                        ``rst_n``.
 reset_length      10   Both resets from power-up for 16 ns, released at the following falling
-                       clock edges. Then ``rst_n`` alone, ``hresetn`` alone and both together,
-                       each at exactly 16 ns with random traffic in flight, and with the
-                       reset edge placed 0.3 + *k* ns after a NODE_ID write for *k* from 0 to
-                       31, so that it falls in every clk cycle of a configuration transfer.
-                       TLPs are offered through each ``rst_n`` pulse and in the first cycle
-                       after it. After ``hresetn``, a COMPLETER_ID write in the first cycle
-                       after release must read back either as written or as its reset value,
-                       and NODE_ID must read its reset value. After ``rst_n`` alone, NODE_ID
-                       keeps the value written. The traffic that follows must carry the node
-                       IDs in force.
+                       clock edges. Then ``rst_n`` alone, ``hresetn`` alone and both
+                       together, each at exactly 16 ns with random traffic in flight, and
+                       with the reset edge placed 0.3 + *k* ns after a NODE_ID write for *k*
+                       from 0 to 31, so that it falls in every clk cycle of a configuration
+                       transfer. TLPs are offered through each ``rst_n`` pulse and in the
+                       first cycle after it. After ``rst_n`` alone, NODE_ID keeps the value
+                       written, and after ``hresetn`` it reads its reset value. The traffic
+                       that follows must carry the node IDs in force. Then the three kinds
+                       again at 16 ns, each placed 0.7 + *k* ns after a message is taken
+                       alone at the port, for *k* from 0 to 39, so that it falls in every clk
+                       cycle of the status transfer that carries the event. A UR was counted
+                       before and its STATUS bit cleared. 150 cycles after the release every
+                       counter must read 0 if ``rst_n`` was pulsed, or its count with the
+                       message after ``hresetn`` alone, and no STATUS bit but MESSAGE may be
+                       set. A message after the reset must then be counted and flagged. In
+                       both sweeps, AHB transfers are offered through each ``hresetn`` pulse
+                       and go back to back from the first hclk edge after the pin rises (see
+                       below).
 link_regs         11   Every register's reset value, read-write fields written with all ones,
                        reserved bits, four random configurations read back, writes to RO
                        registers ignored, ERROR with no effect for 13 unmapped addresses and
@@ -748,6 +756,15 @@ waits for ``ahb_hready`` and is sometimes shown as IDLE first, the one change th
 while the bus waits. *Woodlark-IOB interface* does not give the number of wait states, so the bench
 requires only that every OKAY read of the running register file takes as many as the first read
 that did not wait behind the other slave, and likewise every OKAY write.
+
+The first accesses after ``hresetn`` are placed by edge. In reset_length the bench offers AHB
+transfers through each ``hresetn`` pulse, and they go back to back from the first hclk edge after
+the pin rises, counted as edge 1: a COMPLETER_ID write at edge 1, a MEM_ATTR write at edge 2, and
+at edge 3 a COMPLETER_ID write or, for odd *k*, a COMPLETER_ID read. The first two fall while the
+register file is in reset (see Resets) and must complete at once with OKAY and no effect, so
+MEM_ATTR keeps its reset value. The third is the first that the register file takes, so the read
+must return 0 and the write must read back. Each ``hresetn`` there is released at least 20 ps clear
+of an hclk rising edge, so that the edge count is exact.
 
 Tests that read counters or STATUS wait at least 64 clk cycles after the event (see Resets).
 Every run ends by checking the event counters, STATUS and ERR_ADDR over AHB against the reference

@@ -13,6 +13,10 @@ module woodlark_iob_tb;
   // Minimum reset length from the interface specification (16 clk and 4 hclk cycles)
   localparam real RESET_NS = 16.0;
 
+  // Reset positions after a counted event, 1 ns apart, which cover a status transfer with its
+  // wait for the next snapshot (at most 30 ns each)
+  localparam int STATUS_STEPS = 40;
+
   // The reset synchronizer releases its domain two edges after the pin, so the third edge is the first
   // at which a transfer can take effect.
   localparam int FIRST_LIVE_EDGE = 3;
@@ -27,6 +31,7 @@ module woodlark_iob_tb;
 
   logic clk = 0;
   logic hclk = 0;
+  real hclk_next_rise = 0;
   logic rst_n = 0;
   logic hresetn = 0;
   real period_ns = 1.0;
@@ -260,6 +265,7 @@ module woodlark_iob_tb;
         3: half = 1.997;
         default: half = 1.998;
       endcase
+      hclk_next_rise = $realtime + half;
       #(half);
       hclk = 1;
       #(half);
@@ -1363,10 +1369,67 @@ module woodlark_iob_tb;
   endtask
 
   // Resets at their minimum length, placed in each cycle of a configuration transfer
-  task automatic reset_pulse(bit clock_side, bit register_side, real offset_ns, bit [63:0] first_address = '0);
+  // AHB transfers at the first three hclk edges after hresetn rises. The first two fall while the
+  // register file is still in reset and must have no effect, and the third is the first it takes:
+  // COMPLETER_ID, then MEM_ATTR written, then COMPLETER_ID written again or read back.
+  ahb_op release_probe[$];
+  bit release_probe_read;
+
+  function automatic void queue_release_probe(bit read_third);
+    ahb_op op;
+    release_probe.delete();
+    release_probe_read = read_third;
+    op = new();
+    op.write = 1;
+    op.address = REG_COMPLETER_ID;
+    op.wdata = 32'h0000_1A1A;
+    release_probe.push_back(op);
+    op = new();
+    op.write = 1;
+    op.address = REG_MEM_ATTR;
+    op.wdata = 32'h0000_0A0A;
+    release_probe.push_back(op);
+    op = new();
+    op.write = !read_third;
+    op.address = REG_COMPLETER_ID;
+    op.wdata = 32'h0000_3C3C;
+    release_probe.push_back(op);
+    ahb.probe(release_probe);
+  endfunction
+
+  task automatic check_release_probe(string what);
+    int waited = 0;
+    while (!release_probe[2].done && waited < 40) begin
+      @(posedge hclk);
+      waited++;
+    end
+    foreach (release_probe[i]) begin
+      if (!release_probe[i].done) begin
+        fail($sformatf("%s: AHB transfer %0d after hresetn never completed", what, i + 1));
+        ahb.probe_ops.delete();
+        return;
+      end
+      if (release_probe[i].taken_edge != i + 1)
+        fail($sformatf("%s: AHB transfer %0d after hresetn taken at hclk edge %0d, expected %0d", what, i + 1,
+                       release_probe[i].taken_edge, i + 1));
+      if (release_probe[i].error) fail($sformatf("%s: AHB transfer %0d after hresetn got ERROR", what, i + 1));
+    end
+    if (release_probe_read && release_probe[2].rdata != 0)
+      fail($sformatf("%s: COMPLETER_ID read at the first edge out of reset returns %h, expected 00000000",
+                     what, release_probe[2].rdata));
+    ahb.expect_read(REG_MEM_ATTR, 32'h0000_001D, $sformatf("MEM_ATTR after writes in reset (%s)", what));
+    if (!release_probe_read)
+      ahb.expect_read(REG_COMPLETER_ID, 32'h0000_3C3C, $sformatf("COMPLETER_ID written at the first edge out of reset (%s)", what));
+  endtask
+
+  task automatic reset_pulse(bit clock_side, bit register_side, real offset_ns, bit [63:0] first_address = '0,
+                             bit read_third = 0);
     #(offset_ns);
     if (clock_side) rst_n = 0;
-    if (register_side) hresetn = 0;
+    if (register_side) begin
+      hresetn = 0;
+      queue_release_probe(read_third);
+    end
 
     // Offered throughout the reset, so also in the first cycle after release
     if (clock_side) begin
@@ -1374,6 +1437,9 @@ module woodlark_iob_tb;
       send(read_tlp(first_address, 16, 0));
     end
     #(RESET_NS);
+
+    // A release on an hclk edge would leave the edge count to the simulator's event order
+    if (register_side && hclk_next_rise > $realtime - 0.001 && hclk_next_rise < $realtime + 0.02) #0.05;
     if (clock_side) rst_n = 1;
     if (register_side) hresetn = 1;
   endtask
@@ -1418,17 +1484,12 @@ module woodlark_iob_tb;
         model.active = next;
         programmed = next;
         if (register_side) model.also_allowed.push_back(RESET_CONFIG);
-        reset_pulse(clock_side, register_side, real'(step) * period_ns + 0.3, base + 64'h800);
+        reset_pulse(clock_side, register_side, real'(step) * period_ns + 0.3, base + 64'h800, step[0]);
         if (clock_side && !tlp_rx_valid) fail($sformatf("%s: no TLP offered in the first cycle after release", what));
 
-        // An access in the first cycle after release
+        // Accesses in the first cycles after release
         if (register_side) begin
-          bit [31:0] probe;
-          @(negedge hclk);
-          ahb.write(REG_COMPLETER_ID, 32'h0000_5A5A);
-          ahb.read(REG_COMPLETER_ID, probe);
-          if (probe != 32'h5A5A && probe != 0)
-            fail($sformatf("%s: COMPLETER_ID reads %h after a write at release, expected 00005A5A or 00000000", what, probe));
+          check_release_probe(what);
           ahb.read(REG_NODE_ID, value);
           if (value != 32'h0000_0001) fail($sformatf("%s: NODE_ID reads %h, expected its reset value", what, value));
         end else begin
@@ -1443,7 +1504,52 @@ module woodlark_iob_tb;
         send(read_tlp(base + 64'hC00, 16, 0));
         drain(4000, what);
       end
+
     check_events("reset lengths");
+
+    // The same resets placed in each cycle of the status transfer that carries an event
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < STATUS_STEPS; step++) begin
+        bit clock_side = kind != 1;
+        bit register_side = kind != 0;
+        int unsigned counted[EVENTS];
+        longint taken;
+        string what;
+        what = $sformatf("%s reset %0d ns after a message", kind == 0 ? "rst_n" : (kind == 1 ? "hresetn" : "both"), step);
+
+        // A UR counted and its STATUS bit cleared, so that a drop of the counter to 0 can show
+        send(other_tlp(K_IO_RD, 64'h1000, 1, "IORd"));
+        drain(2000, what);
+        rebaseline();
+        counted = baseline;
+
+        // The event: a message taken alone at the port
+        taken = model.tlps_taken;
+        send(other_tlp(K_MSG, 64'h0, 0, "Msg"));
+        while (model.tlps_taken == taken) @(negedge clk);
+        if (register_side) model.also_allowed.push_back(RESET_CONFIG);
+        reset_pulse(clock_side, register_side, source.sop_taken_time + 0.7 + real'(step) - $realtime, base + 64'h800,
+                    step[0]);
+        if (register_side) check_release_probe(what);
+
+        // Counters restart with rst_n and keep counting through hresetn alone. No STATUS bit may
+        // be set but the message's own, which may have reached hclk or not.
+        wait_cycles(150);
+        for (int i = 0; i < EVENTS; i++) begin
+          int unsigned want = clock_side ? 0 : (counted[i] + (i == EV_MESSAGE ? 1 : 0)) & 32'hFFFF;
+          ahb.read(REG_COUNT_BASE + 12'(4 * i), value);
+          if (value != want) fail($sformatf("%s: %s_COUNT reads %0d, expected %0d", what, event_name(i), value, want));
+        end
+        ahb.read(REG_STATUS, value);
+        if ((value & ~(32'h1 << EV_MESSAGE)) != 0) fail($sformatf("%s: STATUS reads %h after the reset", what, value));
+
+        // A new event after the reset is counted and flagged
+        if (register_side) reprogram();
+        settle(what);
+        send(other_tlp(K_MSG, 64'h0, 0, "Msg"));
+        drain(2000, what);
+        check_events(what);
+      end
   endtask
 
   // Link activation and the register map
