@@ -637,9 +637,9 @@ workload          1    The workload above after 2,500 cycles of warm-up. The mes
                        a channel and returns each within 8 cycles, and interleaves the
                        CompData of up to four lines at random. The run prints
                        ``FIGURE sustained_permille`` over the next 80 workload periods
-                       (10,320 cycles) and the longest round trip seen. The run itself fails
-                       on neither, and the goal of 980 is judged by sign-off from the figure.
-                       Then the power phase with its window of 16 periods.
+                       (10,320 cycles) and the longest round trip seen, and fails if the
+                       figure is below the goal of 980. Then the power phase with its window
+                       of 16 periods.
 random            2, 3 2,400 random requests per seed in a low window, in a window with high
                        address bits set, and in a region where the reference model returns
                        DERR on some read lines and NDERR or DERR on some write lines, with an
@@ -648,8 +648,9 @@ random            2, 3 2,400 random requests per seed in a low window, in a wind
                        CompDBIDResp, DBIDResp first and Comp first at latencies of 4 to 260
                        cycles, with random CompData order and credit and response stalls.
                        ``tlp_tx_ready`` is random with long stalls, and the receive port has
-                       gaps, bubbles and random values on idle fields. Memory, completion
-                       headers, data and order against the reference model.
+                       gaps, bubbles and random values on idle fields. The other AHB slave
+                       takes one in five free bus cycles. Memory, completion headers, data
+                       and order against the reference model.
 ordering          4    A full write ring whose Comps the mesh model holds, then an ordered
                        read, whose REQ must not appear for 400 cycles. The delayed read: four
                        4 KB reads fill the read ring while ``tlp_tx_ready`` is low, and an
@@ -663,10 +664,15 @@ ordering          4    A full write ring whose Comps the mesh model holds, then 
 np_saturation     5    With ``tlp_tx_ready`` low, twelve 4 KB reads and 28 shorter reads at
                        unaligned offsets, some with a partial First DW BE, fill the read ring
                        and the header queue, and 400 posted writes of 256 bytes follow. The
-                       run fails if ``tlp_rx_np_ready`` never falls, if posted beats are taken
-                       at fewer than 980 per 1000 cycles
-                       (``FIGURE np_saturated_posted_permille``), or if a posted beat is
-                       refused while at least 16 write ring entries are free. Then reads
+                       run fails if ``tlp_rx_np_ready`` never falls or if posted beats are
+                       taken at fewer than 980 per 1000 cycles
+                       (``FIGURE np_saturated_posted_permille``). With the reads still
+                       waiting, the mesh model then holds every Comp until the write ring has
+                       been full for 300 cycles, and releases them while 120 more writes
+                       follow. The run fails if no posted beat was refused at the full ring.
+                       Next, a write whose Comp is held for 600 cycles, four writes to lines
+                       that share its 64 KB tag, and 60 writes to other lines behind them.
+                       Only the four may wait, and the ring keeps room throughout. Then reads
                        that overfill the read ring by eight lines while completions are held,
                        ending in short reads that start mid-line, so that one of them waits
                        in the splitter for its only entry.
@@ -676,12 +682,12 @@ np_descriptors    12   A write whose Comp the mesh model holds and eight writes 
                        ``tlp_rx_np_ready`` is high with 16 reads held
                        (``FIGURE np_descriptors_held``), if the flag is still high or all 40
                        reads have been taken once the posted writes are through, if posted
-                       TLPs wait 100 cycles with nothing taken while at least 16 write ring
-                       entries are free, or if a read completes before the Comp. Once the
-                       Comp arrives, every read must complete in order with the data of the
-                       writes ahead of it. Then 48 back-to-back single-line reads with
-                       nothing older outstanding must be taken at two in every five cycles
-                       or faster (``FIGURE np_read_take_permille``, at least 400).
+                       TLPs wait 100 cycles with nothing taken while the write ring is not
+                       full, or if a read completes before the Comp. Once the Comp arrives,
+                       every read must complete in order with the data of the writes ahead of
+                       it. Then 48 back-to-back single-line reads with nothing older
+                       outstanding must be taken at two in every five cycles or faster
+                       (``FIGURE np_read_take_permille``, at least 400).
 write_burst       6    32 single-beat writes released together, first straight after reset
                        and then behind earlier traffic at line offsets 0 and 32. In each burst
                        TXDAT must carry at least 980 beats per 1000 cycles from its first to
@@ -695,13 +701,15 @@ errors            7    Every UR type (MRdLk, IO, Cfg and atomics), a read and a 
                        address bit 52 or above, poisoned MWr, EP on an MRd (ignored),
                        messages with and without header bytes 8 to 15 set, and received
                        completions. DERR, NDERR and RetryAck on write lines, NDERR on line 10
-                       of an ordered 4 KB read and RetryAck on line 20 of a relaxed one, DERR,
-                       NDERR and RetryAck on shorter reads, and the same errors by line in 600
-                       requests of mixed traffic. Three laps of single-line writes with every
-                       third one retried, so that every ring entry gets a RetryAck, then a
-                       full lap of the write ring and a read. Stale Comp, DBIDResp and
-                       CompData for idle entries must be dropped and counted. Writing 1 to
-                       two STATUS bits must clear only those two.
+                       of an ordered 4 KB read and RetryAck on line 20 of a relaxed one,
+                       DERR, NDERR and RetryAck on shorter reads, and the same errors by line
+                       in 600 requests of mixed traffic. Three laps of single-line writes
+                       with every third one retried, so that every ring entry gets a
+                       RetryAck, then a full lap of the write ring and a read. Stale Comp,
+                       DBIDResp and CompData for idle entries must be dropped and counted.
+                       Writing 1 to two STATUS bits must clear only those two, and that write
+                       waits 3 cycles behind a write to the other AHB slave. The other slave
+                       takes three in ten free bus cycles throughout.
 malformed         8    Early and late eop on writes of many lengths and offsets, writes that
                        end in an extra eop beat with no DW enabled, a write and a read that
                        cross a 4 KB boundary, writes with no byte in the first DW or none at
@@ -716,27 +724,65 @@ reset_traffic     9    ``rst_n`` alone in traffic, with a write and a read offer
                        held for 18 to 28 ns, and the mesh model's port is reset with
                        ``rst_n``.
 reset_length      10   Both resets from power-up for 16 ns, released at the following falling
-                       clock edges. Then ``rst_n`` alone, ``hresetn`` alone and both together,
-                       each at exactly 16 ns with random traffic in flight, and with the
-                       reset edge placed 0.3 + *k* ns after a NODE_ID write for *k* from 0 to
-                       31, so that it falls in every clk cycle of a configuration transfer.
-                       TLPs are offered through each ``rst_n`` pulse and in the first cycle
-                       after it. After ``hresetn``, a COMPLETER_ID write in the first cycle
-                       after release must read back either as written or as its reset value,
-                       and NODE_ID must read its reset value. After ``rst_n`` alone, NODE_ID
-                       keeps the value written. The traffic that follows must carry the node
-                       IDs in force.
+                       clock edges. Then ``rst_n`` alone, ``hresetn`` alone and both
+                       together, each at exactly 16 ns with random traffic in flight, and
+                       with the reset edge placed 0.3 + *k* ns after a NODE_ID write for *k*
+                       from 0 to 31, so that it falls in every clk cycle of a configuration
+                       transfer. TLPs are offered through each ``rst_n`` pulse and in the
+                       first cycle after it. After ``rst_n`` alone, NODE_ID keeps the value
+                       written, and after ``hresetn`` it reads its reset value. The traffic
+                       that follows must carry the node IDs in force. Then the three kinds
+                       again at 16 ns, each placed 0.7 + *k* ns after a message is taken
+                       alone at the port, for *k* from 0 to 39, so that it falls in every clk
+                       cycle of the status transfer that carries the event. A UR was counted
+                       before and its STATUS bit cleared. 150 cycles after the release every
+                       counter must read 0 if ``rst_n`` was pulsed, or its count with the
+                       message after ``hresetn`` alone, and no STATUS bit but MESSAGE may be
+                       set. A message after the reset must then be counted and flagged. In
+                       both sweeps, AHB transfers are offered through each ``hresetn`` pulse
+                       and go back to back from the first hclk edge after the pin rises (see
+                       below).
 link_regs         11   Every register's reset value, read-write fields written with all ones,
                        reserved bits, four random configurations read back, writes to RO
                        registers ignored, ERROR with no effect for 13 unmapped addresses and
                        for every size but 32 bits on reads and writes, IDLE and unselected
-                       transfers with no effect, and back-to-back transfers. No link request
-                       and no TLP taken before LINK_EN. Three rounds of LINK_EN 0 with traffic
+                       transfers with no effect, and back-to-back transfers. Then 40 writes
+                       and reads of COMPLETER_ID and unmapped addresses, each behind a
+                       transfer to the other AHB slave with 1 to 5 wait states. The run fails
+                       if none of them waited with ``ahb_hready`` low, and from then on the
+                       other slave takes three in ten free bus cycles. No link request and no
+                       TLP taken before LINK_EN. Three rounds of LINK_EN 0 with traffic
                        outstanding, which must drain and take the transmit link down, with no
                        TLP taken until LINK_EN is set again. The mesh model takes the receive
                        link down and up while idle, returning its RXRSP and RXDAT credits
-                       together or either channel first, and no TLP is taken while it is down.
+                       together or either channel first, and no TLP is taken while it is
+                       down.
 ================= ==== ======================================================================
+
+In np_saturation and np_descriptors a posted beat may be refused only while the write ring is full.
+The bench counts the ring at the ports. A line holds an entry from the cycle in which the beat with
+its first byte is taken, and entries are freed in ring order, each once its CompAck and its second
+write data beat have both been sent, or once its RetryAck has arrived. The count never falls below
+the entries in use, but it includes lines that were taken and still wait in the receive path for an
+entry, so a receive path that stops two entries short of a full ring is not caught, while one that
+stops three short is.
+
+The bench's AHB master shares the bus with a second slave of its own, which answers after up to 5
+wait states and drives all ones on ``ahb_hwdata`` in its write data phases, so ``ahb_hready`` is
+low for the register file meanwhile. A register transfer whose address phase falls in those cycles
+waits for ``ahb_hready`` and is sometimes shown as IDLE first, the one change that AHB-Lite allows
+while the bus waits. *Woodlark-IOB interface* does not give the number of wait states, so the bench
+requires only that every OKAY read of the running register file takes as many as the first read
+that did not wait behind the other slave, and likewise every OKAY write.
+
+The first accesses after ``hresetn`` are placed by edge. In reset_length the bench offers AHB
+transfers through each ``hresetn`` pulse, and they go back to back from the first hclk edge after
+the pin rises, counted as edge 1: a COMPLETER_ID write at edge 1, a MEM_ATTR write at edge 2, and
+at edge 3 a COMPLETER_ID write or, for odd *k*, a COMPLETER_ID read. The first two fall while the
+register file is in reset (see Resets) and must complete at once with OKAY and no effect, so
+MEM_ATTR keeps its reset value. The third is the first that the register file takes, so the read
+must return 0 and the write must read back. Each ``hresetn`` there is released at least 20 ps clear
+of an hclk rising edge, so that the edge count is exact.
 
 Tests that read counters or STATUS wait at least 64 clk cycles after the event (see Resets).
 Every run ends by checking the event counters, STATUS and ERR_ADDR over AHB against the reference
@@ -745,8 +791,9 @@ bench also fails on any of the following:
 
 * a port that takes or offers anything while its domain is in reset (``scan_out`` aside), or
   ``tlp_rx_ready`` high while a CHI link is out of RUN
-* an AHB ERROR response that does not take exactly two cycles, or ``ahb_hreadyout`` low or
-  ``ahb_hresp`` high in reset
+* an AHB ERROR response that does not take exactly two cycles or comes outside the data phase of
+  a register transfer, an OKAY transfer whose wait states differ as above, or ``ahb_hreadyout`` low
+  or ``ahb_hresp`` high in reset
 * a non-posted TLP started while ``tlp_rx_np_ready`` is low (a rule of the bench's own TLP
   source), or a third non-posted TLP started in consecutive cycles
 * a completion beat that changes or is withdrawn before it is taken, or wrong sop and eop framing

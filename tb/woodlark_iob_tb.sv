@@ -13,9 +13,16 @@ module woodlark_iob_tb;
   // Minimum reset length from the interface specification (16 clk and 4 hclk cycles)
   localparam real RESET_NS = 16.0;
 
+  // Reset positions after a counted event, 1 ns apart, which cover a status transfer with its
+  // wait for the next snapshot (at most 30 ns each)
+  localparam int STATUS_STEPS = 40;
+
   // The reset synchronizer releases its domain two edges after the pin, so the third edge is the first
   // at which a transfer can take effect.
   localparam int FIRST_LIVE_EDGE = 3;
+
+  // Throughput goal of the workload, in beats per 1000 cycles each way
+  localparam int SUSTAINED_GOAL = 980;
 
   localparam real WATCHDOG_NS = 400_000.0;
 
@@ -24,6 +31,7 @@ module woodlark_iob_tb;
 
   logic clk = 0;
   logic hclk = 0;
+  real hclk_next_rise = 0;
   logic rst_n = 0;
   logic hresetn = 0;
   real period_ns = 1.0;
@@ -257,6 +265,7 @@ module woodlark_iob_tb;
         3: half = 1.997;
         default: half = 1.998;
       endcase
+      hclk_next_rise = $realtime + half;
       #(half);
       hclk = 1;
       #(half);
@@ -508,6 +517,8 @@ module woodlark_iob_tb;
     if (chi_txsactive) fail("chi_txsactive still high with nothing outstanding");
     $display("test %s: %0d TLPs taken, %0d completions, %0d write lines performed, %0d CHI requests",
              test_name, model.tlps_taken, model.completions_checked, model.write_lines_committed, mesh.requests_seen);
+    $display("ahb: %0d register transfers (reads %0d and writes %0d wait states), %0d to the other slave, %0d cycles waited behind it",
+             ahb.transfers, ahb.read_waits, ahb.write_waits, ahb.other_transfers, ahb.held_by_other);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
@@ -579,6 +590,8 @@ module woodlark_iob_tb;
     permille = (1000 * (data_beats < completion_beats ? data_beats : completion_beats)) / window;
     $display("workload: %0d write data beats and %0d completion beats in %0d cycles", data_beats, completion_beats, window);
     $display("FIGURE sustained_permille %0d", permille);
+    if (permille < SUSTAINED_GOAL)
+      fail($sformatf("workload: %0d beats per 1000 cycles each way, below the goal of %0d", permille, SUSTAINED_GOAL));
     $display("workload: longest mesh round trip %0d cycles, %0d answers later than %0d", mesh.longest_round_trip,
              mesh.late_answers, COVERED_LATENCY);
 
@@ -627,6 +640,7 @@ module woodlark_iob_tb;
     source.gap_permille = 60;
     source.bubble_permille = 60;
     source.idle_noise = 1;
+    ahb.other_permille = 200;
     power_on();
     bring_up();
 
@@ -743,8 +757,8 @@ module woodlark_iob_tb;
   // Reads saturate the non-posted side while posted writes run at full rate
   task automatic test_np_saturation();
     bit [63:0] base = 64'h0000_0000_1000_0000;
-    longint start, posted_start;
-    int low_cycles, measured, posted_permille;
+    longint start, posted_start, refused_start;
+    int low_cycles, measured, posted_permille, full_refusals;
 
     mesh.latency_min = 40;
     mesh.latency_max = 80;
@@ -788,6 +802,49 @@ module woodlark_iob_tb;
     if (posted_permille < 980)
       fail($sformatf("np saturation: posted writes taken at %0d beats per 1000 cycles beside the saturated reads, below 980",
                      posted_permille));
+
+    // The write ring fills behind held Comps while the reads still wait. Posted beats may then be
+    // refused, and must flow again as soon as the released Comps free entries. The lines lie
+    // outside the 64 KB tags of the writes above, which are held too.
+    mesh.hold_comp = 1;
+    refused_start = source.refused_posted;
+    for (int i = 0; i < TRACKER_DEPTH / 4 + 8; i++) send(write_tlp(base + 64'h4000 + 64'(256 * i), 64));
+    while (model.ring_held() < TRACKER_DEPTH) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("np saturation: the write ring holds only %0d lines behind the held Comps", model.ring_held()));
+        break;
+      end
+    end
+    wait_cycles(300);
+    full_refusals = int'(source.refused_posted - refused_start);
+    mesh.hold_comp = 0;
+    for (int i = 0; i < 120; i++) begin
+      while (source.posted_queued() > 8) @(posedge clk);
+      send(write_tlp(base + 64'h4000 + 64'(256 * (TRACKER_DEPTH / 4 + 8 + i)), 64));
+    end
+    while (source.posted_queued() != 0) @(posedge clk);
+    $display("np saturation: %0d posted beats refused at the full write ring and %0d after it", full_refusals,
+             source.refused_posted - refused_start - full_refusals);
+    if (full_refusals == 0) fail("np saturation: no posted beat was refused at the full write ring, so the ring never filled");
+
+    // A write whose Comp the mesh holds, four writes to lines that share its 64 KB tag, and
+    // writes to other lines behind them. Only the four may wait, and the ring keeps room.
+    while (model.ring_held() != 0 && cycle - start < 40000) @(posedge clk);
+    mesh.held_line = longint'((base + 64'h2_0000) >> 6);
+    mesh.hold_line_comp = 1;
+    refused_start = source.refused_posted;
+    send(write_tlp(base + 64'h2_0000, 16));
+    for (int i = 1; i <= 4; i++) send(write_tlp(base + 64'h2_0000 + 64'(64'h1_0000 * i), 16));
+    for (int i = 0; i < 60; i++) send(write_tlp(base + 64'h8_C000 + 64'(256 * i), 64));
+    begin
+      longint hold_start = cycle;
+      while (source.posted_queued() != 0 && cycle - hold_start < 600) @(posedge clk);
+    end
+    $display("np saturation: %0d posted beats refused behind the held write, %0d TLPs still queued with %0d write ring entries held",
+             source.refused_posted - refused_start, source.posted_queued(), model.ring_held());
+    mesh.hold_line_comp = 0;
+    while (source.posted_queued() != 0) @(posedge clk);
     source.check_posted_flow = 0;
     sink.stall = 0;
     drain(20000, "np saturation");
@@ -869,9 +926,9 @@ module woodlark_iob_tb;
         beats_seen = source.beats_taken;
         progress_cycle = cycle;
       end
-      if (cycle - progress_cycle > 100 && !stalled && model.ring_occupancy() <= TRACKER_DEPTH - 16) begin
+      if (cycle - progress_cycle > 100 && !stalled && source.cycles_since_full > 100) begin
         fail($sformatf("np descriptors: posted TLPs queued and nothing taken for 100 cycles, with %0d reads held and %0d write lines in the ring",
-                       held, model.ring_occupancy()));
+                       held, model.ring_held()));
         stalled = 1;
       end
       if (source.posted_queued() == 0) quiet++;
@@ -1014,6 +1071,7 @@ module woodlark_iob_tb;
 
     mesh.latency_min = 10;
     mesh.latency_max = 90;
+    ahb.other_permille = 300;
     power_on();
     bring_up();
 
@@ -1122,6 +1180,9 @@ module woodlark_iob_tb;
     begin
       bit [31:0] earlier, later;
       ahb.read(REG_STATUS, earlier);
+
+      // The other slave's write ahead of it drives all ones on hwdata while ahb_hready is low
+      ahb.other_transfer(3, 1);
       ahb.write(REG_STATUS, 32'h0000_0009);
       wait_cycles(80);
       ahb.read(REG_STATUS, later);
@@ -1308,10 +1369,67 @@ module woodlark_iob_tb;
   endtask
 
   // Resets at their minimum length, placed in each cycle of a configuration transfer
-  task automatic reset_pulse(bit clock_side, bit register_side, real offset_ns, bit [63:0] first_address = '0);
+  // AHB transfers at the first three hclk edges after hresetn rises. The first two fall while the
+  // register file is still in reset and must have no effect, and the third is the first it takes:
+  // COMPLETER_ID, then MEM_ATTR written, then COMPLETER_ID written again or read back.
+  ahb_op release_probe[$];
+  bit release_probe_read;
+
+  function automatic void queue_release_probe(bit read_third);
+    ahb_op op;
+    release_probe.delete();
+    release_probe_read = read_third;
+    op = new();
+    op.write = 1;
+    op.address = REG_COMPLETER_ID;
+    op.wdata = 32'h0000_1A1A;
+    release_probe.push_back(op);
+    op = new();
+    op.write = 1;
+    op.address = REG_MEM_ATTR;
+    op.wdata = 32'h0000_0A0A;
+    release_probe.push_back(op);
+    op = new();
+    op.write = !read_third;
+    op.address = REG_COMPLETER_ID;
+    op.wdata = 32'h0000_3C3C;
+    release_probe.push_back(op);
+    ahb.probe(release_probe);
+  endfunction
+
+  task automatic check_release_probe(string what);
+    int waited = 0;
+    while (!release_probe[2].done && waited < 40) begin
+      @(posedge hclk);
+      waited++;
+    end
+    foreach (release_probe[i]) begin
+      if (!release_probe[i].done) begin
+        fail($sformatf("%s: AHB transfer %0d after hresetn never completed", what, i + 1));
+        ahb.probe_ops.delete();
+        return;
+      end
+      if (release_probe[i].taken_edge != i + 1)
+        fail($sformatf("%s: AHB transfer %0d after hresetn taken at hclk edge %0d, expected %0d", what, i + 1,
+                       release_probe[i].taken_edge, i + 1));
+      if (release_probe[i].error) fail($sformatf("%s: AHB transfer %0d after hresetn got ERROR", what, i + 1));
+    end
+    if (release_probe_read && release_probe[2].rdata != 0)
+      fail($sformatf("%s: COMPLETER_ID read at the first edge out of reset returns %h, expected 00000000",
+                     what, release_probe[2].rdata));
+    ahb.expect_read(REG_MEM_ATTR, 32'h0000_001D, $sformatf("MEM_ATTR after writes in reset (%s)", what));
+    if (!release_probe_read)
+      ahb.expect_read(REG_COMPLETER_ID, 32'h0000_3C3C, $sformatf("COMPLETER_ID written at the first edge out of reset (%s)", what));
+  endtask
+
+  task automatic reset_pulse(bit clock_side, bit register_side, real offset_ns, bit [63:0] first_address = '0,
+                             bit read_third = 0);
     #(offset_ns);
     if (clock_side) rst_n = 0;
-    if (register_side) hresetn = 0;
+    if (register_side) begin
+      hresetn = 0;
+      queue_release_probe(read_third);
+    end
 
     // Offered throughout the reset, so also in the first cycle after release
     if (clock_side) begin
@@ -1319,6 +1437,9 @@ module woodlark_iob_tb;
       send(read_tlp(first_address, 16, 0));
     end
     #(RESET_NS);
+
+    // A release on an hclk edge would leave the edge count to the simulator's event order
+    if (register_side && hclk_next_rise > $realtime - 0.001 && hclk_next_rise < $realtime + 0.02) #0.05;
     if (clock_side) rst_n = 1;
     if (register_side) hresetn = 1;
   endtask
@@ -1363,17 +1484,12 @@ module woodlark_iob_tb;
         model.active = next;
         programmed = next;
         if (register_side) model.also_allowed.push_back(RESET_CONFIG);
-        reset_pulse(clock_side, register_side, real'(step) * period_ns + 0.3, base + 64'h800);
+        reset_pulse(clock_side, register_side, real'(step) * period_ns + 0.3, base + 64'h800, step[0]);
         if (clock_side && !tlp_rx_valid) fail($sformatf("%s: no TLP offered in the first cycle after release", what));
 
-        // An access in the first cycle after release
+        // Accesses in the first cycles after release
         if (register_side) begin
-          bit [31:0] probe;
-          @(negedge hclk);
-          ahb.write(REG_COMPLETER_ID, 32'h0000_5A5A);
-          ahb.read(REG_COMPLETER_ID, probe);
-          if (probe != 32'h5A5A && probe != 0)
-            fail($sformatf("%s: COMPLETER_ID reads %h after a write at release, expected 00005A5A or 00000000", what, probe));
+          check_release_probe(what);
           ahb.read(REG_NODE_ID, value);
           if (value != 32'h0000_0001) fail($sformatf("%s: NODE_ID reads %h, expected its reset value", what, value));
         end else begin
@@ -1388,7 +1504,52 @@ module woodlark_iob_tb;
         send(read_tlp(base + 64'hC00, 16, 0));
         drain(4000, what);
       end
+
     check_events("reset lengths");
+
+    // The same resets placed in each cycle of the status transfer that carries an event
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < STATUS_STEPS; step++) begin
+        bit clock_side = kind != 1;
+        bit register_side = kind != 0;
+        int unsigned counted[EVENTS];
+        longint taken;
+        string what;
+        what = $sformatf("%s reset %0d ns after a message", kind == 0 ? "rst_n" : (kind == 1 ? "hresetn" : "both"), step);
+
+        // A UR counted and its STATUS bit cleared, so that a drop of the counter to 0 can show
+        send(other_tlp(K_IO_RD, 64'h1000, 1, "IORd"));
+        drain(2000, what);
+        rebaseline();
+        counted = baseline;
+
+        // The event: a message taken alone at the port
+        taken = model.tlps_taken;
+        send(other_tlp(K_MSG, 64'h0, 0, "Msg"));
+        while (model.tlps_taken == taken) @(negedge clk);
+        if (register_side) model.also_allowed.push_back(RESET_CONFIG);
+        reset_pulse(clock_side, register_side, source.sop_taken_time + 0.7 + real'(step) - $realtime, base + 64'h800,
+                    step[0]);
+        if (register_side) check_release_probe(what);
+
+        // Counters restart with rst_n and keep counting through hresetn alone. No STATUS bit may
+        // be set but the message's own, which may have reached hclk or not.
+        wait_cycles(150);
+        for (int i = 0; i < EVENTS; i++) begin
+          int unsigned want = clock_side ? 0 : (counted[i] + (i == EV_MESSAGE ? 1 : 0)) & 32'hFFFF;
+          ahb.read(REG_COUNT_BASE + 12'(4 * i), value);
+          if (value != want) fail($sformatf("%s: %s_COUNT reads %0d, expected %0d", what, event_name(i), value, want));
+        end
+        ahb.read(REG_STATUS, value);
+        if ((value & ~(32'h1 << EV_MESSAGE)) != 0) fail($sformatf("%s: STATUS reads %h after the reset", what, value));
+
+        // A new event after the reset is counted and flagged
+        if (register_side) reprogram();
+        settle(what);
+        send(other_tlp(K_MSG, 64'h0, 0, "Msg"));
+        drain(2000, what);
+        check_events(what);
+      end
   endtask
 
   // Link activation and the register map
@@ -1481,6 +1642,24 @@ module woodlark_iob_tb;
       settings.completer_id = 16'hABCD;
       program_config(settings);
     end
+
+    // Transfers whose address phase waits while the other slave on the bus holds ahb_hready low,
+    // some shown first as IDLE. Each must be taken once, after the wait, with its own write data.
+    for (int i = 0; i < 40; i++) begin
+      ahb.other_transfer(range(1, 5), chance(700));
+      case (range(0, 3))
+        0: begin
+          settings.completer_id = 16'(rand32());
+          ahb.write(REG_COMPLETER_ID, {16'h0, settings.completer_id});
+        end
+        1: ahb.expect_read(REG_COMPLETER_ID, {16'h0, settings.completer_id}, "COMPLETER_ID behind a waiting slave");
+        2: ahb.write(holes[range(0, holes.size() - 1)], rand32(), 1);
+        default: ahb.read(holes[range(0, holes.size() - 1)], value, 1);
+      endcase
+    end
+    program_config(settings);
+    if (ahb.held_by_other == 0) fail("no register transfer waited while the other slave held ahb_hready low");
+    ahb.other_permille = 300;
 
     // Link up, traffic, then LINK_EN 0 drains and takes the transmit link down
     ahb.write(REG_CTRL, 32'h1);
