@@ -24,10 +24,10 @@ endpoints, hold short by 20.5 ps at FF on 29, 22 pins over the slew limit, and s
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 16 of 16 items pass in sign-off's bench check | pass4-160 sign-off run (bench of adc5635) |
+| Testbench, all runs | pass | 15 of 16 items pass (np_saturation fails on the frozen RTL, see Open items) | function5 (8ed3e69), sign-off's bench check |
 | Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 85 cycles | function-4 (3318652), workload run; again in the sign-off run's activity run |
-| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | function-4 (3318652) |
-| Line and branch coverage | 90% | 99.6% / 99.6% | function-4 (3318652) |
+| Mutants caught, all / control | 85% / 70% | not measured while np_saturation fails; before: 96.7% (29 of 30) / 90% (18 of 20) | function5 (8ed3e69); before: pass4-160 sign-off run |
+| Line and branch coverage | 90% | not measured while np_saturation fails; before: 99.6% / 99.6% | function5 (8ed3e69); before: function-4 (3318652) |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77) |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run |
 | Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | function-4 (3318652), np_descriptors run |
@@ -96,14 +96,24 @@ runs/signoff.rst gives the figures. The main ones:
 - The classification table gives no precedence for a request that both crosses 4 KB and has an
   address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
   bench run sends one.
-- Bench gaps: the workload run does not fail below 980 by itself (only sign-off's goals check
-  judges it, and CI does not run it); the posted-flow assertion allows refusals once fewer than
-  16 write ring entries are free, where the review asks for none while the ring has room; the
-  release of a read within D + 2 cycles of a full ring's observation and the carry-register case
-  are hit only at random; RTL runs start from zeroed registers (random starts only in sign-off's
-  netlist runs); the reset is stepped against the configuration transfer but not the status
-  transfer; the first AHB access after `hresetn` accepts either outcome; the AHB master never
-  drives `ahb_hready` low and does not count wait states.
+- Posted flow (a failing run, on the frozen RTL): the tightened posted-flow check in the
+  np_saturation run fails at cycle 5704 with 19 of 160 write ring entries held. Four writes share
+  the 64 KB address tag of a write whose Comp is held, the in-order REQ queue fills 16 lines
+  behind them, and the receive port stops, where the specification says that a false match only
+  delays the younger write. The run stays in as a listed miss (signoff/pending). While it fails,
+  sign-off's coverage and mutants checks cannot measure anything, so both are open too, and the
+  last figures for them (99.6% and 29 of 30, 18 of 20) are from the bench before the run was
+  tightened. The fix is an RTL change in the write path, which would need a new pass.
+- Bench gaps still open: the release of a read within D + 2 cycles of a full ring's observation
+  and the carry-register case are hit only at random; RTL runs start from zeroed registers
+  (random starts only in sign-off's netlist runs); `reset_traffic` still uses the older `hresetn`
+  checks (the edge-exact ones are in `reset_length`); the posted count includes lines still in the
+  receive path, so a ring that stops one or two entries short of full is not caught; the interface
+  gives no wait-state count for the register file, so the bench only checks that every OKAY read
+  (and write) takes as many as the first. The workload run now fails below 980 by itself, the
+  posted-flow check allows refusals only at a full ring, another AHB slave holds `ahb_hready`
+  low, and the first AHB accesses after `hresetn` and the status transfer are checked edge by
+  edge.
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
   ports in every run, but the deadlock is shown only by the message model.
