@@ -49,10 +49,16 @@ pass4-160   fc06d28  global     -27.8     -662.0    -16.8      0                
                      route                                                       fresh global route
 pass4-160   fc06d28  final,     -54.6     -232.2    -9.3       0         0       50.56%, GDS
                      extracted                                                   written
+pass5-160   2a234bb  global     -69.3     -6,672.1  -15.3      0                 before repair; new
+                     route                                                       power grid
+pass5-160   2a234bb  global     -8.3      -41.2     -11.2      0                 after repair and a
+                     route                                                       fresh global route
+pass5-160   2a234bb  final,     -17.0     -54.0     -5.8       0         0       50.96%, GDS
+                     extracted                                                   written
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
-pass3-160.rst, pass4-160.rst and signoff.rst.
+pass3-160.rst, pass4-160.rst, pass5-160.rst and signoff.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a

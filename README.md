@@ -62,14 +62,15 @@ utilization this RTL gives a die of 217.566 x 326.43 um (core 215.41 x 324.27 um
 Every miss of the sign-off run on pass4-160 is listed in signoff/pending with its cause, and
 runs/signoff.rst gives the figures. The main ones:
 
-- Static IR drop is 13.9% (VDD) and 14.5% (VSS) against 2.4%, worst at the south-row SRAMs, and
-  12.1% at the worst cell (runs/ir_map.png). The grid has M9 straps only in the columns between
-  the M7 channels, none over the channels, and thin M8 straps (0.288 um every 12.42 um) that stop
-  short of the SRAM rows. A candidate grid with wider M9, M9 pairs over the channels and M8 straps
-  between the rails and along the SRAM rows was tried on copies of the database with OpenROAD's
-  own solver set up as sign-off's: about 34 mV (4.9%) worst and 7.9 mV median, with the east
-  strip (no stack beside the last M7 channel) still over the limit. These are design estimates,
-  not sign-off figures, and the candidate is not in the flow yet.
+- Static IR drop: pass4-160's sign-off run read 13.9% (VDD) and 14.5% (VSS) against 2.4%. The
+  grid is now rebuilt (pass5-160, runs/pass5-160.rst): 1.8 um M9 straps with a pair over each M7
+  channel, an M8 strap between every pair of rails, M8 straps along the SRAM pin rows with joints
+  to the core mesh at the row ends, a stacked column at the east edge, and five feed points along
+  each strap under a pad. OpenROAD's solver, set up as sign-off's, estimated 25.4 mV (3.6%) for
+  VDD and 19.2 mV (2.7%) for VSS on a copy of pass4-160's routed design, against 16.8 mV. Every
+  VDD node over the limit lies in the north-west corner beyond the last bump row, whose nearest
+  pad is a VSS pad, and every VSS node in the north-east corner. The TLP receive capture logic
+  there draws two to three times the average power density.
 - Timing: setup misses by 54.6 ps at SS on 5 endpoints (a high-fanout retry flag in `order_sb`)
   and hold by 20.5 ps at FF on 29 (a scan input into the completion buffer). The repair after
   global route closed both on global-route parasitics, and the fresh global route and detailed
