@@ -88,3 +88,34 @@ report reads -17.0 ps against -54.6. The clock tree needed more hold buffers tha
 The row joints were drawn in the fill step: 4 bars and 381 M8 shapes. The west end of the south
 row's second run (cpl_buffer, x = 77.7 um) got no bar, since a VDD via pad stands within the
 spacing there, and the step says so in a warning.
+
+Sign-off and project checks
+---------------------------
+
+The sign-off run and its figures are in runs/signoff.rst. The main results against pass4-160:
+
+===================================== ================================ ================================
+Figure                                Pass4-160                        Pass5-160
+===================================== ================================ ================================
+IR drop VDD / VSS (sign-off)          13.9% / 14.5%                    3.94% / 3.04%
+Worst IR place VDD / VSS              south-row SRAMs                  cells at (48.4, 296.2) and
+                                                                       (188.7, 285.7) um
+Setup at SS (sign-off)                -54.6 ps, 5 endpoints            -17.0 ps, 5 endpoints
+Hold at FF (sign-off)                 -20.5 ps, 29 endpoints           -6.3 ps, 27 endpoints
+Slew pins over the limit              22                               12
+DRC, LVS, grid                        pass                             pass
+clk skew, slow / fast (check-skew)    140.4 / 127.7 ps                 129.0 / 116.6 ps
+===================================== ================================ ================================
+
+Sign-off's IR solve agreed with the estimates to within 2 mV (27.5 against 25.4 mV for VDD, 21.3
+against 19.2 mV for VSS), so the estimate set-up is good enough to judge the next grid change.
+The hot spots are where the estimates put them (runs/ir_map.png).
+
+``make check-routed`` (50.96%, aspect 1.5004, SLVT 5.46% of 156,345 cells), ``make check-chains``
+and ``make scan-shift`` pass on the final database and netlist, ``make views`` writes and checks
+the LEF abstract (8 channels open) and both Liberty views, and ``make check-skew`` fails (129.0 ps
+slow, 116.6 ps fast, against 80 ps; latest pin ``wr_buffer.banks[0].ram_low``).
+
+Next steps for the drop are in the north corners: less power density in the north-west (the TLP
+receive capture registers and their clock buffers), or more M9 there. The ECO stage on the routed
+database is still the way to the last setup, hold and slew misses.

@@ -1,3 +1,47 @@
+Sign-off of pass5-160
+=====================
+
+``signoff run signoff/woodlark_iob.toml -j 12 --record`` (signoff 1.6d, patience 4) on the GDS,
+final database and netlists of pass5-160 (RTL eb28ab5, flow 2a234bb), started at 03:44. The
+table gives every check that had reported when this record was written. RUN_END_NOTE
+
+============ ======== ==========================================================================
+Check        Result   Figures and causes
+============ ======== ==========================================================================
+lock         pass
+design       pass
+bench        open     15 of 16: np_saturation (seed 5) refuses posted beats with 19 of 160 write
+                      ring entries held (frozen RTL, pending)
+coverage     open     not measured while np_saturation fails (pending)
+mutants      open     not measured while np_saturation fails (pending)
+gatesim      open     22 of 24: np_saturation fails on both netlists, as on the RTL (pending)
+size         pass
+structure    open     NS tied and TD unread, both pending
+equiv        pass
+crossings    pass
+placement    pass
+grid         pass     7 of 7 items, on the new grid
+macros       pass
+lvs          pass
+power        pass     134.4 mW in the instances (power/instances.tsv) plus the limits' SRAM loads
+drc          pass     146 of 726 windows; only rules that stock blocks break
+parasitics   pass
+corners      pass
+electrical   open     12 slew pins at SS, worst 0.3485 ns against 0.32 (pending)
+slack        open     setup -17.0 ps at SS on 5 endpoints (order_sb.rsp_dbid_resp to
+                      order_sb.log_request); hold -6.3 ps at FF on 27 endpoints (cpl_buffer
+                      index registers into SRAM address pins), -1.9 ps at TT on 1 (pending)
+ir           open     VDD 3.94% (27.5 mV at hold26498, 48.4, 296.2 um), VSS 3.04% (21.3 mV at
+                      clkbuf_leaf_3_wr_buffer.respond_clk, 188.7, 285.7 um), against 2.4%;
+                      pass4-160: 13.9% and 14.5% (pending); map in runs/ir_map.png
+antenna      n/a      the kit has no antenna rules
+============ ======== ==========================================================================
+
+The IR figures rest on the assumed SRAM powers and are estimates, as the check notes. Sign-off
+adds the limits' SRAM load (3 mW for each 256x128, 2 mW for the 256x64) to the SRAM's own
+Liberty power, so each SRAM counts at about twice the power that the requirements give it. The
+worst nodes of both rails are standard cells in the north corners, not SRAMs.
+
 Sign-off of pass4-160
 =====================
 

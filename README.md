@@ -6,21 +6,24 @@ them into the mesh as CHI WriteUnique and ReadOnce requests with ordered write o
 returns read completions in request order. It is one flat block, `woodlark_iob`, in ASAP7 at
 1.0 GHz, with ten SRAMs (write buffer, write table, completion buffer and completion table).
 
-![Routed design, run pass4-160](runs/layout.png)
+![Routed design, run pass5-160](runs/layout.png)
 
-The picture is the routed design of run pass4-160: write buffer and table in the north row,
+The picture is the routed design of run pass5-160: write buffer and table in the north row,
 completion buffer and table in the south row, SRAM pins facing west, TLP pins on the west edge
 and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns are the
 M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**. Pass4-160 took the RTL of commit eb28ab5 to a routed database
-and GDS with the flow of commit fc06d28, and detailed routing ended with no violation. The whole
-sign-off run on it (runs/signoff.rst, runs/signoff.csv) passes routing, DRC, LVS, clocks,
-constraints, power, bench, coverage and mutants, and leaves setup short by 54.6 ps at SS on 5
-endpoints, hold short by 20.5 ps at FF on 29, 22 pins over the slew limit, and static IR drop at
-13.9% (VDD) and 14.5% (VSS) against 2.4%. runs/pass4-160.rst has the figures and causes.
+The design is **not signed off**. Pass5-160 took the frozen RTL (commit eb28ab5) to a routed
+database and GDS with the flow of commit 2a234bb: a new power grid, repair margins after global
+route and M8 joints at the SRAM row ends. Detailed routing ended with no violation. Of its sign-off
+run (runs/signoff.rst), the checks that had reported when this was written pass DRC, LVS, grid,
+power, equivalence, crossings and the others listed there. Static IR drop fell from
+13.9% / 14.5% (pass4-160) to 3.94% (VDD) and 3.04% (VSS) against 2.4%, setup is short by 17.0 ps
+at SS on 5 endpoints, hold by 6.3 ps at FF on 27, and 12 pins are over the slew limit. A
+tightened bench check now fails on the frozen RTL (posted flow, see Open items). runs/pass5-160.rst
+has the figures and causes.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -32,20 +35,20 @@ endpoints, hold short by 20.5 ps at FF on 29, 22 pins over the slew limit, and s
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run |
 | Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | function-4 (3318652), np_descriptors run |
 | Synthesized cells | at most 144,000 (1.5 x 96,000) | 143,619 (sign-off's size check passes) | pass3-160 (eb28ab5 RTL), used again in pass4-160 |
-| Placed instances | about 48,000 | 152,761 standard cells after routing, fill aside (missed, see Open items) | pass4-160 (fc06d28), `make check-routed` |
-| Scan chains | 16, one clock each | 15 on clk (1,711 or 1,712 flops), 1 on hclk (363); `make check-chains` passes on the routed database | pass4-160 (fc06d28) |
-| Setup WNS at SS, func | 0 | -54.6 ps, TNS -232 ps, 5 endpoints (sign-off, extracted) | pass4-160 (fc06d28) |
-| Hold at FF, func | 0 | -20.5 ps, 29 endpoints (sign-off, extracted) | pass4-160 (fc06d28) |
-| Global route overflow | 0 | 0 (22.0% of M2 to M7 used) | pass4-160 (fc06d28) |
-| Detailed route violations | 0 | 0 after seven iterations | pass4-160 (fc06d28) |
-| DRC and LVS | stock block's classes only | both pass in sign-off | pass4-160 (fc06d28) |
+| Placed instances | about 48,000 | 156,345 standard cells after routing, fill aside (missed, see Open items) | pass5-160 (2a234bb), `make check-routed` |
+| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the routed database | pass5-160 (2a234bb) |
+| Setup WNS at SS, func | 0 | -17.0 ps, TNS -54 ps, 5 endpoints (sign-off, extracted) | pass5-160 (2a234bb) |
+| Hold at FF, func | 0 | -6.3 ps, 27 endpoints; -1.9 ps at TT on 1 (sign-off, extracted) | pass5-160 (2a234bb) |
+| Global route overflow | 0 | 0 (22.3% of M2 to M7 used) | pass5-160 (2a234bb) |
+| Detailed route violations | 0 | 0 after seven iterations | pass5-160 (2a234bb) |
+| DRC and LVS | stock block's classes only | both pass in sign-off | pass5-160 (2a234bb) |
 | clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/ |
-| SLVT share | at most 35% | 5.52% of 152,761 cells (`make check-routed`) | pass4-160 (fc06d28) |
-| Utilization, aspect | 52%, 1.5 | 50.56% of the core (`make check-routed`), die 217.566 x 326.43 um (1.5004) | pass4-160 (fc06d28) |
-| Routing M1 to M7, power M8 and M9, M7 channels | | routed so; sign-off's routing check passes | pass4-160 (fc06d28), layout picture |
-| Static IR drop at virus power | 2.4% | 13.9% VDD, 14.5% VSS, worst at a south-row SRAM; worst cell 12.1% (estimates, SRAM powers assumed) | pass4-160 sign-off, `make ir-map` (runs/ir_map.png) |
-| clk skew | 80 ps | 140.4 ps slow and 127.7 ps fast, extracted; the latest pin is a north-row SRAM | pass4-160 (fc06d28), `make check-skew` |
-| Scan shift through every chain | pass | 16 chains, 1,776 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass4-160 (fb8429c) |
+| SLVT share | at most 35% | 5.46% of 156,345 cells (`make check-routed`) | pass5-160 (2a234bb) |
+| Utilization, aspect | 52%, 1.5 | 50.96% of the core (`make check-routed`), die 217.566 x 326.43 um (1.5004) | pass5-160 (2a234bb) |
+| Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels of 142 tracks (33.3%); sign-off's grid check passes | pass5-160 (2a234bb), layout picture |
+| Static IR drop at virus power | 2.4% | 3.94% VDD, 3.04% VSS, worst at standard cells in the north corners (estimates, SRAM powers assumed) | pass5-160 sign-off, `make ir-map` (runs/ir_map.png) |
+| clk skew | 80 ps | 129.0 ps slow and 116.6 ps fast, extracted (`make check-skew`) | pass5-160 (2a234bb) |
+| Scan shift through every chain | pass | 16 chains, 0 failed on the final netlist (`make scan-shift`) | pass5-160 (2a234bb) |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
@@ -71,17 +74,17 @@ runs/signoff.rst gives the figures. The main ones:
   VDD node over the limit lies in the north-west corner beyond the last bump row, whose nearest
   pad is a VSS pad, and every VSS node in the north-east corner. The TLP receive capture logic
   there draws two to three times the average power density.
-- Timing: setup misses by 54.6 ps at SS on 5 endpoints (a high-fanout retry flag in `order_sb`)
-  and hold by 20.5 ps at FF on 29 (a scan input into the completion buffer). The repair after
-  global route closed both on global-route parasitics, and the fresh global route and detailed
-  route took them back. The ECO stage (`make eco`) gets through its repair on pass3-160's
-  database but was not run on pass4-160 (its detailed route needs about 45 GB and most of an
-  hour), and it is not part of `make signoff`.
-- 22 pins are over the slew limit at SS (up to 0.350 ns against 0.32), on functional nets, after
-  the last repair.
-- clk skew is 140.4 ps slow and 127.7 ps fast against 80 ps (`make check-skew`). The latest pins
-  are the north-row SRAMs, whose own clock nets run up to 84 um from the nearest free leaf; the
-  row needs a branch of its own from higher in the tree.
+- Timing: setup misses by 17.0 ps at SS on 5 endpoints (in `order_sb`) and hold by 6.3 ps at FF
+  on 27 (completion buffer index registers into SRAM address pins). The repair after global route
+  now runs with margins (setup 30 ps, hold 10 ps, slew 15%), which took setup from -54.6 ps in
+  pass4-160 to -17.0 ps, but the hold repair ran for an hour and could not hold every path to its
+  margin. The ECO stage (`make eco`) was not run on pass5-160 (its detailed route needs about
+  45 GB and most of an hour), and it is not part of `make signoff`.
+- 12 pins are over the slew limit at SS (up to 0.3485 ns against 0.32), mostly on the write
+  buffer's held data registers.
+- clk skew is 129.0 ps slow and 116.6 ps fast against 80 ps (`make check-skew`, pass5-160). The latest pin
+  is a north-row SRAM (`wr_buffer.banks[0].ram_low`, 513 ps at SS against 384 ps for the
+  earliest flop); the row needs a branch of its own from higher in the tree.
 - Structure: `chi_txreq_flit[124]` (NS) is tied to 0, so every request goes out as Secure, and
   TD (`tlp_rx_hdr[15]`) is never read; the specification decides neither. AT is ignored, so a
   translation request would be served as a plain read.
@@ -118,7 +121,8 @@ runs/signoff.rst gives the figures. The main ones:
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
   ports in every run, but the deadlock is shown only by the message model.
-- Not built yet: LEF and Liberty views.
+- The LEF and Liberty views (`make views`) model the func mode only, without OCV or clock
+  uncertainty; doc/integration.rst says what they hold.
 - Flat timing across a hierarchy does not apply: the block is one flat level, so its sign-off
   timing is the whole of it.
 
