@@ -65,15 +65,16 @@ utilization this RTL gives a die of 217.566 x 326.43 um (core 215.41 x 324.27 um
 Every miss of the sign-off run on pass4-160 is listed in signoff/pending with its cause, and
 runs/signoff.rst gives the figures. The main ones:
 
-- Static IR drop: pass4-160's sign-off run read 13.9% (VDD) and 14.5% (VSS) against 2.4%. The
-  grid is now rebuilt (pass5-160, runs/pass5-160.rst): 1.8 um M9 straps with a pair over each M7
-  channel, an M8 strap between every pair of rails, M8 straps along the SRAM pin rows with joints
-  to the core mesh at the row ends, a stacked column at the east edge, and five feed points along
-  each strap under a pad. OpenROAD's solver, set up as sign-off's, estimated 25.4 mV (3.6%) for
-  VDD and 19.2 mV (2.7%) for VSS on a copy of pass4-160's routed design, against 16.8 mV. Every
-  VDD node over the limit lies in the north-west corner beyond the last bump row, whose nearest
-  pad is a VSS pad, and every VSS node in the north-east corner. The TLP receive capture logic
-  there draws two to three times the average power density.
+- Static IR drop is 3.94% (VDD) and 3.04% (VSS) against 2.4% in pass5-160's sign-off run
+  (pass4-160: 13.9% and 14.5%). The grid was rebuilt for it (runs/pass5-160.rst): 1.8 um M9
+  straps with a pair over each M7 channel, an M8 strap between every pair of rails, M8 straps
+  along the SRAM pin rows with joints to the core mesh at the row ends, a stacked column at the
+  east edge, and five feed points along each strap under a pad. Every VDD node over the limit
+  lies in the north-west corner beyond the last bump row, whose nearest pad is a VSS pad, and
+  every VSS node in the north-east corner. The TLP receive capture logic in the north-west draws
+  two to three times the average power density. Sign-off counts each SRAM at its Liberty power
+  plus the limits' SRAM load, about twice the requirements' figure, though the worst nodes are
+  standard cells.
 - Timing: setup misses by 17.0 ps at SS on 5 endpoints (in `order_sb`) and hold by 6.3 ps at FF
   on 27 (completion buffer index registers into SRAM address pins). The repair after global route
   now runs with margins (setup 30 ps, hold 10 ps, slew 15%), which took setup from -54.6 ps in
