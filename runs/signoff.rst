@@ -18,6 +18,7 @@ gatesim      open     22 of 24: np_saturation fails on both netlists, as on the 
 size         pass
 structure    open     NS tied and TD unread, both pending
 equiv        pass
+rtl          pass
 crossings    pass
 placement    pass
 grid         pass     7 of 7 items, on the new grid
