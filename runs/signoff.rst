@@ -35,6 +35,10 @@ slack        open     setup -17.0 ps at SS on 5 endpoints (order_sb.rsp_dbid_res
 ir           open     VDD 3.94% (27.5 mV at hold26498, 48.4, 296.2 um), VSS 3.04% (21.3 mV at
                       clkbuf_leaf_3_wr_buffer.respond_clk, 188.7, 285.7 um), against 2.4%;
                       pass4-160: 13.9% and 14.5% (pending); map in runs/ir_map.png
+clocks       pass     16 of 16 items
+sdc          pass
+constrained  pass
+exceptions   pass
 antenna      n/a      the kit has no antenna rules
 ============ ======== ==========================================================================
 
