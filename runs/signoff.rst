@@ -2,8 +2,11 @@ Sign-off of pass5-160
 =====================
 
 ``signoff run signoff/woodlark_iob.toml -j 12 --record`` (signoff 1.6d, patience 4) on the GDS,
-final database and netlists of pass5-160 (RTL eb28ab5, flow 2a234bb), started at 03:44. The
-table gives every check that had reported when this record was written. RUN_END_NOTE
+final database and netlists of pass5-160 (RTL eb28ab5, flow 2a234bb), started at 03:44. Every
+check reported except routing, whose tiles were still running after 63 minutes, when the run was
+stopped to end the session. So this run wrote no runs/signoff.csv (the file there is still
+pass4-160's), and routing on pass5-160 is unjudged; pass4-160's routing check passed, and the
+flow's detailed route ended with no violation.
 
 ============ ======== ==========================================================================
 Check        Result   Figures and causes

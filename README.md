@@ -17,9 +17,10 @@ M7 channels left to the top level.
 
 The design is **not signed off**. Pass5-160 took the frozen RTL (commit eb28ab5) to a routed
 database and GDS with the flow of commit 2a234bb: a new power grid, repair margins after global
-route and M8 joints at the SRAM row ends. Detailed routing ended with no violation. Of its sign-off
-run (runs/signoff.rst), the checks that had reported when this was written pass DRC, LVS, grid,
-power, equivalence, crossings and the others listed there. Static IR drop fell from
+route and M8 joints at the SRAM row ends. Detailed routing ended with no violation. Its sign-off run
+(runs/signoff.rst) passes DRC, LVS, grid, power, clocks, constraints, equivalence and crossings;
+it was stopped before its routing check had reported, so routing on pass5-160 is unjudged and
+runs/signoff.csv is still pass4-160's. Static IR drop fell from
 13.9% / 14.5% (pass4-160) to 3.94% (VDD) and 3.04% (VSS) against 2.4%, setup is short by 17.0 ps
 at SS on 5 endpoints, hold by 6.3 ps at FF on 27, and 12 pins are over the slew limit. A
 tightened bench check now fails on the frozen RTL (posted flow, see Open items). runs/pass5-160.rst
