@@ -94,9 +94,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/pre_global_route.tcl
 # global route repairs on the global routes instead and routes every net again from scratch.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/post_global_route.tcl
-# Repair margins in that hook, in ps and percent
+# Repair margins in that hook, in ps and percent. At a hold margin of 10 ps (pass5-160) the hold
+# repair spent an hour on one completion buffer address pin that could not get past +0.8 ps,
+# added 3,952 buffers on the way and kept 33, so hold is repaired to zero here.
 export GRT_SETUP_MARGIN        = 30
-export GRT_HOLD_MARGIN         = 10
+export GRT_HOLD_MARGIN         = 0
 export GRT_SLEW_MARGIN         = 15
 
 # Detailed route: the first iteration takes about 25 minutes on 8 threads and the third under 4

@@ -22,7 +22,8 @@ post_grt_report "before repair"
 # cost pass4-160 55 ps of setup and 25 ps of hold (and 22 slew misses) after
 # this repair had closed both on global-route parasitics. At a hold margin of
 # 20 ps, 26,238 endpoints fell short, most of them scan links, and the repair
-# was still adding two buffers a second after 950, so the hold margin is 10 ps.
+# was still adding two buffers a second after 950. At 10 ps (pass5-160) one SRAM
+# address pin stayed short and the repair ran an hour, so the margin is now 0.
 log_cmd repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 estimate_parasitics -global_routing
 log_cmd repair_timing -verbose -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)

@@ -1,7 +1,8 @@
 // Ordering scoreboard. Write lines take ring entries in arrival order and issue in that order,
-// each waiting while an older write to its line is unobserved, and are observed when Comp
-// arrives; the observation pointer follows the oldest unobserved write and CompAck leaves in
-// ring order behind it. Each non-posted TLP is held as a descriptor with the write tail at push
+// except that a line which must wait for an older write to its line steps aside into a short
+// park queue so the lines behind it keep issuing. Writes are observed when Comp arrives; the
+// observation pointer follows the oldest unobserved write and CompAck leaves in ring order
+// behind it. Each non-posted TLP is held as a descriptor with the write tail at push
 // as its boundary, and its read lines are released once the pointer has reached that boundary
 // (a sticky bit), or at once when the TLP is relaxed-ordered.
 module woodlark_order_sb #(
@@ -85,6 +86,7 @@ module woodlark_order_sb #(
 
     // The write queue bounds the entries between allocation and REQ, because wreq has no ready
     localparam WRITE_QUEUE_DEPTH = 16;
+    localparam PARK_DEPTH = 4;
     localparam READ_QUEUE_DEPTH = 4;
     localparam NP_DEPTH = 16;
 
@@ -268,7 +270,7 @@ module woodlark_order_sb #(
     assign data_job_home = write_home[data_job_idx];
 
     wire [255:0] rsp_select = decode(rsp_index);
-    wire [255:0] sent_select = decode(write_queue_head_index);
+    wire [255:0] sent_select = decode(write_line_idx);
     wire [255:0] pick_select = decode(pick_index);
     wire [255:0] done_select = decode(data_done_idx);
     wire [255:0] head_select = decode(write_head[7:0]);
@@ -412,12 +414,20 @@ module woodlark_order_sb #(
 
     wire        write_queue_empty = write_queue_in == write_queue_out;
     wire        same_line_hold;
+    wire        park_go;
+    wire        park_push;
+    wire        queue_pop;
 
-    assign write_line_valid = !write_queue_empty && !same_line_hold;
+    wire [7:0]  park_head_index;
+    wire [45:0] park_head_address;
+    wire        park_head_full;
+
     assign write_queue_head_index = write_queue_index[write_queue_out[3:0]];
-    assign write_line_idx = write_queue_head_index;
-    assign write_line_addr = write_queue_address[write_queue_out[3:0]];
-    assign write_line_full = write_queue_full[write_queue_out[3:0]];
+    assign write_line_valid = park_go || (!write_queue_empty && !same_line_hold);
+    assign write_line_idx = park_go ? park_head_index : write_queue_head_index;
+    assign write_line_addr = park_go ? park_head_address : write_queue_address[write_queue_out[3:0]];
+    assign write_line_full = park_go ? park_head_full : write_queue_full[write_queue_out[3:0]];
+    assign queue_pop = (write_line_take && !park_go) || park_push;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -427,7 +437,7 @@ module woodlark_order_sb #(
             if (wreq_valid) begin
                 write_queue_in <= write_queue_in + 5'd1;
             end
-            if (write_line_take) begin
+            if (queue_pop) begin
                 write_queue_out <= write_queue_out + 5'd1;
             end
         end
@@ -441,10 +451,10 @@ module woodlark_order_sb #(
         end
     end
 
-    // Same-line hold. The head waits while an issued write with the same tag (line address
+    // Same-line hold. A line waits while an older write with the same tag (line address
     // bits 15:6) has had no Comp, CompDBIDResp or RetryAck, because with Order 0 the home may
     // get the younger write first and then hold the line for a CompAck that waits on the
-    // older write. A false match only delays the head until that Comp.
+    // older write. A false match only delays the younger line until that Comp.
     reg  [9:0]       write_tag [0:DEPTH-1];
     reg  [DEPTH-1:0] head_match;
     reg  [DEPTH-1:0] next_head_match;
@@ -465,7 +475,7 @@ module woodlark_order_sb #(
     wire [4:0]  write_queue_second = write_queue_out + 5'd1;
     wire        second_from_request = write_queue_empty || write_queue_second == write_queue_in;
     wire [9:0]  next_head_tag = second_from_request ? wreq_addr[15:6] : write_queue_address[write_queue_second[3:0]][9:0];
-    wire        head_match_load = write_queue_empty || write_line_take;
+    wire        head_match_load = write_queue_empty || queue_pop;
 
     always @* begin
         for (e = 0; e < DEPTH; e = e + 1) begin
@@ -479,8 +489,90 @@ module woodlark_order_sb #(
         end
     end
 
-    // Writes in order, so every issued entry is older than the head
-    assign same_line_hold = (head_match & write_issued & ~write_observed) != {DEPTH{1'b0}};
+    // Lines leave the queue in order, so every issued or parked entry is older than the head
+    wire [DEPTH-1:0] head_blocker = head_match & write_issued & ~write_observed;
+    wire             head_blocked = head_blocker != {DEPTH{1'b0}};
+
+    // Park queue. A held head moves here with the entry it waits for, so the lines behind it
+    // can issue. Parked lines issue in order, first come first. At most one write of a tag is
+    // issued and unobserved at any time, because each waits for the one before it, so the
+    // blocker is one-hot. A head that matches a parked line waits for the youngest such line
+    // instead, which is the next older write of its tag.
+    reg  [7:0]  park_index [0:PARK_DEPTH-1];
+    reg  [45:0] park_address [0:PARK_DEPTH-1];
+    reg         park_full [0:PARK_DEPTH-1];
+    reg  [7:0]  park_wait [0:PARK_DEPTH-1];
+    reg  [PARK_DEPTH-1:0] park_ready;
+    reg  [2:0]  park_in;
+    reg  [2:0]  park_out;
+
+    wire [2:0]  park_count = park_in - park_out;
+    wire        park_room = park_count != PARK_DEPTH;
+
+    reg         parked_match;
+    reg  [7:0]  parked_wait;
+    reg  [7:0]  blocker_index;
+    reg  [1:0]  slot;
+
+    always @* begin
+        parked_match = 1'b0;
+        parked_wait = 8'd0;
+        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+            slot = park_out[1:0] + s[1:0];
+            if (s < park_count && park_address[slot][9:0] == write_queue_address[write_queue_out[3:0]][9:0]) begin
+                parked_match = 1'b1;
+                parked_wait = park_index[slot];
+            end
+        end
+    end
+
+    always @* begin
+        blocker_index = 8'd0;
+        for (e = 0; e < DEPTH; e = e + 1) begin
+            if (head_blocker[e]) begin
+                blocker_index = blocker_index | e[7:0];
+            end
+        end
+    end
+
+    assign same_line_hold = head_blocked || parked_match;
+    assign park_push = !write_queue_empty && same_line_hold && park_room;
+    assign park_go = park_count != 3'd0 && park_ready[park_out[1:0]];
+    assign park_head_index = park_index[park_out[1:0]];
+    assign park_head_address = park_address[park_out[1:0]];
+    assign park_head_full = park_full[park_out[1:0]];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            park_in <= 3'd0;
+            park_out <= 3'd0;
+        end else begin
+            if (park_push) begin
+                park_in <= park_in + 3'd1;
+            end
+            if (write_line_take && park_go) begin
+                park_out <= park_out + 3'd1;
+            end
+        end
+    end
+
+    // The wait ends for good once the awaited entry has been seen observed, since the entry
+    // can be freed and taken by a new write while the parked line is still queued
+    always @(posedge clk) begin
+        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+            if (park_push && park_in[1:0] == s[1:0]) begin
+                park_ready[s] <= 1'b0;
+            end else begin
+                park_ready[s] <= park_ready[s] || write_observed[park_wait[s]];
+            end
+        end
+        if (park_push) begin
+            park_index[park_in[1:0]] <= write_queue_head_index;
+            park_address[park_in[1:0]] <= write_queue_address[write_queue_out[3:0]];
+            park_full[park_in[1:0]] <= write_queue_full[write_queue_out[3:0]];
+            park_wait[park_in[1:0]] <= parked_match ? parked_wait : blocker_index;
+        end
+    end
 
     // Write data pick, two stages: a find-first in each group of 16 entries, then a
     // rotating choice among the groups starting at the head's group. The group picked last
