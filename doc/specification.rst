@@ -320,9 +320,20 @@ CHI's ordered write observation, so memory ends with W2's bytes. The hold is nee
 mesh may deliver the two requests in either order (Order is 0): a home that answers W2 first and
 then keeps the line until W2's CompAck would never answer W1, and W2's CompAck waits for W1. The
 ordering model found this deadlock. Each write entry keeps a 10-bit tag of its line address (bits
-15:6), and a line waits while an older issued and unobserved entry has the same tag. A false
-match between two lines 64 KB apart only delays the younger write until the older one's Comp.
-Sequential streams never match, so the workload is not slowed.
+15:6), and a line waits while an older write with the same tag is issued and unobserved or is
+itself still waiting. A false match between two lines 64 KB apart only delays the younger write
+until the older one's Comp. Sequential streams never match, so the workload is not slowed.
+
+A line that has to wait does not stop the lines behind it. It leaves the REQ queue for a park
+queue of four entries, together with the ring index of the write it waits for: the issued write
+with its tag, or the youngest parked line with its tag. Parked lines issue in order, ahead of the
+REQ queue, each once the write it waits for has been seen observed. Only one write of a tag is
+issued and unobserved at a time, because each waits for the one before it, so that write is
+unique. For example, W0 is issued and its Comp is held, and W1 to W4 share its tag. W1 parks
+waiting for W0, W2 for W1, and so on, and the next line with another tag issues at once. A fifth
+line that has to wait while the park queue is full stays at the head of the REQ queue and holds
+the lines behind it until a parked line issues. Lines then issue on CHI out of ring order, while
+CompAck still leaves in ring order.
 
 An ordered read R behind a write W to the same line records a boundary past W. R's REQ is issued
 only after W's Comp, so R returns W's data. A relaxed-ordered read issues at once and can return
@@ -587,13 +598,13 @@ State                                                           Flops
 =============================================================== ==========================
 Write ring, per entry: DBID 12, home node ID 11, 8 flags        31 x *D*
 Read ring, per entry: beat flags 2, RespErr 2, failed, issued   6 x *D*
-Descriptors (16), header queue (8), REQ queue                   about 2,500
+Descriptors (16), header queue (8), REQ and park queues        about 2,800
 Completion staging (2 x 5) and window (4), write reorder (2)    about 4,300
 Port, skid, aligner, shift and flit registers                   about 4,500
 Registers and crossings                                         about 700
 =============================================================== ==========================
 
-At *D* = 256 this is about 21,500 flops, and at 160 about 17,900. Both are above the 15,000 that
+At *D* = 256 this is about 21,800 flops, and at 160 about 18,200. Both are above the 15,000 that
 the area estimate assumes, so the fixed part is the first thing to check at the first synthesis,
 and we expect *D* to come out below 256. Each ring entry pair also brings next-state logic and its
 share of the read multiplexers and priority encoders, about 130 placed instances in all, so a step

@@ -110,5 +110,102 @@ proc clock_balance {clock_name corner margin_ps} {
     $count $low $high $mean]
 }
 
+# Late SRAMs: each SRAM clock buffer (sram_clkbuf_*) whose SRAM is clocked more than
+# margin_ps after the mean of the registers is fed one level higher in the tree, from the
+# net that drives its parent's driver, for up to three rounds. In pass5-160 the north-row SRAMs
+# came 40 to 80 ps after the mean (513 ps extracted against 433), and on its tree one round
+# took them 40 to 50 ps earlier at placement estimates.
+proc clock_balance_pin_latency {pin_name clock_name corner} {
+  set clock [sta::find_clock $clock_name]
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest ""
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner name edge]} {
+        continue
+      }
+      if {$path_corner ne $corner || $name ne $clock_name || $edge ne "^"} {
+        continue
+      }
+      set latency [expr {1e12 * ([$path arrival] - [$clock time rise])}]
+      if {$latest eq "" || $latency > $latest} {
+        set latest $latency
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+proc clock_balance_srams {clock_name corner margin_ps rounds} {
+  set block [ord::get_db_block]
+  sta::find_timing
+  lassign [clock_balance_summary [clock_balance_latencies $clock_name $corner]] low high mean
+  set total 0
+  set steps {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set moved [clock_balance_sram_round $block $clock_name $corner [expr {$mean + $margin_ps}]]
+    lappend steps $moved
+    if {$moved == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    sta::find_timing
+    incr total $moved
+  }
+  utl::info FLW 988 [format "clock_balance: SRAM clock buffers fed higher %d times (rounds: %s), register mean %.1f ps" \
+    $total [join $steps " "] $mean]
+}
+
+proc clock_balance_sram_round {block clock_name corner limit_ps} {
+  set moved 0
+  foreach buffer [$block getInsts] {
+    if {![string match sram_clkbuf_* [$buffer getName]]} {
+      continue
+    }
+    set net [[$buffer findITerm Y] getNet]
+    set sram ""
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sram "[$iterm getInst]"
+        set sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$sram eq ""} {
+      utl::error FLW 985 "clock_balance: [$buffer getName] drives no SRAM"
+    }
+    set latency [clock_balance_pin_latency $sram_pin $clock_name $corner]
+    if {$latency eq ""} {
+      utl::error FLW 986 "clock_balance: no latency at $sram_pin"
+    }
+    if {$latency <= $limit_ps} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set parent [$input getNet]
+    set driver "NULL"
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL"} {
+      continue
+    }
+    $input disconnect
+    $input connect $above
+    utl::info FLW 987 [format "clock_balance: %s at %.1f ps (limit %.1f ps), %s now fed from %s" \
+      [$sram getName] $latency $limit_ps [$buffer getName] [$above getName]]
+    incr moved
+  }
+  return $moved
+}
+
 set clock_balance_ps [expr {[info exists ::env(CLOCK_BALANCE_PS)] ? $::env(CLOCK_BALANCE_PS) : 25}]
+set clock_balance_sram_ps [expr {[info exists ::env(CLOCK_BALANCE_SRAM_PS)] ? $::env(CLOCK_BALANCE_SRAM_PS) : 20}]
+clock_balance_srams clk slow $clock_balance_sram_ps 3
 clock_balance clk slow $clock_balance_ps
