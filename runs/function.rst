@@ -32,3 +32,32 @@ Two survivors remain. One changes ``ahb_hrdata`` only between read data phases, 
 and the interface leave free, so no check was written for it. The other inverts an index bit of
 the write buffer reader's parked-beat flags, a state four queue slots deep that no run reaches;
 a 700-write burst with TXDAT credits stalled on and off did not catch it.
+
+function6: the park queue
+-------------------------
+
+The tightened posted-flow check of np_saturation (seed 5) failed on the frozen RTL (eb28ab5):
+from cycle 5704 posted beats were refused with 19 of 160 write ring entries held. A write's Comp
+was held by the mesh model, four writes sharing its 64 KB tag waited behind it at the head of the
+in-order REQ queue, the 16 lines behind them filled the queue, and the receive port stopped. The
+specification says that a false tag match only delays the younger write, so the RTL was changed
+(commit 1860af3): a line that must wait now steps into a park queue of four entries with the ring
+index of the write it waits for, and the lines behind it keep issuing. The change is the first
+RTL change after the freeze, and its reason is this failing run.
+
+``signoff run signoff/woodlark_iob.toml --only lock,design,bench,coverage,mutants`` at commit
+1860af3, 4 threads:
+
+============ =============================================================
+bench        pass, 16 of 16 (np_saturation now passes)
+coverage     lines 99.65% (1,412 of 1,417), branches 99.59% (725 of 728)
+mutants      all: 29 of 30 caught (96.7%); control: 18 of 20 (90%)
+============ =============================================================
+
+Every line and branch of the park queue is covered. The uncovered lines are the ones listed
+before: the scoreboard's bypass for a read allocated in its push cycle (unreachable, since the
+first allocation comes at least three cycles after the push), the saturation of the unexpected
+response count above seven, and the reset synchronizer's test-mode bypass. The three surviving
+mutants are the ones listed before (``regs.v:77``, ``line_split.v:125`` and ``order_sb.v:795``,
+formerly line 703), each reasoned equivalent under the interface's input rules; no proof was run.
+Synthesis of the new RTL gave 147,200 cells (pass6-160), 3,581 more than the frozen RTL.
