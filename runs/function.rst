@@ -54,8 +54,8 @@ coverage     lines 99.65% (1,412 of 1,417), branches 99.59% (725 of 728)
 mutants      all: 29 of 30 caught (96.7%); control: 18 of 20 (90%)
 ============ =============================================================
 
-Every line and branch of the park queue is covered. The uncovered lines are the ones listed
-before: the scoreboard's bypass for a read allocated in its push cycle (unreachable, since the
+Every line and branch of the park queue is covered. The uncovered lines are the scoreboard's
+bypass for a read allocated in its push cycle (unreachable, since the
 first allocation comes at least three cycles after the push), the saturation of the unexpected
 response count above seven, and the reset synchronizer's test-mode bypass. The three surviving
 mutants are the ones listed before (``regs.v:77``, ``line_split.v:125`` and ``order_sb.v:795``,
