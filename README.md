@@ -28,10 +28,10 @@ has the figures and causes.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 15 of 16 items pass (np_saturation fails on the frozen RTL, see Open items) | function5 (8ed3e69), sign-off's bench check |
+| Testbench, all runs | pass | 16 of 16 items pass | function6 (1860af3), sign-off's bench check |
 | Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 85 cycles | function-4 (3318652), workload run; again in the sign-off run's activity run |
-| Mutants caught, all / control | 85% / 70% | not measured while np_saturation fails; before: 96.7% (29 of 30) / 90% (18 of 20) | function5 (8ed3e69); before: pass4-160 sign-off run |
-| Line and branch coverage | 90% | not measured while np_saturation fails; before: 99.6% / 99.6% | function5 (8ed3e69); before: function-4 (3318652) |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | function6 (1860af3) |
+| Line and branch coverage | 90% | 99.65% / 99.59% | function6 (1860af3) |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77) |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run |
 | Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | function-4 (3318652), np_descriptors run |
@@ -60,6 +60,11 @@ The RTL is frozen at commit eb28ab5, the RTL of pass3-160, which was the first p
 synthesis through GDS and a whole sign-off run. From here an RTL change needs a reason from a
 report, a review or a failing test, and coverage runs in CI with the rest of `make test`. At 52%
 utilization this RTL gives a die of 217.566 x 326.43 um (core 215.41 x 324.27 um).
+
+One RTL change has been made since (commit 1860af3). Its reason is a failing run: np_saturation
+(seed 5) refused posted beats with 19 of 160 write ring entries held, because lines waiting on the
+same-line rule stopped the in-order REQ queue behind them. A waiting line now steps into a park
+queue of four entries, so the lines behind it keep issuing (runs/function.rst, function6).
 
 ## Open items
 
@@ -102,14 +107,6 @@ runs/signoff.rst gives the figures. The main ones:
 - The classification table gives no precedence for a request that both crosses 4 KB and has an
   address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
   bench run sends one.
-- Posted flow (a failing run, on the frozen RTL): the tightened posted-flow check in the
-  np_saturation run fails at cycle 5704 with 19 of 160 write ring entries held. Four writes share
-  the 64 KB address tag of a write whose Comp is held, the in-order REQ queue fills 16 lines
-  behind them, and the receive port stops, where the specification says that a false match only
-  delays the younger write. The run stays in as a listed miss (signoff/pending). While it fails,
-  sign-off's coverage and mutants checks cannot measure anything, so both are open too, and the
-  last figures for them (99.6% and 29 of 30, 18 of 20) are from the bench before the run was
-  tightened. The fix is an RTL change in the write path, which would need a new pass.
 - Bench gaps still open: the release of a read within D + 2 cycles of a full ring's observation
   and the carry-register case are hit only at random; RTL runs start from zeroed registers
   (random starts only in sign-off's netlist runs); `reset_traffic` still uses the older `hresetn`
