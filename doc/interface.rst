@@ -83,7 +83,9 @@ Header fields used (DW0): Fmt [31:29], Type [28:24], T9 [23], TC [22:20], T8 [19
 TD [15], EP [14], Attr[1:0] [13:12], Length [9:0] (0 means 1024 DW). DW1 of a request: Requester
 ID [31:16], Tag[7:0] [15:8], Last DW BE [7:4], First DW BE [3:0]. The tag is 10 bits with T9 and T8
 above Tag[7:0]. The address is in DW2 [31:2] of a 3DW header, and in DW2 (Address[63:32]) and
-DW3 [31:2] of a 4DW header. AT, TH, LN and the processing hint are taken and ignored.
+DW3 [31:2] of a 4DW header. AT, TH, LN and the processing hint are taken and ignored. TD is
+ignored too, because the controller checks and removes any ECRC before this interface, so no beat
+carries a digest.
 
 In the completion header sent, DW0 has Fmt 010 (CplD) or 000 (Cpl), Type 01010, T9, TC, T8 and
 Attr as the request, and Length. DW1 has Completer ID [31:16] (register), Status [15:13] (000 SC,

@@ -221,6 +221,11 @@ reason = "Every completion has Fmt 000 or 010, Type 01010, AT, TD, TH, LN and BC
 
 [[allow]]
 what = "unread_input"
+names = ["tlp_rx_hdr[15]"]
+reason = "TD is taken and ignored, since the controller checks and removes any ECRC before the TLP interface and no beat carries a digest (Woodlark-IOB interface, \"TLP formats\")"
+
+[[allow]]
+what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "The register file answers every transfer alone by address, size and direction, so hburst and hprot are taken and ignored (Woodlark-IOB interface, \"Ports\")"
 

@@ -92,9 +92,11 @@ runs/signoff.rst gives the figures. The main ones:
 - clk skew is 129.0 ps slow and 116.6 ps fast against 80 ps (`make check-skew`, pass5-160). The latest pin
   is a north-row SRAM (`wr_buffer.banks[0].ram_low`, 513 ps at SS against 384 ps for the
   earliest flop); the row needs a branch of its own from higher in the tree.
-- Structure: `chi_txreq_flit[124]` (NS) is tied to 0, so every request goes out as Secure, and
-  TD (`tlp_rx_hdr[15]`) is never read; the specification decides neither. AT is ignored, so a
-  translation request would be served as a plain read.
+- Structure: `chi_txreq_flit[124]` (NS) is tied to 0, so every request goes out as Secure; the
+  specification does not decide the security state. Device traffic through a root port is
+  normally Non-secure, which would need NS tied to 1 in the RTL and a new pass. TD
+  (`tlp_rx_hdr[15]`) is now specified as ignored (the controller removes any ECRC). AT is
+  ignored, so a translation request would be served as a plain read.
 - Size: the synthesized netlist (143,619 cells) is about three times the planned size and 381
   cells under the ceiling of 144,000. runs/size.rst has the breakdown. Depth 160, the lowest that
   the specification allows, is used.
