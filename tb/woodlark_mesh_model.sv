@@ -118,6 +118,8 @@ module woodlark_mesh_model (
   bit hold_line_comp = 0;
   longint held_line = 0;
   bit hold_reads = 0;
+  // Held Comps that may go out all the same, by TxnID
+  bit comp_permit[int];
   bit rx_link_enable = 1;
   int credit_return_order = RETURN_TOGETHER;
   int credit_return_gap = 0;
@@ -133,12 +135,15 @@ module woodlark_mesh_model (
   longint requests_seen = 0;
   longint compacks_seen = 0;
   real last_req_time = 0;
+  longint last_req_cycle = 0;
+  longint reads_seen = 0;
   int longest_round_trip = 0;
   int late_answers = 0;
 
   mesh_txn by_txn[int];
   mesh_txn by_dbid[int];
   mesh_line lines[longint];
+  int unobserved_by_tag[int];
   rsp_item rsp_queue[$];
   mesh_txn read_wait[$];
   mesh_txn read_open[$];
@@ -171,6 +176,8 @@ module woodlark_mesh_model (
     by_txn.delete();
     by_dbid.delete();
     lines.delete();
+    unobserved_by_tag.delete();
+    comp_permit.delete();
     rsp_queue.delete();
     read_wait.delete();
     read_open.delete();
@@ -312,14 +319,41 @@ module woodlark_mesh_model (
   // Comp of a write waits for the Comp of every older write to its line
   function automatic bit comp_allowed(mesh_txn txn);
     mesh_line entry;
-    if (hold_comp) return 0;
-    if (hold_line_comp && txn.line == held_line) return 0;
+    bit held;
+    held = hold_comp || (hold_line_comp && txn.line == held_line);
+    if (held && !comp_permit.exists(int'(txn.txn_id))) return 0;
     entry = line_of(txn.line);
     foreach (entry.writes[i]) begin
       if (entry.writes[i] == txn) return 1;
       if (!entry.writes[i].comp_sent) return 0;
     end
     return 1;
+  endfunction
+
+  // The 64 KB tag of a line, line address bits 15:6
+  function automatic int tag_of(longint line);
+    return int'(line & 1023);
+  endfunction
+
+  function automatic void write_answered(mesh_txn txn);
+    int tag = tag_of(txn.line);
+    if (unobserved_by_tag.exists(tag) && unobserved_by_tag[tag] > 0) unobserved_by_tag[tag]--;
+  endfunction
+
+  // Lets the held Comp of the oldest write to a line go out
+  function automatic bit permit_comp(longint line);
+    if (!lines.exists(line)) return 0;
+    foreach (lines[line].writes[i])
+      if (!lines[line].writes[i].comp_sent) begin
+        comp_permit[int'(lines[line].writes[i].txn_id)] = 1;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic mesh_txn oldest_write(longint line);
+    if (!lines.exists(line) || lines[line].writes.size() == 0) return null;
+    return lines[line].writes[0];
   endfunction
 
   // Requests
@@ -331,6 +365,7 @@ module woodlark_mesh_model (
 
     requests_seen++;
     last_req_time = $realtime;
+    last_req_cycle = cycle;
     if (!txsactive) fail("chi_txsactive low in the cycle of a request flit");
     if (!(flit.opcode inside {REQ_READ_ONCE, REQ_WRITE_UNIQUE_PTL, REQ_WRITE_UNIQUE_FULL})) begin
       fail($sformatf("REQ with opcode %h", flit.opcode));
@@ -367,6 +402,7 @@ module woodlark_mesh_model (
     by_txn[int'(txn.txn_id)] = txn;
 
     if (is_read) begin
+      reads_seen++;
       txn.part = model.match_read(txn.line);
       txn.error = ERR_NONE;
       if (txn.part != null) txn.error = txn.part.error;
@@ -393,13 +429,21 @@ module woodlark_mesh_model (
     end
     txn.error = txn.write.error;
 
-    // A write waits for the Comp, CompDBIDResp or RetryAck of every older write to its line
+    // A write waits for the Comp, CompDBIDResp or RetryAck of every older write to its line, and of
+    // every older write that shares its 64 KB tag
     begin
       mesh_line entry = line_of(txn.line);
+      int tag = tag_of(txn.line);
+      bit same_line = 0;
       foreach (entry.writes[i])
-        if (!entry.writes[i].comp_sent)
+        if (!entry.writes[i].comp_sent) begin
           fail($sformatf("%s: issued before the older write with TxnID %h to the line had its Comp", what,
                          entry.writes[i].txn_id));
+          same_line = 1;
+        end
+      if (!same_line && unobserved_by_tag.exists(tag) && unobserved_by_tag[tag] != 0)
+        fail($sformatf("%s: issued while an older write with 64 KB tag %h is issued and unobserved", what, tag));
+      unobserved_by_tag[tag] = unobserved_by_tag.exists(tag) ? unobserved_by_tag[tag] + 1 : 1;
       entry.writes.push_back(txn);
     end
     if (txn.error == ERR_RETRY) begin
@@ -683,6 +727,7 @@ module woodlark_mesh_model (
           model.read_retried();
           by_txn.delete(int'(txn.txn_id));
         end else begin
+          write_answered(txn);
           model.write_observed(txn.write, ERR_RETRY);
           remove_from_line(txn);
           write_maybe_done(txn);
@@ -699,6 +744,8 @@ module woodlark_mesh_model (
         end
         txn.comp_sent = 1;
         txn.comp_cycle = cycle;
+        comp_permit.delete(int'(txn.txn_id));
+        write_answered(txn);
         answered(txn);
         model.write_observed(txn.write, txn.error);
         if (txn.error != ERR_NONE) remove_from_line(txn);

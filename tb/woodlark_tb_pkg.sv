@@ -96,6 +96,9 @@ package woodlark_tb_pkg;
     string name;
     // Beat in which each write line of the TLP starts, filled in when the TLP is taken
     int line_start_beats[$];
+    // Source cycles in which the sop and eop beats were taken
+    longint sop_cycle;
+    longint eop_cycle;
   endclass
 
   // Attr is {IDO, RO, NS}

@@ -113,6 +113,7 @@ module woodlark_tlp_source (
       end
       if (sop) begin
         sop_taken_time = $realtime;
+        current.sop_cycle = cycles;
         // The bridge may issue a line before the eop, and the bench knows the whole TLP
         model.accept(current);
         if (trace) $display("[%0.1f] rx take %s hdr %h beats %0d", $realtime, current.name, current.hdr, current.data.size());
@@ -120,6 +121,7 @@ module woodlark_tlp_source (
       foreach (current.line_start_beats[i]) if (current.line_start_beats[i] == beat) model.line_taken(1);
       started = 1;
       if (eop) begin
+        current.eop_cycle = cycles;
         foreach (queue[i])
           if (queue[i] == current) begin
             queue.delete(i);
