@@ -676,6 +676,7 @@ module woodlark_iob_tb;
     bit [63:0] ring = 64'h0000_0000_0800_0000;
     bit [63:0] other = 64'h0000_0000_0900_0000;
     bit [63:0] shared = 64'h0000_0000_0A00_0000;
+    bit [63:0] carry = 64'h0000_0000_0B00_0000;
     int reads_before;
     longint release_cycle;
 
@@ -684,23 +685,67 @@ module woodlark_iob_tb;
     power_on();
     bring_up();
 
-    // A full write ring, then an ordered read: no write is observed until the read has been taken
-    mesh.hold_comp = 1;
-    for (int i = 0; i < TRACKER_DEPTH; i++) send(write_tlp(ring + 64'(64 * i), 16));
-    send(read_tlp(ring + 64'(64 * 7), 16, 0));
-    while (model.tlps_taken < TRACKER_DEPTH + 1 || mesh.requests_seen < TRACKER_DEPTH) begin
-      @(posedge clk);
-      if (cycle > 40000) begin
-        fail($sformatf("full ring: %0d TLPs taken, %0d requests seen", model.tlps_taken, mesh.requests_seen));
-        break;
+    // A full write ring, then an ordered read: no write is observed until the read has been taken.
+    // The Comps then go one at a time, first in ring order and then youngest first.
+    for (int youngest_first = 0; youngest_first < 2; youngest_first++) begin
+      longint taken_start = model.tlps_taken;
+      longint requests_start = mesh.requests_seen;
+      longint reads_start = mesh.reads_seen;
+      longint last_comp = 0;
+      int delay, bound;
+      string what = youngest_first ? "full ring, youngest Comp first" : "full ring, Comps in ring order";
+
+      mesh.hold_comp = 1;
+      for (int i = 0; i < TRACKER_DEPTH; i++) send(write_tlp(ring + 64'(64 * i), 16));
+      send(read_tlp(ring + 64'(64 * 7), 16, 0));
+      while (model.tlps_taken - taken_start < TRACKER_DEPTH + 1 || mesh.requests_seen - requests_start < TRACKER_DEPTH) begin
+        @(posedge clk);
+        if (cycle > 80000) begin
+          fail($sformatf("%s: %0d TLPs taken, %0d requests seen", what, model.tlps_taken - taken_start,
+                         mesh.requests_seen - requests_start));
+          break;
+        end
       end
+      reads_before = int'(mesh.requests_seen);
+      wait_cycles(400);
+      if (mesh.requests_seen != reads_before)
+        fail($sformatf("%s: a request issued while every write of the ring was unobserved", what));
+
+      for (int step = 0; step < TRACKER_DEPTH; step++) begin
+        int i = youngest_first ? TRACKER_DEPTH - 1 - step : step;
+        longint line = longint'((ring + 64'(64 * i)) >> 6);
+        mesh_txn write = mesh.oldest_write(line);
+        longint waited = cycle;
+        if (write == null || !mesh.permit_comp(line)) begin
+          fail($sformatf("%s: no held write of line %s", what, hex64(ring + 64'(64 * i))));
+          break;
+        end
+        while (!write.comp_sent && cycle - waited < 200) @(posedge clk);
+        if (!write.comp_sent) fail($sformatf("%s: the permitted Comp of line %s was not sent", what, hex64(ring + 64'(64 * i))));
+        if (step < TRACKER_DEPTH - 1 && mesh.reads_seen != reads_start)
+          fail($sformatf("%s: the ordered read issued with %0d writes of the ring unobserved", what, TRACKER_DEPTH - 1 - step));
+        last_comp = write.comp_cycle + 1;
+        @(posedge clk);
+      end
+
+      // From Comp on chi_rxrsp: 2 cycles to the observed flag, the pointer's walk to the boundary
+      // (one entry at the end in ring order, D entries youngest first), 2 more to the release
+      // and 3 to chi_txreq
+      bound = youngest_first ? TRACKER_DEPTH + 7 : 7;
+      while (mesh.reads_seen == reads_start && mesh.cycle - last_comp < 2 * TRACKER_DEPTH) @(posedge clk);
+      delay = int'(mesh.last_req_cycle - last_comp);
+      if (mesh.reads_seen == reads_start) begin
+        fail($sformatf("%s: no ordered ReadOnce within %0d cycles of the last Comp", what, 2 * TRACKER_DEPTH));
+      end else begin
+        $display("%s: ordered ReadOnce %0d cycles after the last Comp, bound %0d", what, delay, bound);
+        if (youngest_first) $display("FIGURE full_ring_release_reverse_cycles %0d", delay);
+        else $display("FIGURE full_ring_release_cycles %0d", delay);
+        if (delay > bound)
+          fail($sformatf("%s: ordered ReadOnce %0d cycles after the last Comp, more than %0d", what, delay, bound));
+      end
+      mesh.hold_comp = 0;
+      drain(8000, what);
     end
-    reads_before = int'(mesh.requests_seen);
-    wait_cycles(400);
-    if (mesh.requests_seen != reads_before)
-      fail("full ring: a request issued while every write of the ring was unobserved");
-    mesh.hold_comp = 0;
-    drain(8000, "full ring");
 
     // Delayed read: read ring full, more than a ring of later writes observed, then the reads released
     sink.stall = 1;
@@ -740,6 +785,41 @@ module woodlark_iob_tb;
     drain(20000, "read behind a waiting write line");
     mesh.latency_min = 6;
     mesh.latency_max = 40;
+
+    // Writes that start in the second half of a line at DW offset k and end with a line of their
+    // own, whose bytes leave the aligner from its carry register after the eop. An ordered read
+    // of that line is taken in the next cycle, and the write's Comp for it is held.
+    for (int k = 1; k < 8; k++) begin
+      int length = k % 2 ? 8 : 25 - k;
+      int beats = (length + 7) / 8;
+      bit [63:0] start = carry + 64'(4096 * k);
+      bit [63:0] last_line = start + 64'(64 * ((beats + 1) / 2));
+      tlp_item write = write_tlp(start + 64'(32 + 4 * k), length);
+      tlp_item read = read_tlp(last_line, 16, 0);
+      longint reads_start = mesh.reads_seen;
+      longint waited = cycle;
+      string what = $sformatf("carry case at DW offset %0d", k);
+
+      mesh.held_line = longint'(last_line >> 6);
+      mesh.hold_line_comp = 1;
+      source.hold = 1;
+      send(write);
+      send(read);
+      @(negedge clk);
+      source.hold = 0;
+      while (read.sop_cycle == 0 && cycle - waited < 200) @(posedge clk);
+      if (read.sop_cycle == 0) fail($sformatf("%s: the read was not taken", what));
+      else if (read.sop_cycle != write.eop_cycle + 1)
+        fail($sformatf("%s: the read was taken %0d cycles after the write's eop, not in the next cycle", what,
+                       read.sop_cycle - write.eop_cycle));
+      wait_cycles(150);
+      if (mesh.reads_seen != reads_start)
+        fail($sformatf("%s: the ordered read of line %s issued while the write of that line waited for its Comp", what,
+                       hex64(last_line)));
+      mesh.hold_line_comp = 0;
+      drain(4000, what);
+    end
+    $display("carry case: seven ordered reads taken in the cycle after the write's eop, checked against the held Comp");
 
     // Ordered and relaxed reads mixed with writes to the same few lines
     mesh.latency_min = 2;
