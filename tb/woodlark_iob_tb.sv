@@ -928,6 +928,7 @@ module woodlark_iob_tb;
     source.check_posted_flow = 0;
     sink.stall = 0;
     drain(20000, "np saturation");
+    park_queue_cases(base + 64'h10_0000);
 
     // Reads that overfill the read ring by eight lines while completions are held. The single-line
     // reads at the end start mid-line with a partial First DW BE, and the one that reaches the
@@ -944,6 +945,93 @@ module woodlark_iob_tb;
     sink.stall = 0;
     drain(20000, "reads behind a full read ring");
     check_events("np saturation");
+  endtask
+
+  // Writes of the held line and of its 64 KB tag wait in the park queue while the lines behind
+  // them issue. The last reads must return the bytes of the last write of each line.
+  task automatic wait_taken(longint taken, string what);
+    longint waited = cycle;
+    while (model.tlps_taken < taken && cycle - waited < 2000) @(posedge clk);
+    if (model.tlps_taken < taken) fail($sformatf("%s: %0d TLPs not taken", what, taken - model.tlps_taken));
+  endtask
+
+  task automatic park_queue_cases(bit [63:0] base);
+    bit [63:0] held = base + 64'h40;
+    bit [63:0] twin = held + 64'h1_0000;
+    bit [63:0] others = base + 64'h4_1000;
+    longint requests_start;
+    longint taken;
+    int issued;
+
+    // Three writes to the held line with different bytes and one to another line of its tag fill
+    // the park queue. Every line of another tag behind them issues while the Comp is held.
+    mesh.held_line = longint'(held >> 6);
+    mesh.hold_line_comp = 1;
+    requests_start = mesh.requests_seen;
+    taken = model.tlps_taken + 45;
+    send(write_tlp(held, 16));
+    send(write_tlp(held, 16));
+    send(write_tlp(held + 64'h8, 8));
+    send(write_tlp(held + 64'h24, 5, 4'hE, 4'h3));
+    send(write_tlp(twin, 16));
+    for (int i = 0; i < 40; i++) send(write_tlp(others + 64'(64 * i), 16));
+    wait_taken(taken, "park queue");
+    wait_cycles(300);
+    issued = int'(mesh.requests_seen - requests_start);
+    $display("park queue: %0d of 41 requests issued with four lines waiting behind the held Comp", issued);
+    if (issued != 41)
+      fail($sformatf("park queue: %0d requests issued behind the held Comp, expected the held write and the 40 lines of other tags",
+                     issued));
+    mesh.hold_line_comp = 0;
+    drain(8000, "park queue");
+    send(read_tlp(held, 16, 0));
+    send(read_tlp(twin, 16, 0));
+    for (int i = 0; i < 40; i += 8) send(read_tlp(others + 64'(64 * i), 16, 0));
+    drain(4000, "reads after the park queue");
+
+    // Five lines wait, so the fifth stays at the head of the REQ queue and holds the lines behind
+    // it until the first parked line issues. The receive path may stop once the REQ queue is full,
+    // but at least one line of another tag must be taken behind the fifth.
+    held = base + 64'h2_0080;
+    twin = held + 64'h1_0000;
+    others = base + 64'h4_2000;
+    mesh.held_line = longint'(held >> 6);
+    mesh.hold_line_comp = 1;
+    requests_start = mesh.requests_seen;
+    taken = model.tlps_taken + 22;
+    send(write_tlp(held, 16));
+    send(write_tlp(held + 64'h10, 8));
+    send(write_tlp(twin, 16));
+    send(write_tlp(held, 16));
+    send(write_tlp(twin + 64'h1_0000, 16));
+    send(write_tlp(held + 64'h4, 3));
+    for (int i = 0; i < 16; i++) send(write_tlp(others + 64'(64 * i), 16));
+    wait_taken(taken - 15, "full park queue");
+    wait_cycles(300);
+    issued = int'(mesh.requests_seen - requests_start);
+    $display("full park queue: %0d requests issued with five lines waiting behind the held Comp and %0d TLPs taken",
+             issued, 22 - (taken - model.tlps_taken));
+    if (issued != 1)
+      fail($sformatf("full park queue: %0d requests issued while a fifth line waited, expected only the held write", issued));
+
+    // The held Comp alone goes out: the first parked line issues and holds its own Comp, the
+    // fifth line parks, and the lines of other tags follow
+    if (!mesh.permit_comp(longint'(held >> 6))) fail("full park queue: no held write to release");
+    wait_taken(taken, "full park queue");
+    wait_cycles(300);
+    issued = int'(mesh.requests_seen - requests_start);
+    $display("full park queue: %0d requests issued after the first Comp", issued);
+    if (issued != 18)
+      fail($sformatf("full park queue: %0d requests issued after the first Comp, expected 18 (two of the held line and the 16 of other tags)",
+                     issued));
+    mesh.hold_line_comp = 0;
+    drain(8000, "full park queue");
+    send(read_tlp(held, 16, 0));
+    send(read_tlp(twin, 16, 0));
+    send(read_tlp(twin + 64'h1_0000, 16, 0));
+    send(read_tlp(others, 16, 0));
+    send(read_tlp(others + 64'(64 * 15), 16, 0));
+    drain(4000, "reads after the full park queue");
   endtask
 
   // Small ordered reads behind a write whose Comp the mesh holds. Each read gets its ring entry at
