@@ -598,7 +598,7 @@ State                                                           Flops
 =============================================================== ==========================
 Write ring, per entry: DBID 12, home node ID 11, 8 flags        31 x *D*
 Read ring, per entry: beat flags 2, RespErr 2, failed, issued   6 x *D*
-Descriptors (16), header queue (8), REQ and park queues        about 2,800
+Descriptors (16), header queue (8), REQ and park queues         about 2,800
 Completion staging (2 x 5) and window (4), write reorder (2)    about 4,300
 Port, skid, aligner, shift and flit registers                   about 4,500
 Registers and crossings                                         about 700
@@ -663,15 +663,28 @@ random            2, 3 2,400 random requests per seed in a low window, in a wind
                        takes one in five free bus cycles. Memory, completion headers, data
                        and order against the reference model.
 ordering          4    A full write ring whose Comps the mesh model holds, then an ordered
-                       read, whose REQ must not appear for 400 cycles. The delayed read: four
-                       4 KB reads fill the read ring while ``tlp_tx_ready`` is low, and an
-                       ordered 9-DW read waits behind them while a write to its line and
-                       *D* + 60 more writes are all observed. Once ``tlp_tx_ready`` rises,
-                       every read must complete within 3,000 cycles. An unaligned write whose
-                       last line waits for a write ring entry, with an ordered and a relaxed
-                       read of that line right behind it. Then 700 requests to eight lines,
-                       writes mixed with ordered and relaxed reads, at mesh latencies of 2 to
-                       300 cycles.
+                       read, whose REQ must not appear for 400 cycles. The mesh model then
+                       releases the Comps one at a time, in ring order, and after a second
+                       full ring youngest first, so that the pointer walks all *D* entries
+                       after the last Comp. The ReadOnce must not appear before the last
+                       Comp, and must appear within 7 cycles of it in ring order and within
+                       *D* + 7 youngest first (``FIGURE full_ring_release_cycles`` and
+                       ``FIGURE full_ring_release_reverse_cycles``). The 7 cycles are 2 from
+                       the Comp to the observed flag, 2 more to the release and 3 to
+                       ``chi_txreq``, and youngest first the release may come *D* + 2 cycles
+                       after the flag. The delayed read: four 4 KB reads fill the read ring while
+                       ``tlp_tx_ready`` is low, and an ordered 9-DW read waits behind them
+                       while a write to its line and *D* + 60 more writes are all observed.
+                       Once ``tlp_tx_ready`` rises, every read must complete within 3,000
+                       cycles. An unaligned write whose last line waits for a write ring
+                       entry, with an ordered and a relaxed read of that line right behind
+                       it. Seven writes that start at DW 1 to 7 of a line's second beat and
+                       end in a line of its own, which leaves the aligner from the carry
+                       register after the eop, each followed in the next cycle by an ordered
+                       read of that line while the mesh model holds the line's Comp. The run
+                       fails if the read is not taken in the cycle after the eop or issues
+                       within 150 cycles. Then 700 requests to eight lines, writes mixed with
+                       ordered and relaxed reads, at mesh latencies of 2 to 300 cycles.
 np_saturation     5    With ``tlp_tx_ready`` low, twelve 4 KB reads and 28 shorter reads at
                        unaligned offsets, some with a partial First DW BE, fill the read ring
                        and the header queue, and 400 posted writes of 256 bytes follow. The
@@ -683,7 +696,16 @@ np_saturation     5    With ``tlp_tx_ready`` low, twelve 4 KB reads and 28 short
                        follow. The run fails if no posted beat was refused at the full ring.
                        Next, a write whose Comp is held for 600 cycles, four writes to lines
                        that share its 64 KB tag, and 60 writes to other lines behind them.
-                       Only the four may wait, and the ring keeps room throughout. Then reads
+                       Only the four may wait. CompAck leaves in ring order, so the held Comp
+                       stops the frees, and posted beats may be refused once the ring is full.
+                       The park queue: a write whose Comp is held, three writes to its line
+                       with different bytes (one full, two partial) and one to another line
+                       of its tag, then 40 writes of other tags, all of which must issue while
+                       the Comp is held. Then five waiting lines and 16 writes of other tags,
+                       with nothing issued but the held write for 300 cycles. The mesh model
+                       then releases the held Comp alone, after which exactly the first
+                       parked line and the 16 lines of other tags must issue. Ordered reads of
+                       these lines afterwards must return the last write's bytes. Then reads
                        that overfill the read ring by eight lines while completions are held,
                        ending in short reads that start mid-line, so that one of them waits
                        in the splitter for its only entry.
@@ -770,13 +792,14 @@ link_regs         11   Every register's reset value, read-write fields written w
                        down.
 ================= ==== ======================================================================
 
-In np_saturation and np_descriptors a posted beat may be refused only while the write ring is full.
-The bench counts the ring at the ports. A line holds an entry from the cycle in which the beat with
-its first byte is taken, and entries are freed in ring order, each once its CompAck and its second
-write data beat have both been sent, or once its RetryAck has arrived. The count never falls below
-the entries in use, but it includes lines that were taken and still wait in the receive path for an
-entry, so a receive path that stops two entries short of a full ring is not caught, while one that
-stops three short is.
+In np_saturation and np_descriptors a posted beat may be refused only while the write ring is full,
+except in the park queue cases, where a fifth waiting line holds the lines behind it and the receive
+path stops once they fill the REQ queue. The bench counts the ring at the ports. A line holds an
+entry from the cycle in which the beat with its first byte is taken, and entries are freed in ring
+order, each once its CompAck and its second write data beat have both been sent, or once its
+RetryAck has arrived. The count never falls below the entries in use, but it includes lines that
+were taken and still wait in the receive path for an entry, so a receive path that stops two entries
+short of a full ring is not caught, while one that stops three short is.
 
 The bench's AHB master shares the bus with a second slave of its own, which answers after up to 5
 wait states and drives all ones on ``ahb_hwdata`` in its write data phases, so ``ahb_hready`` is
@@ -813,8 +836,9 @@ bench also fails on any of the following:
   outstanding
 * a flit with wrong node IDs, attributes, TxnID or fixed fields, a CompAck before its Comp or
   twice, write data before its DBIDResp, or wrong byte enables or data
-* a write REQ that reaches the mesh model before the Comp of an older write to the same line, a
-  CompAck out of TLP order, or an ordered ReadOnce before every older write is observed
+* a write REQ that reaches the mesh model before the Comp of an older write to the same line or
+  while an older write with the same 64 KB tag is issued and unobserved, a CompAck out of TLP
+  order, or an ordered ReadOnce before every older write is observed
 * a completion whose header, data or place in the order differs from the reference model, which
   also catches any TLP of a request after its UR or CA completion
 * ``chi_txsactive`` still high 200 cycles after the traffic has ended, or no end within 400 us
@@ -834,8 +858,9 @@ Test                                 Run      Case
 ``order_read_waits_while_ring_laps`` ordering The delayed read, with a bound of 3,000 cycles
                                               on its completion
 ``order_full_write_ring``            ordering The full write ring, with its Comps released
-                                              together rather than one at a time, so the
-                                              release within *D* + 2 cycles is not checked
+                                              one at a time in ring order and youngest
+                                              first, and the release within *D* + 2 cycles
+                                              checked at the ports
 ``order_same_cycle_boundary``        ordering No directed case. The same-line mix and the
                                               ordered-read check of every run cover it at
                                               random.
