@@ -20,8 +20,9 @@ covers it.
      - With a 200-cycle mesh, an ordered 4 KB read line holds its entry through the older writes'
        Comp, its own CompData and the in-order drain, about 440 cycles. Reserving all 64 entries at
        admission, depth 256 reaches about 960 permille and depth 160 about 750, against 980.
-     - Lines take entries one at a time. The cover is D >= 0.5 (2L + 128 + P) with P = 22, so
-       L = D - 75 (181 cycles at 256, 85 at 160), and the workload runs at that round trip.
+     - Lines take entries one at a time. The cover is D >= 0.5 (2L + 128 + P) with P = 23, so
+       L = D - 75.5 (180 cycles at 256, 84 at 160), and the workload runs within a cycle of that
+       round trip. P was first counted as 22, without the link's input register on RXRSP.
      - workload
    * - R2
      - Serious

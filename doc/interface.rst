@@ -182,6 +182,9 @@ Requests meeting on one address or resource      Outcome
 ================================================ ==============================================
 Two writes to one line                           Observed in TLP order (CompAck order), and memory
                                                  holds the later write's bytes
+Writes to different lines                        REQs may leave out of TLP order when a line
+                                                 waits for an older write with its 64 KB tag.
+                                                 CompAcks still leave in TLP order
 A read after a write to the same line, ordered   The read is issued only after the write's Comp,
                                                  so it returns the written data
 A relaxed-ordered read after a write             Order free, the read may return old or new data

@@ -57,14 +57,14 @@ allowance *P*:
 Step                                                                Cycles
 =================================================================== ======
 Read at the allocation point to the newest older write's REQ out    4
-Comp on ``chi_rxrsp`` to the observed flag                          2
+Comp on ``chi_rxrsp`` to the observed flag                          3
 Observed flag to the read's release (pointer, then release)         2
 Release to the read's REQ on ``chi_txreq``                          3
 Last CompData beat on ``chi_rxdat`` to the beat in its bank         2
 Both beats in to the completion's first beat on ``tlp_tx``          5
 The completion's two beats                                          2
 Last beat sent to the entry free for allocation                     2
-Pipeline allowance *P*                                              22
+Pipeline allowance *P*                                              23
 =================================================================== ======
 
 A 4 KB request has 64 lines and the builder sends two beats per line, so the last line can wait
@@ -74,16 +74,19 @@ which we round up to 0.5 lines a cycle, so the ring of depth *D* covers a round 
 
 .. math::
 
-   D \ge 0.5\,(2L + 128 + P) = L + 64 + 11, \qquad L \le D - 75.
+   D \ge 0.5\,(2L + 128 + P) = L + 64 + 11.5, \qquad L \le D - 75.5.
 
 ==================================== ======== ========
 Depth ``TRACKER_DEPTH``              160      256
 ==================================== ======== ========
-Covered round trip *L* (cycles)      85       181
+Covered round trip *L* (cycles)      84       180
 ==================================== ======== ========
 
-The RTL default is 160, the depth that trial synthesis chose, and the
-workload's mesh model answers every request within 85 cycles, which is *D* - 75.
+The RTL default is 160, the depth that trial synthesis chose. The workload's mesh model answers
+every request within 85 cycles, one more than the cover, and the workload still sustains 992
+permille (run function6). The Comp takes three cycles to the observed flag because the link
+registers every received flit before the scoreboard decodes it. The first count of the allowance
+gave two, and the ordering run's full-ring release showed the third.
 In the steady state of the workload, lines are allocated, issued and sent at the same pace, so
 most lines spend far less than 128 cycles in the drain and the rule leaves up to 64 entries spare.
 We keep the full term as margin for the spread of the mesh's answer times and for back-pressure on
@@ -95,7 +98,7 @@ line and cost about 32 entries at every depth.
 
 The write ring needs far less. A write line holds its entry from allocation through its REQ, the
 DBID and Comp round trip, two TXDAT beats and its CompAck, which is about *L* + 12 cycles. At
-0.5 lines a cycle that is 97 entries at *L* = 181.
+0.5 lines a cycle that is 96 entries at *L* = 180.
 
 Link credits
 ~~~~~~~~~~~~
@@ -667,9 +670,9 @@ ordering          4    A full write ring whose Comps the mesh model holds, then 
                        releases the Comps one at a time, in ring order, and after a second
                        full ring youngest first, so that the pointer walks all *D* entries
                        after the last Comp. The ReadOnce must not appear before the last
-                       Comp, and must appear within 7 cycles of it in ring order and within
-                       *D* + 7 youngest first (``FIGURE full_ring_release_cycles`` and
-                       ``FIGURE full_ring_release_reverse_cycles``). The 7 cycles are 2 from
+                       Comp, and must appear within 8 cycles of it in ring order and within
+                       *D* + 8 youngest first (``FIGURE full_ring_release_cycles`` and
+                       ``FIGURE full_ring_release_reverse_cycles``). The 8 cycles are 3 from
                        the Comp to the observed flag, 2 more to the release and 3 to
                        ``chi_txreq``, and youngest first the release may come *D* + 2 cycles
                        after the flag. The delayed read: four 4 KB reads fill the read ring while

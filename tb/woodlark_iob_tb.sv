@@ -728,10 +728,10 @@ module woodlark_iob_tb;
         @(posedge clk);
       end
 
-      // From Comp on chi_rxrsp: 2 cycles to the observed flag, the pointer's walk to the boundary
+      // From Comp on chi_rxrsp: 3 cycles to the observed flag, the pointer's walk to the boundary
       // (one entry at the end in ring order, D entries youngest first), 2 more to the release
       // and 3 to chi_txreq
-      bound = youngest_first ? TRACKER_DEPTH + 7 : 7;
+      bound = youngest_first ? TRACKER_DEPTH + 8 : 8;
       while (mesh.reads_seen == reads_start && mesh.cycle - last_comp < 2 * TRACKER_DEPTH) @(posedge clk);
       delay = int'(mesh.last_req_cycle - last_comp);
       if (mesh.reads_seen == reads_start) begin

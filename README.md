@@ -29,7 +29,7 @@ has the figures and causes.
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Testbench, all runs | pass | 16 of 16 items pass | function6 (1860af3), sign-off's bench check |
-| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 85 cycles | function-4 (3318652), workload run; again in the sign-off run's activity run |
+| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85) | function-4 (3318652), workload run; again in the sign-off run's activity run |
 | Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | function6 (1860af3) |
 | Line and branch coverage | 90% | 99.65% / 99.59% | function6 (1860af3) |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77) |
