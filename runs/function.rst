@@ -61,3 +61,36 @@ response count above seven, and the reset synchronizer's test-mode bypass. The t
 mutants are the ones listed before (``regs.v:77``, ``line_split.v:125`` and ``order_sb.v:795``,
 formerly line 703), each reasoned equivalent under the interface's input rules; no proof was run.
 Synthesis of the new RTL gave 147,200 cells (pass6-160), 3,581 more than the frozen RTL.
+
+function7: directed park-queue and release cases
+------------------------------------------------
+
+The bench gained directed cases (commits 15c623f to 56d1ce1): every run now fails if a write REQ
+leaves while an older write of its 64 KB tag is issued and unobserved; np_saturation sends four
+and then five waiting lines behind a held Comp (three of them to the held line with different
+bytes) and checks which REQs may leave meanwhile and which bytes the line ends with; the ordering
+run lets the Comps of a full write ring out one at a time, in ring order and youngest first, and
+sends seven writes whose last line sits in the aligner's carry register after the eop, each with
+an ordered read right behind it. Each new check was seen to fail once on a temporary fault.
+
+The full-ring release failed at first: the ReadOnce left 8 cycles after the last Comp in ring
+order, where the specification's pipeline allowance gave 7 (``BENCH FAIL at 1504.500 ns``,
+ordering seed 4). The allowance had counted 2 cycles from Comp to the observed flag and left out
+the link's input register on RXRSP, so it is 3. The RTL was not changed. The specification now
+gives *P* = 23 and a covered round trip of 84 cycles at depth 160 (85 before), and the bench's
+bounds follow it (8, and *D* + 8 youngest first).
+
+``signoff run signoff/woodlark_iob.toml --only lock,design,bench,coverage,mutants`` at commit
+f6f782e, 4 threads:
+
+============ =============================================================
+bench        pass, 16 of 16 (full-ring release 8 cycles in ring order, 167 youngest first)
+coverage     lines 99.65% (1,412 of 1,417), branches 99.59% (725 of 728)
+mutants      all: 29 of 30 caught (96.7%); control: 18 of 20 (90%)
+============ =============================================================
+
+Two gaps stay open. With five waiting lines the REQ queue fills and the receive port stops while
+the ring still has room, and neither the specification nor the interface gives the REQ queue's
+depth, so the bench only requires that a write of another tag was taken behind the fifth line.
+The carry-register case is built from the aligner's description and is confirmed only at the
+ports.
