@@ -109,16 +109,15 @@ runs/signoff.rst gives the figures. The main ones:
 - The classification table gives no precedence for a request that both crosses 4 KB and has an
   address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
   bench run sends one.
-- Bench gaps still open: the release of a read within D + 2 cycles of a full ring's observation
-  and the carry-register case are hit only at random; RTL runs start from zeroed registers
-  (random starts only in sign-off's netlist runs); `reset_traffic` still uses the older `hresetn`
-  checks (the edge-exact ones are in `reset_length`); the posted count includes lines still in the
-  receive path, so a ring that stops one or two entries short of full is not caught; the interface
-  gives no wait-state count for the register file, so the bench only checks that every OKAY read
-  (and write) takes as many as the first. The workload run now fails below 980 by itself, the
-  posted-flow check allows refusals only at a full ring, another AHB slave holds `ahb_hready`
-  low, and the first AHB accesses after `hresetn` and the status transfer are checked edge by
-  edge.
+- Bench gaps still open: RTL runs start from zeroed registers (random starts only in sign-off's
+  netlist runs); `reset_traffic` still uses the older `hresetn` checks (the edge-exact ones are in
+  `reset_length`); the posted count includes lines still in the receive path, so a ring that
+  stops one or two entries short of full is not caught; the interface gives no wait-state count
+  for the register file, so the bench only checks that every OKAY read (and write) takes as many
+  as the first; the REQ queue's depth is not specified, so with five lines waiting on one tag the
+  bench only requires that a write of another tag is taken behind them. The full-ring release
+  (within 8 cycles in ring order, *D* + 8 youngest first) and the aligner's carry-register case
+  are now directed cases of the ordering run (runs/function.rst, function7).
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
   ports in every run, but the deadlock is shown only by the message model.
