@@ -55,11 +55,26 @@ pass5-160   2a234bb  global     -8.3      -41.2     -11.2      0                
                      route                                                       fresh global route
 pass5-160   2a234bb  final,     -17.0     -54.0     -5.8       0         0       50.96%, GDS
                      extracted                                                   written
+function6   1860af3  bench,                                                      park queue RTL; 29
+                     mutants,                                                    of 30 and 18 of 20,
+                     coverage                                                    99.65% / 99.59%
+function7   f6f782e  bench,                                                      directed park and
+                     mutants,                                                    release cases, same
+                     coverage                                                    figures
+pass6-160   73da9c1  clock tree +0.3      0         +5.0                         5,075 hold buffers,
+                                                                                 147,200 cells synth
+pass6-160   73da9c1  global     -65.1     -12,039   -14.6      0                 before repair
+                     route
+pass6-160   73da9c1  global     +18.6     0         -5.5       0                 after repair and a
+                     route                                                       fresh global route
+pass6-160   73da9c1  final,     +18.9     0         -8.9       0         0       50.26%, GDS
+                     extracted                                                   written
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
-pass3-160.rst, pass4-160.rst, pass5-160.rst and signoff.rst.
+pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst and signoff.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a
-failing test.
+failing test. The one since is the park queue (commit 1860af3), for the failing np_saturation run
+(runs/function.rst).
