@@ -1,3 +1,53 @@
+Sign-off of pass6-160
+=====================
+
+``signoff run signoff/woodlark_iob.toml -j 12 --record`` (signoff 1.6d) on the GDS, final
+database and netlists of pass6-160 (RTL 1860af3, flow 73da9c1, bench f6f782e), started at 08:13
+and done in 61 minutes. Every check reported, and runs/signoff.csv holds its figures. The verdict
+is SIGNOFF OPEN: 24 checks pass, and the four that fail (structure, electrical, slack, ir) fail
+only on items listed in signoff/pending. This is the first whole run in which bench, coverage,
+mutants and gatesim all pass on the same RTL and netlists as the layout checks.
+
+============ ======== ==========================================================================
+Check        Result   Figures and causes
+============ ======== ==========================================================================
+lock         pass
+design       pass
+bench        pass     16 of 16; sustained 992 permille, full-ring release 8 and 167 cycles
+coverage     pass     lines 99.65%, branches 99.59%
+mutants      pass     all 29 of 30, control 18 of 20
+gatesim      pass     24 of 24: every run on both netlists, from three random starts and all ones
+size         pass     133,431 cells without buffers and ties (ceiling 144,000), 147,190 in all
+structure    open     NS tied to 0 (pending); TD is now listed under [[allow]]
+equiv        pass
+rtl          pass
+crossings    pass
+placement    pass
+grid         pass     7 of 7
+macros       pass
+lvs          pass
+power        pass     161.6 mW on the workload at TT, 100% of pins annotated
+drc          pass     146 of 726 windows; only rules that stock blocks break
+parasitics   pass
+corners      pass
+electrical   open     10 slew pins at SS, worst 0.3704 ns against 0.32 (pending)
+slack        open     setup met at every corner (SS +16.2 ps); hold -8.0 ps at FF on 41
+                      endpoints, cpl_build.fetch_idx into the cpl_table SRAM address (pending)
+ir           open     VDD 3.97% (27.8 mV at clkbuf_leaf_1_hdr_decode.data_clk, 11.2, 307.0 um),
+                      VSS 3.45% (24.1 mV at clkbuf_7_125__f_clk_regs, 190.1, 305.6 um), against
+                      2.4% (pending); map in runs/ir_map.png
+clocks       pass     16 of 16; port skew 42.7 ps at SS, clock slew 51.8 ps at TT
+sdc          pass
+constrained  pass
+exceptions   pass
+routing      pass     0 opens, 0 shorts, 0 rule violations (pass5-160's routing was not judged)
+goals        pass     sustained 992 permille against 980
+antenna      n/a      the kit has no antenna rules
+============ ======== ==========================================================================
+
+The IR figures rest on the assumed SRAM powers and are estimates. Both worst nodes are clock
+buffers in the north corners, beyond the last bump row.
+
 Sign-off of pass5-160
 =====================
 
