@@ -15,16 +15,15 @@ M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**. Pass5-160 took the frozen RTL (commit eb28ab5) to a routed
-database and GDS with the flow of commit 2a234bb: a new power grid, repair margins after global
-route and M8 joints at the SRAM row ends. Detailed routing ended with no violation. Its sign-off run
-(runs/signoff.rst) passes DRC, LVS, grid, power, clocks, constraints, equivalence and crossings;
-it was stopped before its routing check had reported, so routing on pass5-160 is unjudged and
-runs/signoff.csv is still pass4-160's. Static IR drop fell from
-13.9% / 14.5% (pass4-160) to 3.94% (VDD) and 3.04% (VSS) against 2.4%, setup is short by 17.0 ps
-at SS on 5 endpoints, hold by 6.3 ps at FF on 27, and 12 pins are over the slew limit. A
-tightened bench check now fails on the frozen RTL (posted flow, see Open items). runs/pass5-160.rst
-has the figures and causes.
+The design is **not signed off**. Pass6-160 took the RTL of commit 1860af3 (the frozen RTL with
+the park queue, see RTL freeze) from synthesis to a routed database and GDS with the flow of
+commit 73da9c1, and its whole sign-off run (runs/signoff.rst, runs/signoff.csv) ends SIGNOFF OPEN:
+24 checks pass, among them bench, coverage, mutants, gatesim, equivalence, routing, DRC, LVS,
+grid, power, clocks and the constraints, and setup is met at every corner. Four checks fail, each
+only on items listed in signoff/pending: hold by 8.0 ps at FF on 41 endpoints, 10 pins over the
+slew limit, static IR drop of 3.97% (VDD) and 3.45% (VSS) against 2.4%, and the undecided NS bit.
+The project's clk skew check also misses, at 84.1 ps against 80. runs/pass6-160.rst has the
+figures and causes.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
