@@ -410,22 +410,30 @@ result m7_channels [llength $channel_failures] [format "%d channels, %d of %d M7
 
 # ASAP7 has no scan flop with an asynchronous reset. Such a flop is allowed
 # only as a reset synchronizer stage, whose reset comes from a reset port,
-# directly or through the port buffer.
+# directly or through buffers only (the port buffer, and any that repair
+# added after it).
 proc from_port {net} {
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
-          return 1
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          return 0
+        }
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set next [$input getNet]
+          }
         }
       }
     }
+    set net $next
   }
   return 0
 }
