@@ -77,6 +77,12 @@ account for part of the rise; no run separates the two.
 0 failed) and ``make views`` (LEF 218.646 x 328.05 um, 2,009 pins, both Liberty views) pass on the
 final database and netlist. ``make check-skew`` fails at SS (84.1 ps against 80).
 
+A clean-checkout CI run on the new RTL failed ``make check-floorplan``: its scan rule allowed a
+reset synchronizer stage only when the stage's reset came from the port or the port buffer, and
+in the larger outline placement repair put a second buffer on ``hresetn``. The rule now follows
+any chain of buffers back to the port (commit after 809e546). It passes on that placement and was
+seen to fail on a copy with one stage's reset hung on a logic output.
+
 Next: the ECO stage on the routed database for the 41 hold endpoints and 10 slew pins; a delay
 stage on the earliest TLP receive leaves for the skew; for the drop, lower the placement density
 of the north-west capture logic and bring the row joints back (the joints clash with core M8 at
