@@ -80,7 +80,7 @@ final database and netlist. ``make check-skew`` fails at SS (84.1 ps against 80)
 A clean-checkout CI run on the new RTL failed ``make check-floorplan``: its scan rule allowed a
 reset synchronizer stage only when the stage's reset came from the port or the port buffer, and
 in the larger outline placement repair put a second buffer on ``hresetn``. The rule now follows
-any chain of buffers back to the port (commit after 809e546). It passes on that placement and was
+any chain of buffers back to the port (commit 96b8ac3). It passes on that placement and was
 seen to fail on a copy with one stage's reset hung on a logic output.
 
 Next: the ECO stage on the routed database for the 41 hold endpoints and 10 slew pins; a delay
