@@ -113,6 +113,11 @@ MWr whose eop comes early                 Lines delivered are written with the b
 MWr whose eop comes late                  Bytes beyond Length are discarded, malformed counter
 ========================================= ======================================================
 
+The rows are tried in the order of the PCIe receive rules, malformed checks first. A memory request
+that crosses a 4 KB boundary is malformed whatever its address or EP, so an MRd that crosses one
+with an address bit 52 or above set is counted as malformed and gets no completion. Of the rest,
+an address bit 52 or above set decides before EP, so a poisoned MWr there counts as unsupported.
+
 EP on a TLP without payload is ignored. A non-posted TLP may start (sop beat taken) only in a
 cycle in which ``tlp_rx_np_ready`` is high, and the bridge may still refuse the beat with
 ``tlp_rx_ready``. The flag is high only while the bridge has room for two more non-posted TLPs in
@@ -127,7 +132,9 @@ Write lines
 
 A write is cut at 64-byte line boundaries. A line whose 64 bytes are all written goes out as
 WriteUniqueFull, any other as WriteUniquePtl with the byte enables of the bytes received (First
-and Last DW BE apply to the first and last DW of the TLP). A write with no enabled byte issues
+and Last DW BE apply to the first and last DW of the TLP). A WriteUniquePtl whose enabled bytes all
+lie in one 32-byte half of the line is a 32-byte write of that half, with one data beat, so a
+stream of writes that start or end in mid-line costs TXDAT only the beats that carry its bytes. A write with no enabled byte issues
 nothing. Each line's REQ goes out only after all its beats are in (for a write whose eop comes
 early, all the beats it delivered). The first line of a posted write reaches ``chi_txreq_flitv``
 at most 6 cycles after the cycle in which its sop beat was taken, when nothing else contends.
@@ -155,9 +162,12 @@ RSP CompAck 0x2, RetryAck 0x3, Comp 0x4, CompDBIDResp 0x5, DBIDResp 0x6, PCrdGra
 credit return 0x0. DAT NonCopyBackWrData 0x3, CompData 0x4, link credit return 0x0.
 
 Requests: TgtID and SrcID from NODE_ID, TxnID = {3'b000, ring, index} with ring 0 for writes and 1
-for reads, Size 6 (64 bytes), Addr the line address with bits 5:0 zero, AllowRetry 1, Order 0,
-MemAttr, SnpAttr and QoS from MEM_ATTR, ExpCompAck 1 on writes and 0 on reads, other fields 0.
-Write data: two beats a line, DataID 0 (bytes 0 to 31) and 2 (bytes 32 to 63), TgtID = SrcID of the
+for reads, Size 6 (64 bytes) and Addr the line address with bits 5:0 zero, NS 1 (Non-secure,
+since every request comes from a device behind the root port), AllowRetry 1, Order 0, MemAttr,
+SnpAttr and QoS from MEM_ATTR, ExpCompAck 1 on writes and 0 on reads, other fields 0. A 32-byte
+write has Size 5 and Addr bit 5 set when it writes the upper half, with bits 4:0 zero.
+Write data: two beats a line, DataID 0 (bytes 0 to 31) and 2 (bytes 32 to 63), or for a 32-byte
+write the one beat of its half with that half's DataID, TgtID = SrcID of the
 DBIDResp or CompDBIDResp, TxnID = its DBID, BE per byte. CompAck: TgtID = the home's SrcID, TxnID =
 the DBID. Write data and CompAck flits take SrcID and QoS as requests do and have all other fields
 at 0, and a link credit return flit is all zeros. CompData beats are matched by TxnID and DataID.
@@ -185,6 +195,10 @@ Two writes to one line                           Observed in TLP order (CompAck 
 Writes to different lines                        REQs may leave out of TLP order when a line
                                                  waits for an older write with its 64 KB tag.
                                                  CompAcks still leave in TLP order
+A line that waits and lines behind it            Up to 16 lines can wait at depth 160 without
+                                                 holding any other line. Of the lines able to
+                                                 issue, waiting lines go oldest first, ahead of
+                                                 lines that never waited
 A read after a write to the same line, ordered   The read is issued only after the write's Comp,
                                                  so it returns the written data
 A relaxed-ordered read after a write             Order free, the read may return old or new data

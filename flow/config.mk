@@ -36,8 +36,10 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 export TNS_END_PERCENT    = 100
 
-# Floorplan: outline 1.5 times as tall as wide and sized for 52% utilization
-# from the netlist, until DIE_AREA and CORE_AREA fix it at RTL freeze
+# Floorplan: the outline frozen with the RTL (pass6-160, where outline.tcl sized it for 52%
+# utilization of the frozen netlist, 1.5 times as tall as wide: 4,009 sites by 1,207 rows)
+export DIE_AREA            = 0 0 218.646 328.050
+export CORE_AREA           = 1.08 1.08 217.566 326.970
 export PRE_FLOORPLAN_TCL   = $(WOODLARK_FLOW)/outline.tcl
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT      = 1.5
