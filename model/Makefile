@@ -5,20 +5,43 @@ RUMUR ?= rumur
 CC = gcc
 CFLAGS = -O2 -mcx16
 THREADS = 4
-RUMUR_FLAGS = --deadlock-detection stuck --set-capacity 2000000000
+RUMUR_FLAGS = --deadlock-detection stuck --set-capacity 2000000000 --symmetry-reduction heuristic
 
-# model, the constant changed and its value
-PASS = messages pipeline pipeline_depth3
+# model, and the constants changed with their values
+PASS = messages messages_park_read messages_park_hold messages_park_two pipeline pipeline_depth3
 messages_source = messages.m
+messages_park_read_source = messages.m
+messages_park_read_edit = WRITE_DEPTH:3 READ_DEPTH:1 LINES:3 PARK_DEPTH:1 OPS:3 DBIDS:3
+messages_park_hold_source = messages.m
+messages_park_hold_edit = WRITE_DEPTH:4 READ_DEPTH:1 LINES:3 PARK_DEPTH:1 DBIDS:4 READS:false
+messages_park_two_source = messages.m
+messages_park_two_edit = WRITE_DEPTH:4 READ_DEPTH:1 LINES:3 PARK_DEPTH:2 DBIDS:4 READS:false
 pipeline_source = pipeline.m
 pipeline_depth3_source = pipeline.m
 pipeline_depth3_edit = DEPTH:3
 
 # variants that must fail, with the message that they must fail on
-FAIL = messages_no_hold pipeline_modulo pipeline_no_lap pipeline_early_boundary
+FAIL = messages_no_hold messages_park_no_wait messages_park_wait_oldest messages_park_queue_order \
+       messages_park_level_ready messages_park_few_dbids \
+       pipeline_modulo pipeline_no_lap pipeline_early_boundary
 messages_no_hold_source = messages.m
 messages_no_hold_edit = SAME_LINE_HOLD:false
 messages_no_hold_expect = deadlock
+messages_park_no_wait_source = messages.m
+messages_park_no_wait_edit = $(messages_park_two_edit) PARK_WAIT:false
+messages_park_no_wait_expect = two issued unobserved writes of one tag
+messages_park_wait_oldest_source = messages.m
+messages_park_wait_oldest_edit = $(messages_park_two_edit) WAIT_ON_YOUNGEST:false
+messages_park_wait_oldest_expect = two issued unobserved writes of one tag
+messages_park_queue_order_source = messages.m
+messages_park_queue_order_edit = $(messages_park_two_edit) OLDEST_READY_FIRST:false
+messages_park_queue_order_expect = parked line free to issue is held behind a waiting line
+messages_park_level_ready_source = messages.m
+messages_park_level_ready_edit = $(messages_park_two_edit) STICKY_READY:false
+messages_park_level_ready_expect = parked line free to issue is held behind a waiting line
+messages_park_few_dbids_source = messages.m
+messages_park_few_dbids_edit = $(messages_park_hold_edit) DBIDS:2
+messages_park_few_dbids_expect = deadlock
 pipeline_modulo_source = pipeline.m
 pipeline_modulo_edit = MODULO_HEAD_COMPARE:true
 pipeline_modulo_expect = waiting read is released
@@ -39,16 +62,16 @@ fail: $(FAIL:%=$(BUILD)/%.fail)
 $(BUILD):
 	mkdir -p $@
 
-# Each configuration is a copy of its model with one constant rewritten, and the copy is
-# checked to differ from the source so that a renamed constant cannot pass unnoticed.
+# Each configuration is a copy of its model with some constants rewritten, and each rewrite is
+# checked to have matched, so that a renamed constant cannot pass unnoticed.
 $(BUILD)/%.m: $(MAKEFILE_LIST) messages.m pipeline.m | $(BUILD)
 	@command -v $(RUMUR) >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
 	cp $($*_source) $@
-	@if [ -n "$($*_edit)" ]; then \
-	  name=$$(echo "$($*_edit)" | cut -d: -f1); value=$$(echo "$($*_edit)" | cut -d: -f2); \
+	@for edit in $($*_edit); do \
+	  name=$${edit%%:*}; value=$${edit#*:}; \
+	  grep -q "^  $$name: [a-z0-9]*;" $@ || { echo "$*: constant $$name not found"; rm -f $@; exit 1; }; \
 	  sed -i "s/^  $$name: [a-z0-9]*;/  $$name: $$value;/" $@; \
-	  if cmp -s $($*_source) $@; then echo "$*: constant $$name not found"; exit 1; fi; \
-	fi
+	done
 
 # A broken variant runs on one thread, so that its counterexample is the same on every run.
 $(BUILD)/%: $(BUILD)/%.m

@@ -4,25 +4,40 @@ const
   WRITE_DEPTH: 2;
   READ_DEPTH: 2;
   LINES: 2;
+  TAGS: 2;
+  PARK_DEPTH: 1;
   OPS: 4;
   DBIDS: 2;
   RETRIES: 1;
+  READS: true;
 
-  -- Hold a write line's REQ while an older write to the same line lacks its Comp.
+  -- Hold a write line's REQ while an older write with its tag lacks its Comp.
   -- Without it two same-line writes can pass each other in the mesh (Order is 0).
   SAME_LINE_HOLD: true;
+  -- Clear to let a parked line issue before the write it waits for is observed.
+  PARK_WAIT: true;
+  -- Clear to make a parked line wait for the oldest unobserved write of its tag.
+  WAIT_ON_YOUNGEST: true;
+  -- Clear to issue parked lines in queue order instead of oldest ready first.
+  OLDEST_READY_FIRST: true;
+  -- Clear to replace the sticky ready bit by the observed flag of the awaited entry.
+  STICKY_READY: true;
 
 type
   WriteIndex: 0..WRITE_DEPTH-1;
   ReadIndex: 0..READ_DEPTH-1;
   Line: 0..LINES-1;
+  LineTag: 0..TAGS-1;
   Seq: 0..OPS-1;
   Count: 0..OPS;
   Value: 0..OPS;
-  Dbid: 0..DBIDS-1;
+  Dbid: scalarset(DBIDS);
   Beat: 0..1;
 
   OpKind: enum { NoOp, WriteOp, ReadOp };
+
+  -- a write line is in the REQ queue, in the park queue, or issued on REQ
+  WriteStep: enum { Queued, Parked, Issued };
 
   History: record
     kind: OpKind;
@@ -35,7 +50,9 @@ type
     live: boolean;
     seq: Seq;
     line: Line;
-    issued: boolean;
+    step: WriteStep;
+    waitFor: WriteIndex;
+    ready: boolean;
     hasDbid: boolean;
     dbid: Dbid;
     observed: boolean;
@@ -152,15 +169,147 @@ begin
   return true;
 end;
 
-function OlderSameLineUnobserved(w: WriteIndex): boolean;
+function TagOf(l: Line): LineTag;
+begin
+  return l % TAGS;
+end;
+
+-- v is older than w, has its tag, and is parked or issued and unobserved
+function Blocks(v: WriteIndex; w: WriteIndex): boolean;
+begin
+  if !writeRing[v].live | writeRing[v].seq >= writeRing[w].seq
+     | TagOf(writeRing[v].line) != TagOf(writeRing[w].line) then
+    return false;
+  endif;
+  return writeRing[v].step = Parked | writeRing[v].step = Issued & !writeRing[v].observed;
+end;
+
+function MustWait(w: WriteIndex): boolean;
+begin
+  for v: WriteIndex do
+    if Blocks(v, w) then return true; endif;
+  endfor;
+  return false;
+end;
+
+function IssuedUnobservedOfTag(w: WriteIndex): 0..WRITE_DEPTH;
+var count: 0..WRITE_DEPTH;
+begin
+  count := 0;
+  for v: WriteIndex do
+    if Blocks(v, w) then
+      if writeRing[v].step = Issued then count := count + 1; endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- the write that w waits for: the youngest blocking write, or in the variant the oldest
+function Awaited(w: WriteIndex): WriteIndex;
+var chosen: WriteIndex;
+var found: boolean;
+begin
+  found := false;
+  for v: WriteIndex do
+    if Blocks(v, w) then
+      if !found then
+        chosen := v;
+        found := true;
+      elsif WAIT_ON_YOUNGEST = (writeRing[v].seq > writeRing[chosen].seq) then
+        chosen := v;
+      endif;
+    endif;
+  endfor;
+  assert found "parked line with nothing to wait for";
+  return chosen;
+end;
+
+-- ghost: every older write of the tag is observed, so the spec lets w issue
+function FreeToIssue(w: WriteIndex): boolean;
 begin
   for v: WriteIndex do
     if writeRing[v].live & writeRing[v].seq < writeRing[w].seq
-       & writeRing[v].line = writeRing[w].line & !writeRing[v].observed then
-      return true;
+       & TagOf(writeRing[v].line) = TagOf(writeRing[w].line) & !writeRing[v].observed then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function ParkedReady(w: WriteIndex): boolean;
+var v: WriteIndex;
+begin
+  if !PARK_WAIT then return true; endif;
+  if STICKY_READY then return writeRing[w].ready; endif;
+  v := writeRing[w].waitFor;
+  if !writeRing[v].live then return false; endif;
+  return writeRing[v].observed;
+end;
+
+function MayIssueParked(w: WriteIndex): boolean;
+begin
+  if !writeRing[w].live then return false; endif;
+  if writeRing[w].step != Parked then return false; endif;
+  if !ParkedReady(w) then return false; endif;
+  for v: WriteIndex do
+    if writeRing[v].live & writeRing[v].seq < writeRing[w].seq then
+      if writeRing[v].step = Parked & (!OLDEST_READY_FIRST | ParkedReady(v)) then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function AnyParkedMayIssue(): boolean;
+begin
+  for w: WriteIndex do
+    if MayIssueParked(w) then return true; endif;
+  endfor;
+  return false;
+end;
+
+function ParkedCount(): 0..WRITE_DEPTH;
+var count: 0..WRITE_DEPTH;
+begin
+  count := 0;
+  for w: WriteIndex do
+    if writeRing[w].live then
+      if writeRing[w].step = Parked then count := count + 1; endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- lines enter the REQ queue in ring order, so its head is the oldest queued line
+function HasReqHead(): boolean;
+begin
+  for w: WriteIndex do
+    if writeRing[w].live then
+      if writeRing[w].step = Queued then return true; endif;
     endif;
   endfor;
   return false;
+end;
+
+function ReqHead(): WriteIndex;
+var chosen: WriteIndex;
+var found: boolean;
+begin
+  found := false;
+  for w: WriteIndex do
+    if writeRing[w].live then
+      if writeRing[w].step = Queued then
+        if !found then
+          chosen := w;
+          found := true;
+        elsif writeRing[w].seq < writeRing[chosen].seq then
+          chosen := w;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return chosen;
 end;
 
 -- value of the latest write before seq to the line that was performed
@@ -252,6 +401,28 @@ begin
   endif;
 end;
 
+procedure IssueWrite(w: WriteIndex);
+begin
+  assert !writeReq[w].valid "write TxnID already on REQ";
+  writeRing[w].step := Issued;
+  undefine writeRing[w].waitFor;
+  undefine writeRing[w].ready;
+  writeReq[w].valid := true;
+  writeReq[w].seq := writeRing[w].seq;
+end;
+
+-- Comp, CompDBIDResp or RetryAck on w sets the ready bit of every line parked on w
+procedure SeenObserved(w: WriteIndex);
+begin
+  for v: WriteIndex do
+    if writeRing[v].live then
+      if writeRing[v].step = Parked then
+        if writeRing[v].waitFor = w then writeRing[v].ready := true; endif;
+      endif;
+    endif;
+  endfor;
+end;
+
 procedure Reset();
 begin
   for s: Seq do
@@ -337,7 +508,7 @@ ruleset l: Line do
     writeRing[writeTail].live := true;
     writeRing[writeTail].seq := nextSeq;
     writeRing[writeTail].line := l;
-    writeRing[writeTail].issued := false;
+    writeRing[writeTail].step := Queued;
     writeRing[writeTail].hasDbid := false;
     writeRing[writeTail].observed := false;
     writeRing[writeTail].retried := false;
@@ -352,7 +523,7 @@ end;
 
 ruleset l: Line; relaxed: boolean do
   rule "non-posted read line"
-    nextSeq < OPS & readCount < READ_DEPTH
+    READS & nextSeq < OPS & readCount < READ_DEPTH
   ==>
   begin
     history[nextSeq].kind := ReadOp;
@@ -372,20 +543,39 @@ ruleset l: Line; relaxed: boolean do
   end;
 end;
 
--- bridge, write lines
+-- bridge, write issue
+
+rule "park write line"
+  SAME_LINE_HOLD & HasReqHead() & ParkedCount() < PARK_DEPTH & MustWait(ReqHead())
+==>
+var h: WriteIndex;
+begin
+  h := ReqHead();
+  assert IssuedUnobservedOfTag(h) <= 1 "two issued unobserved writes of one tag";
+  writeRing[h].step := Parked;
+  writeRing[h].waitFor := Awaited(h);
+  writeRing[h].ready := false;
+end;
+
+rule "issue WriteUnique from REQ queue"
+  HasReqHead() & !AnyParkedMayIssue() & (!SAME_LINE_HOLD | !MustWait(ReqHead()))
+==>
+begin
+  IssueWrite(ReqHead());
+end;
 
 ruleset w: WriteIndex do
-  rule "issue WriteUnique"
-    writeRing[w].live & !writeRing[w].issued
-    & (!SAME_LINE_HOLD | !OlderSameLineUnobserved(w))
+  rule "issue parked WriteUnique"
+    MayIssueParked(w)
   ==>
   begin
-    assert !writeReq[w].valid "write TxnID already on REQ";
-    writeRing[w].issued := true;
-    writeReq[w].valid := true;
-    writeReq[w].seq := writeRing[w].seq;
+    IssueWrite(w);
   end;
+end;
 
+-- bridge, write responses
+
+ruleset w: WriteIndex do
   rule "send NonCopyBackWrData"
     writeRing[w].live & writeRing[w].hasDbid & !writeRing[w].dataSent
   ==>
@@ -428,7 +618,7 @@ ruleset w: WriteIndex do
     dbidResp[w].valid
   ==>
   begin
-    if !(writeRing[w].live & writeRing[w].issued & dbidResp[w].seq = writeRing[w].seq
+    if !(writeRing[w].live & writeRing[w].step = Issued & dbidResp[w].seq = writeRing[w].seq
          & !writeRing[w].hasDbid & !writeRing[w].retried) then
       error "unexpected DBIDResp";
     endif;
@@ -442,11 +632,12 @@ ruleset w: WriteIndex do
     comp[w].valid
   ==>
   begin
-    if !(writeRing[w].live & writeRing[w].issued & comp[w].seq = writeRing[w].seq
+    if !(writeRing[w].live & writeRing[w].step = Issued & comp[w].seq = writeRing[w].seq
          & !writeRing[w].observed) then
       error "unexpected Comp";
     endif;
     writeRing[w].observed := true;
+    SeenObserved(w);
     undefine comp[w];
     comp[w].valid := false;
   end;
@@ -455,11 +646,12 @@ ruleset w: WriteIndex do
     compDbidResp[w].valid
   ==>
   begin
-    if !(writeRing[w].live & writeRing[w].issued & compDbidResp[w].seq = writeRing[w].seq
+    if !(writeRing[w].live & writeRing[w].step = Issued & compDbidResp[w].seq = writeRing[w].seq
          & !writeRing[w].observed & !writeRing[w].hasDbid) then
       error "unexpected CompDBIDResp";
     endif;
     writeRing[w].observed := true;
+    SeenObserved(w);
     writeRing[w].hasDbid := true;
     writeRing[w].dbid := compDbidResp[w].dbid;
     undefine compDbidResp[w];
@@ -470,13 +662,14 @@ ruleset w: WriteIndex do
     writeRetry[w].valid
   ==>
   begin
-    if !(writeRing[w].live & writeRing[w].issued & writeRetry[w].seq = writeRing[w].seq
+    if !(writeRing[w].live & writeRing[w].step = Issued & writeRetry[w].seq = writeRing[w].seq
          & !writeRing[w].hasDbid & !writeRing[w].observed) then
       error "unexpected RetryAck for write";
     endif;
     -- observed, data sent and acknowledged in one step, with no CompAck and no data
     writeRing[w].retried := true;
     writeRing[w].observed := true;
+    SeenObserved(w);
     writeRing[w].dataSent := true;
     writeRing[w].ackSent := true;
     history[writeRing[w].seq].retried := true;
@@ -765,4 +958,19 @@ invariant "ordered read issued only after older writes are observed"
   forall r: ReadIndex do
     readRing[r].live & readRing[r].issued & !readRing[r].relaxed
     -> OlderWritesObserved(readRing[r].seq)
+  end;
+
+invariant "parked line waits for an older unobserved write of its tag"
+  forall w: WriteIndex do
+    writeRing[w].live & writeRing[w].step = Parked & !writeRing[w].ready
+    -> writeRing[writeRing[w].waitFor].live
+       & writeRing[writeRing[w].waitFor].seq < writeRing[w].seq
+       & TagOf(writeRing[writeRing[w].waitFor].line) = TagOf(writeRing[w].line)
+       & !writeRing[writeRing[w].waitFor].observed
+  end;
+
+invariant "parked line free to issue is held behind a waiting line"
+  forall w: WriteIndex do
+    writeRing[w].live & writeRing[w].step = Parked & FreeToIssue(w)
+    -> AnyParkedMayIssue()
   end;
