@@ -248,9 +248,9 @@ specification.
     waiter's bit was set before the entry could be freed.
 14. Among parked lines whose wait is over, the oldest issues first. Issuing parked lines in queue
     order holds a line whose wait is over behind an older parked line of another tag that still
-    waits, with nothing else able to issue (``messages_park_queue_order``). This is the failing
-    case Q2 of the park queue review, found by the model as the smallest case of two writes, each
-    with a parked line behind it.
+    waits, with nothing else able to issue (``messages_park_queue_order``). The smallest case is
+    two issued writes of different tags, each with a parked line behind it, and the younger one
+    observed first.
 15. The home must grant a DBID to every write of this requester that it has accepted without
     waiting for the CompAck of another write. In ``messages_park_few_dbids`` the home has two DBIDs
     for a ring of four writes. It sends Comp alone for the oldest write W0 and holds W0's line,
@@ -316,7 +316,7 @@ Each counterexample above is a test for the top-level testbench. D is ``TRACKER_
   to wrap the write ring past the freed entry. Expected: the line to A + 64 KB issues once it is
   the oldest ready line, and no posted TLP is refused for more than the held Comp's time.
 
-``order_park_oldest_ready`` (from ``messages_park_queue_order``, Q2)
+``order_park_oldest_ready`` (from ``messages_park_queue_order``)
   Writes W0 to A, W1 to A + 64 KB, W2 to B and W3 to B + 64 KB, then 40 writes to other tags. The
   mesh model holds W0's Comp for 300 cycles and answers W2 with Comp (or RetryAck) at once.
   Expected: W3 issues right after W2's Comp while W1 is still parked, and the 40 writes issue
