@@ -545,7 +545,7 @@ The grid repeats every 25 um across the die:
 ============================ ================================================================
 Layer                        Shapes
 ============================ ================================================================
-M1, M2                       Rails on every row (0.018 um)
+M1, M2                       Rails on every row (0.018 um), joined by a V1 cut every 0.54 um
 M9 over the strap columns    Two VDD/VSS pairs, 1.8 um wide, each strap joined to the rails
                              of its net by stacks of two cut columns
 M9 over each M7 channel      One VDD/VSS pair, 1.8 um wide, 1.0 um apart, without stacks

@@ -78,7 +78,11 @@ set offset [expr {$pitch / 2 - ($::env(STRAP_WIDTH_UM) + $channel_spacing) / 2 -
 add_pdn_stripe -grid core -layer M9 -width $::env(STRAP_WIDTH_UM) \
   -spacing $channel_spacing -pitch $pitch -offset $offset -starts_with POWER
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails are joined by one cut every 0.54 um. Filled at the minimum pitch, the
+# rails carried 5.3 million V1 cuts, and the detailed router, which holds the shapes around each
+# of up to 1,024 finished tiles in memory until the whole batch ends, needed 47.4 GB in pass6-160.
+# At 0.54 um the current still shares between the two rails within about 0.3 um.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 # Each stack from an M2 rail to an M9 strap is held to two cut columns. At the strap's full width
 # (1.6 um) the stacks, one every 0.54 um along each strap, closed whole columns of M3 to M7 under
 # every strap, and the detailed route of pass1-160 ended its second iteration with 23,260 shorts
