@@ -69,10 +69,14 @@ pass6-160   73da9c1  global     +18.6     0         -5.5       0                
                      route                                                       fresh global route
 pass6-160   73da9c1  final,     +18.9     0         -8.9       0         0       50.26%, GDS
                      extracted                                                   written
+memory-160  ce18c54  detailed                                                    pass6-160 copies,
+                     route, 20%                                                  31.0 GB at 20% as
+                     of first                                                    built, 20.3 GB with
+                     iteration                                                   V1 at 0.54 um
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
-pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst and signoff.rst.
+pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst, signoff.rst and memory-160.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a
