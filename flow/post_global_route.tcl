@@ -26,7 +26,31 @@ post_grt_report "before repair"
 # address pin stayed short and the repair ran an hour, so the margin is now 0.
 log_cmd repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 estimate_parasitics -global_routing
+
+# Extra hold margin at the SRAM inputs
+#
+# An SRAM input needs 50 ps of hold, so its data path carries 80 to 95 ps at FF, and global-route
+# parasitics overstate that path. In pass6-160 they gave signal nets 23% more wire capacitance than
+# extraction did, and the completion table's address and data pins lost 3 to 9 ps of hold between
+# this repair and sign-off, nearly all of it in the data path. A larger hold uncertainty on the SRAM
+# clock pins makes the repair leave that much slack at the SRAM inputs alone. A pin uncertainty
+# replaces the clock's, so GRT_SRAM_HOLD_UNCERTAINTY is the SDC's 10 ps plus the margin.
+set post_grt_sram_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend post_grt_sram_pins $pin
+  }
+}
+if {![llength $post_grt_sram_pins]} {
+  error "post_grt: no SRAM clock pin found for the hold margin"
+}
+set_clock_uncertainty -hold $::env(GRT_SRAM_HOLD_UNCERTAINTY) $post_grt_sram_pins
+puts "post_grt: hold uncertainty $::env(GRT_SRAM_HOLD_UNCERTAINTY) ps on [llength $post_grt_sram_pins] SRAM clock pins"
+
 log_cmd repair_timing -verbose -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
+
+# The saved constraints keep the SDC's uncertainty only
+unset_clock_uncertainty -hold $post_grt_sram_pins
 
 set post_grt_result [catch { detailed_placement } post_grt_message]
 if {$post_grt_result != 0} {
