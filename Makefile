@@ -16,7 +16,7 @@ help:
 	@echo "make fourstate  four-state simulation (Icarus): no control output unknown after reset"
 	@echo "make fourstate-bad   the same with tlp_rx_valid left undriven, which must fail"
 	@echo "make synth floorplan place   flow stages, each from the last saved database"
-	@echo "make signoff    everything from a clean checkout to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project checks"
+	@echo "make signoff    everything from a clean checkout to GDS with the ECO, the whole sign-off (recorded in runs/signoff.csv), the project checks and the stage times (build/stage_times.rst)"
 	@echo "make ir-map     IR drop map of the sign-off run (IR_DIR=$(IR_DIR)) in $(IR_MAP)"
 	@echo "make ir-map-bad the map on its small case, then on damaged copies that must stop it"
 	@echo "make check-chains   scan chain rules on CHECK_ODB (default 6_final.odb)"
@@ -113,14 +113,24 @@ check-bumps-bad:
 	  echo "check-bumps-bad: the moved feed point was not caught"; exit 1; \
 	else echo "check-bumps-bad: pass, the moved feed point was caught"; fi
 
-# The whole sign-off, then the project's own checks on the same layout. Each step runs even when
-# an earlier one failed, so that every miss shows, and the target fails if any did.
+# The whole sign-off, then the project's own checks on the same layout. The ECO runs on the
+# routed database before fill, so the final database and GDS are the repaired ones. Each step
+# after the flow runs even when an earlier one failed, so that every miss shows, and the target
+# fails if any did. Wall time and peak memory of every stage and of the sign-off run go to
+# STAGE_TABLE.
 SIGNOFF_CHECKS = check-chains scan-shift check-skew check-routed ir-map layout-image views
+SIGNOFF_TIME_LOG = build/signoff/signoff_run.log
+STAGE_TABLE = build/stage_times.rst
+FLOW_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
+  2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
+  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_2_eco 5_3_fillcell 6_1_fill \
+  6_1_merge 6_report
 
 signoff:
-	$(MAKE) synth floorplan place cts grt route finish
-	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) synth floorplan place cts grt route eco finish
+	status=0; mkdir -p $(dir $(SIGNOFF_TIME_LOG)); \
+	$(STAGE_TIME) -o $(SIGNOFF_TIME_LOG) signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	python3 scripts/stage_times.py $(STAGE_TABLE) $(FLOW_LOGS) $(FLOW_STAGES) -- $(SIGNOFF_TIME_LOG) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; done; \
 	exit $$status
 

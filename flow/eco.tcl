@@ -101,7 +101,62 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+
+# Pin access can fail on a net that the ECO did not touch (DRT-1231), where a new or moved cell
+# now blocks the access points of a routed neighbour's pin. The nets of the pins named in the
+# router's messages then lose their wires as well, and the router runs again.
+proc eco_pins_without_access {log} {
+  set pins {}
+  foreach {match pin} [regexp -all -inline {No access point for (\S+?)[ .]?(?:\(|$|\n)} $log] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_pin_net {block pin} {
+  set split [string last / $pin]
+  set owner [string range $pin 0 [expr {$split - 1}]]
+  set term [string range $pin [expr {$split + 1}] end]
+  if {$owner eq "PIN"} {
+    set bterm [$block findBTerm $term]
+    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  set inst [$block findInst $owner]
+  if {$inst eq "NULL"} {
+    return "NULL"
+  }
+  set iterm [$inst findITerm $term]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+set route_rounds 0
+while {1} {
+  utl::teeStringBegin
+  set route_failed [catch {detailed_route {*}$route_args} route_message]
+  set route_log [utl::teeStringEnd]
+  if {!$route_failed} {
+    break
+  }
+  incr route_rounds
+  if {![string match *DRT-1231* $route_message] || $route_rounds > 3} {
+    error "eco: detailed route failed in round $route_rounds: $route_message"
+  }
+  set cleared 0
+  foreach pin [eco_pins_without_access $route_log] {
+    set net [eco_pin_net $block $pin]
+    if {$net eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    utl::info FLW 991 "eco: no access point for $pin, net [$net getName] routed again"
+  }
+  if {$cleared == 0} {
+    error "eco: DRT-1231 in round $route_rounds, and no wire of the nets it names is left to clear"
+  }
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

@@ -41,13 +41,18 @@ route:
 	$(ORFS) route
 
 # ECO on the routed database: repair on extracted parasitics, incremental route, fill again.
-# The routed database as the router left it is kept as 5_2_route_routed.odb.
+# The routed database as the router left it is kept as 5_2_route_routed.odb, and the ECO
+# rewrites 5_2_route.odb, from which fill, 5_route.odb and the final stage follow. The time
+# line at the end of the log has the format of the ORFS stages' own, for the stage table.
 ECO_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco.log
+STAGE_TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 
 eco:
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_routed.odb
 	rm -f $(ECO_LOG)
-	$(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(STAGE_TIME) -o $(ECO_LOG).time $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	cat $(ECO_LOG).time >> $(ECO_LOG)
+	rm -f $(ECO_LOG).time
 	grep -q '^eco: done' $(ECO_LOG)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -83,8 +83,8 @@ runs/signoff.rst gives the figures. The main ones:
 - Hold misses by 8.0 ps at FF on 41 endpoints (completion builder fetch index registers into the
   completion table's address pins). Setup is met. The hold repair after global route now runs
   to 0 ps, and the paths lose 5 to 9 ps in the fresh global route and detailed route. The ECO
-  stage (`make eco`, about 45 GB and most of an hour) has not run on pass6-160, and it is not
-  part of `make signoff`.
+  stage (`make eco`, about 45 GB and most of an hour) has not run on pass6-160. It is now part of
+  `make signoff`, between detailed route and fill, and has not yet run there either.
 - 10 pins are over the slew limit at SS (up to 0.3704 ns against 0.32), one placement buffer and
   its driver and the write buffer's held data registers.
 - clk skew is 84.1 ps slow (66.5 ps fast) against 80 ps (`make check-skew`, pass6-160). The SRAMs
@@ -148,7 +148,7 @@ runs/signoff.rst gives the figures. The main ones:
 | `make views`, `make views-bad` | LEF abstract and Liberty views (SS, FF) of the final database in build/views, checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
 | `make eco`, `make scan-out-names` | Repair and incremental route on the routed database; net names of the scan output buffers on a final database made before their fix |
-| `make signoff` | Every stage from a clean checkout to GDS, then the whole sign-off run |
+| `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks; wall time and peak memory of each stage in build/stage_times.rst |
 
 The four-state, scan chain, shift, skew, routed-design and IR map checks each have a `-bad` twin
 that runs the check on a broken input and passes only if the check fails there.
