@@ -573,7 +573,22 @@ Clock tree and scan
 ``clk`` is 1.0 GHz and ``hclk`` 250 MHz, asynchronous to each other. In shift mode both run at
 100 MHz. The clk tree is built from its south pin, with the SRAM clock pins on the register tree,
 to keep clk skew within 80 ps. The hclk tree serves only the registers and the hclk side of the
-crossings near the south edge. Clock gates are ICG cells behind ``woodlark_clock_gate``, and only
+crossings near the south edge.
+
+After the tree is built, we balance clk on placement estimates at the slow corner. The tree
+builder balances the branches behind the clock gates only coarsely, so each gated branch whose
+pins are on average more than 12 ps ahead of the register mean gets one buffer between its gate
+and its root buffer. A branch of the free tree whose pins are on average more than 15 ps after
+the mean is fed one level higher in the tree, if none of its pins then comes more than 15 ps
+before the mean, and each net takes one such branch, since every extra load slows the rest of
+the net. Each SRAM clock buffer more than
+20 ps after the mean is fed higher too, and a leaf whose latest pin is more than 25 ps ahead of
+the mean gets one buffer.
+
+An SRAM input needs 50 ps of hold at every corner, so its data path is about 90 ps long at FF,
+where a register input needs a few picoseconds. Global-route parasitics overstate wire delay by
+about a tenth against extraction, which such a path loses after routing. The repair after
+global route therefore gives the SRAM inputs 10 ps more hold margin than the register inputs. Clock gates are ICG cells behind ``woodlark_clock_gate``, and only
 register banks that need no reset sit behind them, because a gated register does not see the
 clock edge that resets it.
 
