@@ -98,10 +98,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/post_global_route.tcl
 # Repair margins in that hook, in ps and percent. At a hold margin of 10 ps (pass5-160) the hold
 # repair spent an hour on one completion buffer address pin that could not get past +0.8 ps,
-# added 3,952 buffers on the way and kept 33, so hold is repaired to zero here.
+# added 3,952 buffers on the way and kept 33, so hold is repaired to zero here. The slew margin
+# is 25%: in pass6-160 the read data nets from the write buffer's SRAM pins to its held data
+# registers were 15 to 29% slower routed than on the fresh global route (0.254 and 0.285 ns
+# there, 0.327 and 0.328 ns at sign-off), and 555 pins were over 0.24 ns on that route.
 export GRT_SETUP_MARGIN        = 30
 export GRT_HOLD_MARGIN         = 0
-export GRT_SLEW_MARGIN         = 15
+export GRT_SLEW_MARGIN         = 25
 # Hold uncertainty on the SRAM clock pins in that repair: the SDC's 10 ps and 10 ps for what the
 # SRAM input paths lost from global route to sign-off in pass6-160 (up to 9.4 ps)
 export GRT_SRAM_HOLD_UNCERTAINTY = 20
