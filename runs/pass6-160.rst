@@ -122,17 +122,18 @@ routes and gained 0.5 to 4.4 ps. Over the whole
 design the global-route estimate gave signal nets 23% more wire capacitance than extraction
 (177.5 against 137.4 pF) and clock nets 29% more. The SRAM's 50 ps hold time makes its input
 paths 80 to 95 ps long at FF, so an estimate a tenth too slow costs them about 8 ps, while a
-register input with a few picoseconds of hold loses little. Neither detours, coupling nor the
-SRAM clock arrival moved these paths by more than 2 ps.
+register input with a few picoseconds of hold loses little. Routed nets came out lighter than
+their estimates, not heavier, apart from the three that gained, and the SRAM clock arrival moved
+against its launch registers by at most 2 ps.
 
 The fix gives the SRAM clock pins 20 ps of hold uncertainty during the repair after global
 route (the SDC's 10 ps and a 10 ps margin) and takes it off afterwards (GRT_SRAM_HOLD_UNCERTAINTY).
-We ran the hook on a copy of 5_1_grt.odb, which had been repaired once already (log
-build/flow/logs/asap7/woodlark_iob/holdtest/grt_repair_test.log of the hold branch). The repair
+We ran the hook on a copy of 5_1_grt.odb, which had been repaired once already (FLOW_VARIANT
+holdtest, log grt_repair_test.log, 4 threads). The repair
 found 138 endpoints short, worst ``cpl_table`` ``wd_in[19]`` at -15.5 ps with the margin, and
 closed them with 200 hold buffers in 5 minutes. After the fresh global route, hold read -0.66 ps
 (``wr_table`` ``addr_in[4]``), the next SRAM inputs +2.35 to +4.40 ps and the completion table's
-more, against -5.47 ps before. The fresh global route after the repair still moves single SRAM
+inputs more, against -5.47 ps before. The fresh global route after the repair still moves single SRAM
 inputs by about 5 ps either way, so the margin narrows the miss but need not close it. The ECO
 repairs the rest on extracted parasitics.
 
@@ -144,8 +145,7 @@ among them). The placement estimates that the balance step reads showed the same
 24 ps early, so the step now delays each gated branch more than 12 ps early by one buffer after
 its gate, and feeds a free branch that is on average more than 15 ps late one level higher, one
 branch to a net (flow/clock_balance.tcl). On a copy of pass6-160's 4_cts.odb at placement
-estimates (log build/flow/logs/asap7/woodlark_iob/holdtest/balance_test5.log of the hold
-branch):
+estimates (FLOW_VARIANT holdtest, log balance_test5.log):
 
 =============================== ======================== ========================
 Step                            SS                       FF
@@ -180,18 +180,18 @@ The ECO in make signoff
 
 ``make signoff`` now runs ``make eco`` between detailed route and fill, so fill, the final
 report, the netlist and the GDS come from the repaired database. We ran eco.tcl on a copy of
-pass6-160's 5_2_route.odb up to its detailed route (log
-build/flow/logs/asap7/woodlark_iob/ecotest/eco_test.log of the hold branch, 4 threads):
+pass6-160's 5_2_route.odb up to its detailed route (FLOW_VARIANT ecotest, log eco_test.log,
+4 threads):
 
-========================================= ======================================
-Step                                      Result
-========================================= ======================================
-Extracted, before repair                  setup +18.86 ps, hold -8.86 ps, hold TNS -195 ps
-repair_design                             3 slew nets, 4 buffers, 1 resized (78 s)
-repair_timing, hold margin 5 ps           843 endpoints, 262 hold buffers (89 s)
-After repair (changed nets estimated)     setup +18.86 ps, hold +5.00 ps, no slew or cap miss
-Legalized and to route again              794 instances, 783 nets with their wires removed
-========================================= ======================================
+===================================== =================================================
+Step                                  Result
+===================================== =================================================
+Extracted, before repair              setup +18.86 ps, hold -8.86 ps, hold TNS -195 ps
+repair_design                         3 slew nets, 4 buffers, 1 resized (78 s)
+repair_timing, hold margin 5 ps       843 endpoints, 262 hold buffers (89 s)
+After repair (changed nets estimated) setup +18.86 ps, hold +5.00 ps, no slew or cap miss
+Legalized and to route again          794 instances, 783 nets with their wires removed
+===================================== =================================================
 
 The detailed route of the ECO, about 45 GB, did not run, nor did fill, the final report or a
 sign-off run on an ECO'd database. eco.tcl now removes the wires of the nets that DRT-1231 names
