@@ -100,7 +100,7 @@ module woodlark_chi_issue (
         2'b00,
         1'b1,
         1'b0,
-        1'b0,
+        1'b1,
         request_line,
         6'd0,
         3'd6,
