@@ -1,7 +1,8 @@
 // CHI issue unit. It arbitrates the REQ channel between the scoreboard's write and read
 // line queues, alternating when both wait, and builds every transmit flit. Write data jobs
-// read their byte enables from the write table and both beats from the write buffer into a
-// small data queue, so that a TXDAT credit is spent only when the beat is in hand.
+// read their byte enables from the write table and their beats from the write buffer into a
+// small data queue, so that a TXDAT credit is spent only when the beat is in hand. A line with
+// bytes in one half only is a 32-byte write, and only that half's beat is read and sent.
 module woodlark_chi_issue (
     input  wire         clk,
     input  wire         rst_n,
@@ -16,6 +17,7 @@ module woodlark_chi_issue (
     input  wire [7:0]   write_line_idx,
     input  wire [51:6]  write_line_addr,
     input  wire         write_line_full,
+    input  wire [1:0]   write_line_beats,
     output wire         write_line_take,
 
     input  wire         read_line_valid,
@@ -27,6 +29,7 @@ module woodlark_chi_issue (
     input  wire [7:0]   data_job_idx,
     input  wire [11:0]  data_job_dbid,
     input  wire [10:0]  data_job_home,
+    input  wire [1:0]   data_job_beats,
     output wire         data_job_take,
     output reg          data_done,
     output reg  [7:0]   data_done_idx,
@@ -81,6 +84,9 @@ module woodlark_chi_issue (
     wire [7:0]  request_index = choose_read ? read_line_idx : write_line_idx;
     wire [45:0] request_line = choose_read ? read_line_addr : write_line_addr;
     wire [6:0]  request_opcode = choose_read ? 7'h03 : (write_line_full ? 7'h19 : 7'h18);
+    wire        request_half = !choose_read && write_line_beats != 2'b11;
+    wire [2:0]  request_size = request_half ? 3'd5 : 3'd6;
+    wire        request_upper = request_half && !write_line_beats[0];
 
     assign txreq_send = txreq_ready && (write_line_valid || read_line_valid);
     assign write_line_take = txreq_send && !choose_read;
@@ -102,8 +108,9 @@ module woodlark_chi_issue (
         1'b0,
         1'b1,
         request_line,
-        6'd0,
-        3'd6,
+        request_upper,
+        5'd0,
+        request_size,
         request_opcode,
         12'd0,
         1'b0,
@@ -147,13 +154,14 @@ module woodlark_chi_issue (
     reg  [11:0] job_dbid [0:JOB_DEPTH-1];
     reg  [10:0] job_home [0:JOB_DEPTH-1];
     reg  [63:0] job_enables [0:JOB_DEPTH-1];
+    reg  [1:0]  job_beats [0:JOB_DEPTH-1];
     reg  [JOB_DEPTH-1:0] job_enables_valid;
     reg  [2:0]  job_in;
     reg  [2:0]  job_send;
     reg  [2:0]  job_table;
     reg  [2:0]  job_read;
-    reg         read_beat;
-    reg         send_beat;
+    reg         read_second;
+    reg         send_second;
 
     wire [1:0]  send_slot = job_send[1:0];
     wire        job_full = job_in[2] != job_send[2] && job_in[1:0] == job_send[1:0];
@@ -189,9 +197,17 @@ module woodlark_chi_issue (
     wire        buffer_load = (!wbuf_rd_valid || wbuf_rd_ready) && job_read != job_in && data_reserved < DATA_DEPTH;
     wire [1:0]  read_slot = job_read[1:0];
 
+    // Beat order within a job: beat 0 first when the line has it, and a job ends on its last beat
+    wire [1:0]  read_beats = job_beats[read_slot];
+    wire        read_beat = read_second || !read_beats[0];
+    wire        read_last = read_second || read_beats != 2'b11;
+
     assign txdat_send = txdat_ready && data_count != 3'd0 && job_enables_valid[send_slot];
 
     wire [63:0] send_enables = job_enables[send_slot];
+    wire [1:0]  send_beats = job_beats[send_slot];
+    wire        send_beat = send_second || !send_beats[0];
+    wire        send_last = send_second || send_beats != 2'b11;
 
     // DAT fields from Data down to QoS
     assign txdat_flit = {
@@ -223,8 +239,8 @@ module woodlark_chi_issue (
             job_send <= 3'd0;
             job_table <= 3'd0;
             job_read <= 3'd0;
-            read_beat <= 1'b0;
-            send_beat <= 1'b0;
+            read_second <= 1'b0;
+            send_second <= 1'b0;
             job_enables_valid <= {JOB_DEPTH{1'b0}};
             tag_in <= 3'd0;
             tag_out <= 3'd0;
@@ -286,8 +302,8 @@ module woodlark_chi_issue (
                 wbuf_rd_valid <= 1'b1;
                 wbuf_rd_idx <= job_index[read_slot];
                 wbuf_rd_beat <= read_beat;
-                read_beat <= !read_beat;
-                if (read_beat) begin
+                read_second <= !read_last;
+                if (read_last) begin
                     job_read <= job_read + 3'd1;
                 end
             end else if (wbuf_rd_ready) begin
@@ -305,13 +321,13 @@ module woodlark_chi_issue (
             data_reserved <= data_reserved + {2'd0, buffer_load} - {2'd0, txdat_send};
 
             // Beats out
-            data_done <= txdat_send && send_beat;
-            if (txdat_send && send_beat) begin
+            data_done <= txdat_send && send_last;
+            if (txdat_send && send_last) begin
                 data_done_idx <= job_index[send_slot];
             end
             if (txdat_send) begin
-                send_beat <= !send_beat;
-                if (send_beat) begin
+                send_second <= !send_last;
+                if (send_last) begin
                     job_send <= job_send + 3'd1;
                 end
             end
@@ -323,6 +339,7 @@ module woodlark_chi_issue (
             job_index[job_in[1:0]] <= data_job_idx;
             job_dbid[job_in[1:0]] <= data_job_dbid;
             job_home[job_in[1:0]] <= data_job_home;
+            job_beats[job_in[1:0]] <= data_job_beats;
         end
         if (wtab_rdata_valid && !response_log) begin
             job_enables[response_slot] <= wtab_rdata[109:46];

@@ -176,6 +176,7 @@ module woodlark_iob #(
     wire [7:0]   wreq_idx;
     wire [51:6]  wreq_addr;
     wire         wreq_full;
+    wire [1:0]   wreq_beats;
     wire         np_push;
     wire [51:6]  np_line_addr;
     wire [6:0]   np_lines;
@@ -215,6 +216,7 @@ module woodlark_iob #(
     wire [7:0]   write_line_idx;
     wire [51:6]  write_line_addr;
     wire         write_line_full;
+    wire [1:0]   write_line_beats;
     wire         write_line_take;
     wire         read_line_valid;
     wire [7:0]   read_line_idx;
@@ -224,6 +226,7 @@ module woodlark_iob #(
     wire [7:0]   data_job_idx;
     wire [11:0]  data_job_dbid;
     wire [10:0]  data_job_home;
+    wire [1:0]   data_job_beats;
     wire         data_job_take;
     wire         data_done;
     wire [7:0]   data_done_idx;
@@ -424,6 +427,7 @@ module woodlark_iob #(
         .wreq_idx        (wreq_idx),
         .wreq_addr       (wreq_addr),
         .wreq_full       (wreq_full),
+        .wreq_beats      (wreq_beats),
         .np_push         (np_push),
         .np_line_addr    (np_line_addr),
         .np_lines        (np_lines),
@@ -487,6 +491,7 @@ module woodlark_iob #(
         .wreq_idx         (wreq_idx),
         .wreq_addr        (wreq_addr),
         .wreq_full        (wreq_full),
+        .wreq_beats       (wreq_beats),
         .np_push          (np_push),
         .np_line_addr     (np_line_addr),
         .np_lines         (np_lines),
@@ -518,6 +523,7 @@ module woodlark_iob #(
         .write_line_idx   (write_line_idx),
         .write_line_addr  (write_line_addr),
         .write_line_full  (write_line_full),
+        .write_line_beats (write_line_beats),
         .write_line_take  (write_line_take),
         .read_line_valid  (read_line_valid),
         .read_line_idx    (read_line_idx),
@@ -527,6 +533,7 @@ module woodlark_iob #(
         .data_job_idx     (data_job_idx),
         .data_job_dbid    (data_job_dbid),
         .data_job_home    (data_job_home),
+        .data_job_beats   (data_job_beats),
         .data_job_take    (data_job_take),
         .data_done        (data_done),
         .data_done_idx    (data_done_idx),
@@ -551,6 +558,7 @@ module woodlark_iob #(
         .write_line_idx    (write_line_idx),
         .write_line_addr   (write_line_addr),
         .write_line_full   (write_line_full),
+        .write_line_beats  (write_line_beats),
         .write_line_take   (write_line_take),
         .read_line_valid   (read_line_valid),
         .read_line_idx     (read_line_idx),
@@ -560,6 +568,7 @@ module woodlark_iob #(
         .data_job_idx      (data_job_idx),
         .data_job_dbid     (data_job_dbid),
         .data_job_home     (data_job_home),
+        .data_job_beats    (data_job_beats),
         .data_job_take     (data_job_take),
         .data_done         (data_done),
         .data_done_idx     (data_done_idx),

@@ -40,6 +40,7 @@ module woodlark_line_split (
     output reg  [7:0]   wreq_idx,
     output reg  [51:6]  wreq_addr,
     output reg          wreq_full,
+    output reg  [1:0]   wreq_beats,
 
     output wire         np_push,
     output wire [51:6]  np_line_addr,
@@ -87,6 +88,7 @@ module woodlark_line_split (
     wire [31:0]  close_high;
     wire [63:0]  close_be;
     wire         close_full;
+    wire [1:0]   close_beats;
     wire [51:6]  close_addr;
     wire [7:0]   close_idx;
 
@@ -112,6 +114,11 @@ module woodlark_line_split (
     assign close_full  = &close_be;
     assign close_addr  = al_write ? al_line_addr : open_addr;
     assign close_idx   = al_write ? line_idx : open_idx;
+
+    // Beats with enabled bytes. A line with bytes in one half only goes out as a 32-byte write of
+    // that half, and a line with no enabled byte keeps beat 0.
+    assign close_beats[1] = |close_high;
+    assign close_beats[0] = (|close_low) | ~(|close_high);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -146,6 +153,7 @@ module woodlark_line_split (
             wreq_idx  <= close_idx;
             wreq_addr <= close_addr;
             wreq_full <= close_full;
+            wreq_beats <= close_beats;
         end
     end
 

@@ -19,6 +19,7 @@ module woodlark_order_sb #(
     input  wire [7:0]   wreq_idx,
     input  wire [51:6]  wreq_addr,
     input  wire         wreq_full,
+    input  wire [1:0]   wreq_beats,
 
     input  wire         np_push,
     input  wire [51:6]  np_line_addr,
@@ -57,6 +58,7 @@ module woodlark_order_sb #(
     output wire [7:0]   write_line_idx,
     output wire [51:6]  write_line_addr,
     output wire         write_line_full,
+    output wire [1:0]   write_line_beats,
     input  wire         write_line_take,
 
     output wire         read_line_valid,
@@ -68,6 +70,7 @@ module woodlark_order_sb #(
     output reg  [7:0]   data_job_idx,
     output wire [11:0]  data_job_dbid,
     output wire [10:0]  data_job_home,
+    output wire [1:0]   data_job_beats,
     input  wire         data_job_take,
     input  wire         data_done,
     input  wire [7:0]   data_done_idx,
@@ -409,6 +412,7 @@ module woodlark_order_sb #(
     reg  [7:0]  write_queue_index [0:WRITE_QUEUE_DEPTH-1];
     reg  [45:0] write_queue_address [0:WRITE_QUEUE_DEPTH-1];
     reg         write_queue_full [0:WRITE_QUEUE_DEPTH-1];
+    reg  [1:0]  write_queue_beats [0:WRITE_QUEUE_DEPTH-1];
     reg  [4:0]  write_queue_in;
     reg  [4:0]  write_queue_out;
 
@@ -421,12 +425,14 @@ module woodlark_order_sb #(
     wire [7:0]  park_head_index;
     wire [45:0] park_head_address;
     wire        park_head_full;
+    wire [1:0]  park_head_beats;
 
     assign write_queue_head_index = write_queue_index[write_queue_out[3:0]];
     assign write_line_valid = park_go || (!write_queue_empty && !same_line_hold);
     assign write_line_idx = park_go ? park_head_index : write_queue_head_index;
     assign write_line_addr = park_go ? park_head_address : write_queue_address[write_queue_out[3:0]];
     assign write_line_full = park_go ? park_head_full : write_queue_full[write_queue_out[3:0]];
+    assign write_line_beats = park_go ? park_head_beats : write_queue_beats[write_queue_out[3:0]];
     assign queue_pop = (write_line_take && !park_go) || park_push;
 
     always @(posedge clk) begin
@@ -448,6 +454,7 @@ module woodlark_order_sb #(
             write_queue_index[write_queue_in[3:0]] <= wreq_idx;
             write_queue_address[write_queue_in[3:0]] <= wreq_addr;
             write_queue_full[write_queue_in[3:0]] <= wreq_full;
+            write_queue_beats[write_queue_in[3:0]] <= wreq_beats;
         end
     end
 
@@ -456,6 +463,7 @@ module woodlark_order_sb #(
     // get the younger write first and then hold the line for a CompAck that waits on the
     // older write. A false match only delays the younger line until that Comp.
     reg  [9:0]       write_tag [0:DEPTH-1];
+    reg  [1:0]       write_beats [0:DEPTH-1];
     reg  [DEPTH-1:0] head_match;
     reg  [DEPTH-1:0] next_head_match;
 
@@ -465,9 +473,12 @@ module woodlark_order_sb #(
         for (e = 0; e < DEPTH; e = e + 1) begin
             if (wreq_valid && request_select[e]) begin
                 write_tag[e] <= wreq_addr[15:6];
+                write_beats[e] <= wreq_beats;
             end
         end
     end
+
+    assign data_job_beats = write_beats[data_job_idx];
 
     // We compare a cycle early, for the line that becomes head next: the second queue entry,
     // or the line being queued when there is none. A head taken in this cycle already has its
@@ -501,6 +512,7 @@ module woodlark_order_sb #(
     reg  [7:0]  park_index [0:PARK_DEPTH-1];
     reg  [45:0] park_address [0:PARK_DEPTH-1];
     reg         park_full [0:PARK_DEPTH-1];
+    reg  [1:0]  park_beats [0:PARK_DEPTH-1];
     reg  [7:0]  park_wait [0:PARK_DEPTH-1];
     reg  [PARK_DEPTH-1:0] park_ready;
     reg  [2:0]  park_in;
@@ -541,6 +553,7 @@ module woodlark_order_sb #(
     assign park_head_index = park_index[park_out[1:0]];
     assign park_head_address = park_address[park_out[1:0]];
     assign park_head_full = park_full[park_out[1:0]];
+    assign park_head_beats = park_beats[park_out[1:0]];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -570,6 +583,7 @@ module woodlark_order_sb #(
             park_index[park_in[1:0]] <= write_queue_head_index;
             park_address[park_in[1:0]] <= write_queue_address[write_queue_out[3:0]];
             park_full[park_in[1:0]] <= write_queue_full[write_queue_out[3:0]];
+            park_beats[park_in[1:0]] <= write_queue_beats[write_queue_out[3:0]];
             park_wait[park_in[1:0]] <= parked_match ? parked_wait : blocker_index;
         end
     end
