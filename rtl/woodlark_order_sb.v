@@ -1,10 +1,10 @@
 // Ordering scoreboard. Write lines take ring entries in arrival order and issue in that order,
-// except that a line which must wait for an older write to its line steps aside into a short
-// park queue so the lines behind it keep issuing. Writes are observed when Comp arrives; the
-// observation pointer follows the oldest unobserved write and CompAck leaves in ring order
-// behind it. Each non-posted TLP is held as a descriptor with the write tail at push
-// as its boundary, and its read lines are released once the pointer has reached that boundary
-// (a sticky bit), or at once when the TLP is relaxed-ordered.
+// except that a line which must wait for an older write to its line steps aside into a park
+// queue, so the lines behind it keep issuing, and goes from there once its wait has ended.
+// Writes are observed when Comp arrives; the observation pointer follows the oldest unobserved
+// write and CompAck leaves in ring order behind it. Each non-posted TLP is held as a descriptor
+// with the write tail at push as its boundary, and its read lines are released once the pointer
+// has reached that boundary (a sticky bit), or at once when the TLP is relaxed-ordered.
 module woodlark_order_sb #(
     parameter TRACKER_DEPTH = 256
 ) (
@@ -87,9 +87,11 @@ module woodlark_order_sb #(
 
     localparam DEPTH = TRACKER_DEPTH;
 
-    // The write queue bounds the entries between allocation and REQ, because wreq has no ready
+    // The REQ queue bounds the entries between allocation and leaving it (issued or parked),
+    // because wreq has no ready. The park queue covers one waiting line every 8 cycles, each
+    // waiting about a round trip of D - 76 cycles plus 10, with four slots to spare.
     localparam WRITE_QUEUE_DEPTH = 16;
-    localparam PARK_DEPTH = 4;
+    localparam PARK_DEPTH = (DEPTH - 66 + 7) / 8 + 4;
     localparam READ_QUEUE_DEPTH = 4;
     localparam NP_DEPTH = 16;
 
@@ -225,7 +227,7 @@ module woodlark_order_sb #(
     reg  [8:0]         write_head_plus;
     reg  [8:0]         write_obs;
     reg  [8:0]         write_obs_plus;
-    reg  [8:0]         write_sent;
+    reg  [8:0]         write_dequeued;
     reg  [DEPTH-1:0]   write_issued;
     reg  [DEPTH-1:0]   write_dbid_valid;
     reg  [DEPTH-1:0]   write_observed;
@@ -262,6 +264,7 @@ module woodlark_order_sb #(
     wire [8:0]  write_obs_next = obs_ready ? write_obs_plus : write_obs;
 
     wire [7:0]  write_queue_head_index;
+    wire        queue_pop;
     wire [7:0]  pick_index;
     wire        pick_load;
 
@@ -383,7 +386,7 @@ module woodlark_order_sb #(
             write_head_plus <= 9'd1;
             write_obs <= 9'd0;
             write_obs_plus <= 9'd1;
-            write_sent <= 9'd0;
+            write_dequeued <= 9'd0;
             obs_ready <= 1'b0;
             head_done <= 1'b0;
             head_retried <= 1'b0;
@@ -398,13 +401,13 @@ module woodlark_order_sb #(
             if (obs_ready) begin
                 write_obs_plus <= ring_next(write_obs_plus);
             end
-            if (write_line_take) begin
-                write_sent <= ring_next(write_sent);
+            if (queue_pop) begin
+                write_dequeued <= ring_next(write_dequeued);
             end
             obs_ready <= obs_flag_next && write_obs_next != write_tail_next;
             head_done <= head_done_next;
             head_retried <= head_retried_next;
-            wr_alloc_ok <= ring_distance(write_tail_next, write_head_next) != DEPTH && ring_distance(write_tail_next, write_sent) < WRITE_QUEUE_DEPTH;
+            wr_alloc_ok <= ring_distance(write_tail_next, write_head_next) != DEPTH && ring_distance(write_tail_next, write_dequeued) < WRITE_QUEUE_DEPTH;
         end
     end
 
@@ -418,22 +421,23 @@ module woodlark_order_sb #(
 
     wire        write_queue_empty = write_queue_in == write_queue_out;
     wire        same_line_hold;
-    wire        park_go;
     wire        park_push;
-    wire        queue_pop;
 
-    wire [7:0]  park_head_index;
-    wire [45:0] park_head_address;
-    wire        park_head_full;
-    wire [1:0]  park_head_beats;
+    reg  [7:0]  park_line_index;
+    reg  [45:0] park_line_address;
+    reg         park_line_full;
+    reg  [1:0]  park_line_beats;
+    reg         park_pick_valid;
 
-    assign write_queue_head_index = write_queue_index[write_queue_out[3:0]];
-    assign write_line_valid = park_go || (!write_queue_empty && !same_line_hold);
-    assign write_line_idx = park_go ? park_head_index : write_queue_head_index;
-    assign write_line_addr = park_go ? park_head_address : write_queue_address[write_queue_out[3:0]];
-    assign write_line_full = park_go ? park_head_full : write_queue_full[write_queue_out[3:0]];
-    assign write_line_beats = park_go ? park_head_beats : write_queue_beats[write_queue_out[3:0]];
-    assign queue_pop = (write_line_take && !park_go) || park_push;
+    wire [3:0]  queue_head = write_queue_out[3:0];
+
+    assign write_queue_head_index = write_queue_index[queue_head];
+    assign write_line_valid = park_pick_valid || (!write_queue_empty && !same_line_hold);
+    assign write_line_idx = park_pick_valid ? park_line_index : write_queue_head_index;
+    assign write_line_addr = park_pick_valid ? park_line_address : write_queue_address[queue_head];
+    assign write_line_full = park_pick_valid ? park_line_full : write_queue_full[queue_head];
+    assign write_line_beats = park_pick_valid ? park_line_beats : write_queue_beats[queue_head];
+    assign queue_pop = (write_line_take && !park_pick_valid) || park_push;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -486,6 +490,7 @@ module woodlark_order_sb #(
     wire [4:0]  write_queue_second = write_queue_out + 5'd1;
     wire        second_from_request = write_queue_empty || write_queue_second == write_queue_in;
     wire [9:0]  next_head_tag = second_from_request ? wreq_addr[15:6] : write_queue_address[write_queue_second[3:0]][9:0];
+    wire [9:0]  head_tag = write_queue_address[queue_head][9:0];
     wire        head_match_load = write_queue_empty || queue_pop;
 
     always @* begin
@@ -504,39 +509,7 @@ module woodlark_order_sb #(
     wire [DEPTH-1:0] head_blocker = head_match & write_issued & ~write_observed;
     wire             head_blocked = head_blocker != {DEPTH{1'b0}};
 
-    // Park queue. A held head moves here with the entry it waits for, so the lines behind it
-    // can issue. Parked lines issue in order, first come first. At most one write of a tag is
-    // issued and unobserved at any time, because each waits for the one before it, so the
-    // blocker is one-hot. A head that matches a parked line waits for the youngest such line
-    // instead, which is the next older write of its tag.
-    reg  [7:0]  park_index [0:PARK_DEPTH-1];
-    reg  [45:0] park_address [0:PARK_DEPTH-1];
-    reg         park_full [0:PARK_DEPTH-1];
-    reg  [1:0]  park_beats [0:PARK_DEPTH-1];
-    reg  [7:0]  park_wait [0:PARK_DEPTH-1];
-    reg  [PARK_DEPTH-1:0] park_ready;
-    reg  [2:0]  park_in;
-    reg  [2:0]  park_out;
-
-    wire [2:0]  park_count = park_in - park_out;
-    wire        park_room = park_count != PARK_DEPTH;
-
-    reg         parked_match;
-    reg  [7:0]  parked_wait;
     reg  [7:0]  blocker_index;
-    reg  [1:0]  slot;
-
-    always @* begin
-        parked_match = 1'b0;
-        parked_wait = 8'd0;
-        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
-            slot = park_out[1:0] + s[1:0];
-            if (s < park_count && park_address[slot][9:0] == write_queue_address[write_queue_out[3:0]][9:0]) begin
-                parked_match = 1'b1;
-                parked_wait = park_index[slot];
-            end
-        end
-    end
 
     always @* begin
         blocker_index = 8'd0;
@@ -547,46 +520,213 @@ module woodlark_order_sb #(
         end
     end
 
+    // Park queue. A held head moves into a free slot with the ring index of the write it waits
+    // for, so the lines behind it keep issuing: the issued write with its tag, or the youngest
+    // parked line with its tag, which is the next older write of that tag. Each waits for the
+    // one before it, so at most one write of a tag is issued and unobserved and the blocker is
+    // one-hot. A slot is ready once it has seen the awaited entry's observation, and the
+    // oldest ready slot issues ahead of the REQ queue.
+    reg  [PARK_DEPTH-1:0] park_valid;
+    reg  [PARK_DEPTH-1:0] park_ready;
+    reg  [PARK_DEPTH-1:0] park_full;
+    reg  [PARK_DEPTH-1:0] park_match;
+    reg  [7:0]            park_index [0:PARK_DEPTH-1];
+    reg  [45:0]           park_address [0:PARK_DEPTH-1];
+    reg  [1:0]            park_beats [0:PARK_DEPTH-1];
+    reg  [7:0]            park_wait [0:PARK_DEPTH-1];
+    reg  [PARK_DEPTH-1:0] park_pick;
+
+    // Age matrix. Bit i * PARK_DEPTH + j with i < j is set while slot i holds the older line,
+    // and the pairs with i > j are its complement.
+    reg  [PARK_DEPTH*PARK_DEPTH-1:0] park_age;
+    reg  [PARK_DEPTH*PARK_DEPTH-1:0] park_older;
+
+    always @* begin
+        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+            for (g = 0; g < PARK_DEPTH; g = g + 1) begin
+                if (s < g) begin
+                    park_older[s*PARK_DEPTH + g] = park_age[s*PARK_DEPTH + g];
+                end else if (s > g) begin
+                    park_older[s*PARK_DEPTH + g] = !park_age[g*PARK_DEPTH + s];
+                end else begin
+                    park_older[s*PARK_DEPTH + g] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Free slot, the lowest one
+    reg  [PARK_DEPTH-1:0] park_free;
+    reg                   park_found;
+
+    always @* begin
+        park_free = {PARK_DEPTH{1'b0}};
+        park_found = 1'b0;
+        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+            if (!park_valid[s] && !park_found) begin
+                park_free[s] = 1'b1;
+                park_found = 1'b1;
+            end
+        end
+    end
+
+    wire park_room = park_found;
+    wire parked_match = (park_match & park_valid) != {PARK_DEPTH{1'b0}};
+
+    // Wait target of the head: the youngest parked line of its tag, else the issued blocker
+    reg  [PARK_DEPTH-1:0] tag_parked;
+    reg  [PARK_DEPTH-1:0] park_youngest;
+    reg  [7:0]            parked_wait;
+
+    always @* begin
+        tag_parked = park_match & park_valid;
+        parked_wait = 8'd0;
+        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+            park_youngest[s] = tag_parked[s];
+            for (g = 0; g < PARK_DEPTH; g = g + 1) begin
+                if (tag_parked[g] && park_older[s*PARK_DEPTH + g]) begin
+                    park_youngest[s] = 1'b0;
+                end
+            end
+            if (park_youngest[s]) begin
+                parked_wait = parked_wait | park_index[s];
+            end
+        end
+    end
+
+    wire [7:0]  wait_index = parked_match ? parked_wait : blocker_index;
+
     assign same_line_hold = head_blocked || parked_match;
     assign park_push = !write_queue_empty && same_line_hold && park_room;
-    assign park_go = park_count != 3'd0 && park_ready[park_out[1:0]];
-    assign park_head_index = park_index[park_out[1:0]];
-    assign park_head_address = park_address[park_out[1:0]];
-    assign park_head_full = park_full[park_out[1:0]];
-    assign park_head_beats = park_beats[park_out[1:0]];
+
+    // Tags compared a cycle early, as for the ring. A slot being filled now takes the head's tag.
+    reg  [PARK_DEPTH-1:0] next_park_match;
+
+    always @* begin
+        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+            if (park_push && park_free[s]) begin
+                next_park_match[s] = head_tag == next_head_tag;
+            end else begin
+                next_park_match[s] = park_address[s][9:0] == next_head_tag;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (head_match_load) begin
+            park_match <= next_park_match;
+        end
+    end
+
+    // Oldest ready slot, chosen a cycle ahead: among all ready slots, or among the others when
+    // the chosen line is taken in this cycle, so the take only steers the last multiplexer
+    reg  [PARK_DEPTH-1:0] ready_all;
+    reg  [PARK_DEPTH-1:0] ready_rest;
+    reg  [PARK_DEPTH-1:0] oldest_all;
+    reg  [PARK_DEPTH-1:0] oldest_rest;
+
+    wire park_take = write_line_take && park_pick_valid;
+
+    always @* begin
+        ready_all = park_valid & park_ready;
+        ready_rest = ready_all & ~park_pick;
+        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+            oldest_all[s] = ready_all[s];
+            oldest_rest[s] = ready_rest[s];
+            for (g = 0; g < PARK_DEPTH; g = g + 1) begin
+                if (ready_all[g] && park_older[g*PARK_DEPTH + s]) begin
+                    oldest_all[s] = 1'b0;
+                end
+                if (ready_rest[g] && park_older[g*PARK_DEPTH + s]) begin
+                    oldest_rest[s] = 1'b0;
+                end
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            park_in <= 3'd0;
-            park_out <= 3'd0;
+            park_valid <= {PARK_DEPTH{1'b0}};
+            park_pick <= {PARK_DEPTH{1'b0}};
+            park_pick_valid <= 1'b0;
         end else begin
-            if (park_push) begin
-                park_in <= park_in + 3'd1;
+            for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+                if (park_push && park_free[s]) begin
+                    park_valid[s] <= 1'b1;
+                end else if (park_take && park_pick[s]) begin
+                    park_valid[s] <= 1'b0;
+                end
             end
-            if (write_line_take && park_go) begin
-                park_out <= park_out + 3'd1;
+            if (park_take) begin
+                park_pick <= oldest_rest;
+                park_pick_valid <= ready_rest != {PARK_DEPTH{1'b0}};
+            end else begin
+                park_pick <= oldest_all;
+                park_pick_valid <= ready_all != {PARK_DEPTH{1'b0}};
             end
         end
     end
 
-    // The wait ends for good once the awaited entry has been seen observed, since the entry
-    // can be freed and taken by a new write while the parked line is still queued
+    // The wait ends for good at the awaited entry's observation, since the entry can then be
+    // freed and taken by a new write while the parked line still waits. An observation in the
+    // cycle of the push counts too, because the entry's observed flag is not yet set.
     always @(posedge clk) begin
         for (s = 0; s < PARK_DEPTH; s = s + 1) begin
-            if (park_push && park_in[1:0] == s[1:0]) begin
-                park_ready[s] <= 1'b0;
-            end else begin
-                park_ready[s] <= park_ready[s] || write_observed[park_wait[s]];
+            if (park_push && park_free[s]) begin
+                park_ready[s] <= observed_set && rsp_index == wait_index;
+                park_index[s] <= write_queue_head_index;
+                park_address[s] <= write_queue_address[queue_head];
+                park_full[s] <= write_queue_full[queue_head];
+                park_beats[s] <= write_queue_beats[queue_head];
+                park_wait[s] <= wait_index;
+            end else if (observed_set && rsp_index == park_wait[s]) begin
+                park_ready[s] <= 1'b1;
+            end
+            for (g = s + 1; g < PARK_DEPTH; g = g + 1) begin
+                if (park_push && park_free[s]) begin
+                    park_age[s*PARK_DEPTH + g] <= 1'b0;
+                end else if (park_push && park_free[g]) begin
+                    park_age[s*PARK_DEPTH + g] <= 1'b1;
+                end
             end
         end
-        if (park_push) begin
-            park_index[park_in[1:0]] <= write_queue_head_index;
-            park_address[park_in[1:0]] <= write_queue_address[write_queue_out[3:0]];
-            park_full[park_in[1:0]] <= write_queue_full[write_queue_out[3:0]];
-            park_beats[park_in[1:0]] <= write_queue_beats[write_queue_out[3:0]];
-            park_wait[park_in[1:0]] <= parked_match ? parked_wait : blocker_index;
+    end
+
+    // Chosen line
+    always @* begin
+        park_line_index = 8'd0;
+        park_line_address = 46'd0;
+        park_line_full = 1'b0;
+        park_line_beats = 2'b00;
+        for (s = 0; s < PARK_DEPTH; s = s + 1) begin
+            if (park_pick[s]) begin
+                park_line_index = park_line_index | park_index[s];
+                park_line_address = park_line_address | park_address[s];
+                park_line_full = park_line_full | park_full[s];
+                park_line_beats = park_line_beats | park_beats[s];
+            end
         end
     end
+
+`ifdef WOODLARK_ASSERTIONS
+    // Simulation checks, enabled by the testbench. At most one write of a tag is issued and
+    // unobserved, so the blocker is one-hot; the REQ queue never overflows; a parked line
+    // issues only once its wait has ended.
+    wire [4:0] write_queue_count = write_queue_in - write_queue_out;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert ((head_blocker & (head_blocker - 1'b1)) == {DEPTH{1'b0}});
+            assert (write_queue_count <= WRITE_QUEUE_DEPTH);
+            assert (!park_take || (park_pick & park_valid & park_ready) != {PARK_DEPTH{1'b0}});
+            if (write_line_take) begin
+                for (e = 0; e < DEPTH; e = e + 1) begin
+                    assert (!(write_issued[e] && !write_observed[e] && write_tag[e] == write_tag[write_line_idx]));
+                end
+            end
+        end
+    end
+`endif
 
     // Write data pick, two stages: a find-first in each group of 16 entries, then a
     // rotating choice among the groups starting at the head's group. The group picked last
