@@ -1,8 +1,9 @@
 // CHI issue unit. It arbitrates the REQ channel between the scoreboard's write and read
 // line queues, alternating when both wait, and builds every transmit flit. Write data jobs
 // read their byte enables from the write table and their beats from the write buffer into a
-// small data queue, so that a TXDAT credit is spent only when the beat is in hand. A line with
-// bytes in one half only is a 32-byte write, and only that half's beat is read and sent.
+// small data queue, so that a TXDAT credit is spent only when the beat is in hand. A full line
+// needs no table read, and a line with bytes in one half only is a 32-byte write whose one beat
+// alone is read and sent.
 module woodlark_chi_issue (
     input  wire         clk,
     input  wire         rst_n,
@@ -30,6 +31,7 @@ module woodlark_chi_issue (
     input  wire [11:0]  data_job_dbid,
     input  wire [10:0]  data_job_home,
     input  wire [1:0]   data_job_beats,
+    input  wire         data_job_full,
     output wire         data_job_take,
     output reg          data_done,
     output reg  [7:0]   data_done_idx,
@@ -68,8 +70,12 @@ module woodlark_chi_issue (
     output wire [381:0] txdat_flit
 );
 
-    localparam JOB_DEPTH = 4;
-    localparam TAG_DEPTH = 4;
+    // A job holds its slot for at least 7 cycles from take to its last beat, so eight slots
+    // carry one single-beat job a cycle
+    localparam JOB_DEPTH = 8;
+
+    // A table read holds its tag for 5 cycles, so eight tags keep one read a cycle going
+    localparam TAG_DEPTH = 8;
 
     // Beats in flight from the write buffer plus beats queued. Six covers a write buffer read
     // latency of up to four cycles at one beat a cycle.
@@ -156,34 +162,37 @@ module woodlark_chi_issue (
     reg  [63:0] job_enables [0:JOB_DEPTH-1];
     reg  [1:0]  job_beats [0:JOB_DEPTH-1];
     reg  [JOB_DEPTH-1:0] job_enables_valid;
-    reg  [2:0]  job_in;
-    reg  [2:0]  job_send;
-    reg  [2:0]  job_table;
-    reg  [2:0]  job_read;
+    reg  [JOB_DEPTH-1:0] job_line_full;
+    reg  [3:0]  job_in;
+    reg  [3:0]  job_send;
+    reg  [3:0]  job_table;
+    reg  [3:0]  job_read;
     reg         read_second;
     reg         send_second;
 
-    wire [1:0]  send_slot = job_send[1:0];
-    wire        job_full = job_in[2] != job_send[2] && job_in[1:0] == job_send[1:0];
+    wire [2:0]  send_slot = job_send[2:0];
+    wire        job_full = job_in[3] != job_send[3] && job_in[2:0] == job_send[2:0];
 
     assign data_job_take = data_job_valid && !job_full;
 
     // Table reads, each with a tag so that the in-order responses find their job or the log
     reg         tag_log [0:TAG_DEPTH-1];
-    reg  [1:0]  tag_slot [0:TAG_DEPTH-1];
-    reg  [2:0]  tag_in;
-    reg  [2:0]  tag_out;
+    reg  [2:0]  tag_slot [0:TAG_DEPTH-1];
+    reg  [3:0]  tag_in;
+    reg  [3:0]  tag_out;
     reg         log_pending;
     reg  [7:0]  log_pending_index;
     reg  [2:0]  log_outstanding;
 
-    wire        tag_room = !(tag_in[2] != tag_out[2] && tag_in[1:0] == tag_out[1:0]);
+    wire        tag_room = !(tag_in[3] != tag_out[3] && tag_in[2:0] == tag_out[2:0]);
     wire        table_job_waiting = job_table != job_in;
-    wire        table_load = (!wtab_rd_valid || wtab_rd_ready) && tag_room && (log_pending || table_job_waiting);
+    wire        table_job_full = job_line_full[job_table[2:0]];
+    wire        table_load = (!wtab_rd_valid || wtab_rd_ready) && tag_room && (log_pending || (table_job_waiting && !table_job_full));
+    wire        table_skip = table_job_waiting && table_job_full;
     wire        table_load_log = table_load && log_pending;
     wire        table_load_job = table_load && !log_pending;
-    wire        response_log = tag_log[tag_out[1:0]];
-    wire [1:0]  response_slot = tag_slot[tag_out[1:0]];
+    wire        response_log = tag_log[tag_out[2:0]];
+    wire [2:0]  response_slot = tag_slot[tag_out[2:0]];
 
     assign log_busy = log_pending || log_outstanding != 3'd0;
 
@@ -195,7 +204,7 @@ module woodlark_chi_issue (
     reg  [2:0]   data_reserved;
 
     wire        buffer_load = (!wbuf_rd_valid || wbuf_rd_ready) && job_read != job_in && data_reserved < DATA_DEPTH;
-    wire [1:0]  read_slot = job_read[1:0];
+    wire [2:0]  read_slot = job_read[2:0];
 
     // Beat order within a job: beat 0 first when the line has it, and a job ends on its last beat
     wire [1:0]  read_beats = job_beats[read_slot];
@@ -235,15 +244,15 @@ module woodlark_chi_issue (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            job_in <= 3'd0;
-            job_send <= 3'd0;
-            job_table <= 3'd0;
-            job_read <= 3'd0;
+            job_in <= 4'd0;
+            job_send <= 4'd0;
+            job_table <= 4'd0;
+            job_read <= 4'd0;
             read_second <= 1'b0;
             send_second <= 1'b0;
             job_enables_valid <= {JOB_DEPTH{1'b0}};
-            tag_in <= 3'd0;
-            tag_out <= 3'd0;
+            tag_in <= 4'd0;
+            tag_out <= 4'd0;
             log_pending <= 1'b0;
             log_outstanding <= 3'd0;
             wtab_rd_valid <= 1'b0;
@@ -262,12 +271,12 @@ module woodlark_chi_issue (
         end else begin
             // Jobs in and out
             if (data_job_take) begin
-                job_in <= job_in + 3'd1;
+                job_in <= job_in + 4'd1;
             end
             for (j = 0; j < JOB_DEPTH; j = j + 1) begin
-                if (data_job_take && {30'd0, job_in[1:0]} == j) begin
-                    job_enables_valid[j] <= 1'b0;
-                end else if (wtab_rdata_valid && !response_log && {30'd0, response_slot} == j) begin
+                if (data_job_take && {29'd0, job_in[2:0]} == j) begin
+                    job_enables_valid[j] <= data_job_full;
+                end else if (wtab_rdata_valid && !response_log && {29'd0, response_slot} == j) begin
                     job_enables_valid[j] <= 1'b1;
                 end
             end
@@ -275,16 +284,16 @@ module woodlark_chi_issue (
             // Table requests
             if (table_load) begin
                 wtab_rd_valid <= 1'b1;
-                wtab_rd_idx <= log_pending ? log_pending_index : job_index[job_table[1:0]];
-                tag_in <= tag_in + 3'd1;
+                wtab_rd_idx <= log_pending ? log_pending_index : job_index[job_table[2:0]];
+                tag_in <= tag_in + 4'd1;
             end else if (wtab_rd_ready) begin
                 wtab_rd_valid <= 1'b0;
             end
-            if (table_load_job) begin
-                job_table <= job_table + 3'd1;
+            if (table_load_job || table_skip) begin
+                job_table <= job_table + 4'd1;
             end
             if (wtab_rdata_valid) begin
-                tag_out <= tag_out + 3'd1;
+                tag_out <= tag_out + 4'd1;
             end
             if (log_request) begin
                 log_pending <= 1'b1;
@@ -304,7 +313,7 @@ module woodlark_chi_issue (
                 wbuf_rd_beat <= read_beat;
                 read_second <= !read_last;
                 if (read_last) begin
-                    job_read <= job_read + 3'd1;
+                    job_read <= job_read + 4'd1;
                 end
             end else if (wbuf_rd_ready) begin
                 wbuf_rd_valid <= 1'b0;
@@ -328,7 +337,7 @@ module woodlark_chi_issue (
             if (txdat_send) begin
                 send_second <= !send_last;
                 if (send_last) begin
-                    job_send <= job_send + 3'd1;
+                    job_send <= job_send + 4'd1;
                 end
             end
         end
@@ -336,17 +345,21 @@ module woodlark_chi_issue (
 
     always @(posedge clk) begin
         if (data_job_take) begin
-            job_index[job_in[1:0]] <= data_job_idx;
-            job_dbid[job_in[1:0]] <= data_job_dbid;
-            job_home[job_in[1:0]] <= data_job_home;
-            job_beats[job_in[1:0]] <= data_job_beats;
+            job_index[job_in[2:0]] <= data_job_idx;
+            job_dbid[job_in[2:0]] <= data_job_dbid;
+            job_home[job_in[2:0]] <= data_job_home;
+            job_beats[job_in[2:0]] <= data_job_beats;
+            job_line_full[job_in[2:0]] <= data_job_full;
+        end
+        if (data_job_take && data_job_full) begin
+            job_enables[job_in[2:0]] <= {64{1'b1}};
         end
         if (wtab_rdata_valid && !response_log) begin
             job_enables[response_slot] <= wtab_rdata[109:46];
         end
         if (table_load) begin
-            tag_log[tag_in[1:0]] <= log_pending;
-            tag_slot[tag_in[1:0]] <= job_table[1:0];
+            tag_log[tag_in[2:0]] <= log_pending;
+            tag_slot[tag_in[2:0]] <= job_table[2:0];
         end
         if (log_request) begin
             log_pending_index <= log_index;

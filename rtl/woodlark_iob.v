@@ -227,6 +227,7 @@ module woodlark_iob #(
     wire [11:0]  data_job_dbid;
     wire [10:0]  data_job_home;
     wire [1:0]   data_job_beats;
+    wire         data_job_full;
     wire         data_job_take;
     wire         data_done;
     wire [7:0]   data_done_idx;
@@ -534,6 +535,7 @@ module woodlark_iob #(
         .data_job_dbid    (data_job_dbid),
         .data_job_home    (data_job_home),
         .data_job_beats   (data_job_beats),
+        .data_job_full    (data_job_full),
         .data_job_take    (data_job_take),
         .data_done        (data_done),
         .data_done_idx    (data_done_idx),
@@ -569,6 +571,7 @@ module woodlark_iob #(
         .data_job_dbid     (data_job_dbid),
         .data_job_home     (data_job_home),
         .data_job_beats    (data_job_beats),
+        .data_job_full     (data_job_full),
         .data_job_take     (data_job_take),
         .data_done         (data_done),
         .data_done_idx     (data_done_idx),

@@ -71,6 +71,7 @@ module woodlark_order_sb #(
     output wire [11:0]  data_job_dbid,
     output wire [10:0]  data_job_home,
     output wire [1:0]   data_job_beats,
+    output wire         data_job_full,
     input  wire         data_job_take,
     input  wire         data_done,
     input  wire [7:0]   data_done_idx,
@@ -468,6 +469,7 @@ module woodlark_order_sb #(
     // older write. A false match only delays the younger line until that Comp.
     reg  [9:0]       write_tag [0:DEPTH-1];
     reg  [1:0]       write_beats [0:DEPTH-1];
+    reg  [DEPTH-1:0] write_full;
     reg  [DEPTH-1:0] head_match;
     reg  [DEPTH-1:0] next_head_match;
 
@@ -478,11 +480,13 @@ module woodlark_order_sb #(
             if (wreq_valid && request_select[e]) begin
                 write_tag[e] <= wreq_addr[15:6];
                 write_beats[e] <= wreq_beats;
+                write_full[e] <= wreq_full;
             end
         end
     end
 
     assign data_job_beats = write_beats[data_job_idx];
+    assign data_job_full = write_full[data_job_idx];
 
     // We compare a cycle early, for the line that becomes head next: the second queue entry,
     // or the line being queued when there is none. A head taken in this cycle already has its
@@ -729,16 +733,26 @@ module woodlark_order_sb #(
 `endif
 
     // Write data pick, two stages: a find-first in each group of 16 entries, then a
-    // rotating choice among the groups starting at the head's group. The group picked last
-    // cycle is skipped once, because its first stage has not yet seen that entry's flag.
+    // rotating choice among the groups starting at the head's group. The first stage has not
+    // yet seen the flag of the entry picked in the last cycle, so it also keeps each group's
+    // second candidate, which stands in when the first is that entry. A group can then give a
+    // job every cycle, as single-beat lines in consecutive entries need.
     reg  [255:0] pick_candidates;
     reg  [15:0]  group_any;
     reg  [63:0]  group_low;
+    reg  [15:0]  group_two;
+    reg  [63:0]  group_second;
     reg  [15:0]  group_any_next;
     reg  [63:0]  group_low_next;
+    reg  [15:0]  group_two_next;
+    reg  [63:0]  group_second_next;
+    reg  [15:0]  group_rest;
     reg  [15:0]  last_pick_mask;
+    reg  [3:0]   last_pick_low;
     reg  [15:0]  head_group_mask;
 
+    reg  [15:0]  group_repeat;
+    reg  [63:0]  group_first;
     reg  [15:0]  group_usable;
     reg  [15:0]  group_upper;
     reg  [3:0]   first_upper;
@@ -749,13 +763,20 @@ module woodlark_order_sb #(
         pick_candidates = 256'd0;
         pick_candidates[DEPTH-1:0] = write_dbid_valid & ~write_picked;
         for (g = 0; g < 16; g = g + 1) begin
+            group_rest = pick_candidates[g*16 +: 16] & (pick_candidates[g*16 +: 16] - 16'd1);
             group_any_next[g] = |pick_candidates[g*16 +: 16];
             group_low_next[g*4 +: 4] = first_of_sixteen(pick_candidates[g*16 +: 16]);
+            group_two_next[g] = |group_rest;
+            group_second_next[g*4 +: 4] = first_of_sixteen(group_rest);
         end
     end
 
     always @* begin
-        group_usable = group_any & ~last_pick_mask;
+        for (g = 0; g < 16; g = g + 1) begin
+            group_repeat[g] = last_pick_mask[g] && group_low[g*4 +: 4] == last_pick_low;
+            group_usable[g] = group_repeat[g] ? group_two[g] : group_any[g];
+            group_first[g*4 +: 4] = group_repeat[g] ? group_second[g*4 +: 4] : group_low[g*4 +: 4];
+        end
         group_upper = group_usable & head_group_mask;
         first_upper = first_of_sixteen(group_upper);
         first_usable = first_of_sixteen(group_usable);
@@ -766,7 +787,7 @@ module woodlark_order_sb #(
         end
     end
 
-    assign pick_index = {chosen_group, group_low[chosen_group*4 +: 4]};
+    assign pick_index = {chosen_group, group_first[chosen_group*4 +: 4]};
     assign pick_load = group_usable != 16'd0 && (!data_job_valid || data_job_take);
 
     always @(posedge clk) begin
@@ -789,8 +810,11 @@ module woodlark_order_sb #(
 
     always @(posedge clk) begin
         group_low <= group_low_next;
+        group_two <= group_two_next;
+        group_second <= group_second_next;
         if (pick_load) begin
             data_job_idx <= pick_index;
+            last_pick_low <= pick_index[3:0];
         end
     end
 
