@@ -2,7 +2,9 @@ Woodlark-IOB design review
 ==========================
 
 Each row is a fault shown by working a concrete case through the plan. Rows R1 to R12 come from
-the review of the first plan and rows C1 to C4 from the review of the revised one. Row M1 was found by the ordering model and row P1 by the first layout pass. Every fix is in
+the review of the first plan and rows C1 to C4 from the review of the revised one. Row M1 was
+found by the ordering model and row P1 by the first layout pass. Rows Q1 to Q3, in their own table
+below, come from the review of the park queue, a change after RTL freeze. Every fix is in
 *Woodlark-IOB specification*, and the last column names the testbench run, model or check that
 covers it.
 
@@ -159,3 +161,49 @@ covers it.
      - Every SRAM input of the write buffer comes from a register. A read may be picked in the
        cycle it arrives, so the reader's latency is unchanged.
      - workload, write_burst and every other run; timing not yet seen in a layout
+
+Park queue
+----------
+
+The park queue changed how write lines issue after RTL freeze, so the ordering sections of the
+specification and the interface were reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - Serious
+     - Back-to-back 256-byte MWr that start 32 bytes past a line boundary (0x20, 0x120, ...) at
+       D = 160 and L = 84. Each TLP's first line shares a line with the previous TLP's last line
+       and waits for its Comp. Four park entries fill, the fifth waiting line holds the REQ queue
+       and ``tlp_rx_ready`` falls, so five TLPs move every L + 10 cycles, about 430 beats per 1000
+       (about 110 for consecutive 32-byte writes). The workload is line-aligned, so no run showed
+       it.
+     - A park queue of ceil((D - 66) / 8) + 4 slots (16 at D = 160, 28 at 256), which covers one
+       waiting line every 8 cycles for a round trip, with the oldest ready line issued first. A
+       half line goes out as a 32-byte write with one data beat, so TXDAT carries 8 beats for
+       every 8 received. Allocation is bounded by the REQ queue's own occupancy. The rate of
+       consecutive 32-byte writes is derived in the specification (about 340 TLPs per 1000
+       cycles at D = 160).
+     - unaligned (``unaligned_permille`` at least 980, and the rate of consecutive 32-byte
+       writes)
+   * - Q2
+     - Serious
+     - W0 (Comp after 250 cycles) and W1, 64 KB apart, share a tag, so W1 parks. Pairs X_i, Y_i
+       to four other lines follow, and each Y_i is ready by cycle 50 but queued behind W1 until
+       cycle 250. ``tlp_rx_ready`` is low for about 220 cycles with under 30 ring entries in use.
+     - Parked lines issue oldest ready first through an age matrix, not in push order. Order
+       within one tag is kept by each line's wait for the write just before it.
+     - np_saturation, directed false-match case
+   * - Q3
+     - Moderate
+     - The sizing table counted a write entry as 31 bits. The same-line tag adds 10 bits and a
+       match bit per entry and D comparators, about 1,600 flops and 4,000 instances at D = 160.
+     - Sizing table recomputed with the tag, the match bit, the beat marks and the park queue.
+     - Sizing table against the synthesis count

@@ -97,7 +97,7 @@ Taking all 64 entries of a 4 KB read when its header arrives would add the whole
 line and cost about 32 entries at every depth.
 
 The write ring needs far less. A write line holds its entry from allocation through its REQ, the
-DBID and Comp round trip, two TXDAT beats and its CompAck, which is about *L* + 12 cycles. At
+DBID and Comp round trip, one or two TXDAT beats and its CompAck, which is about *L* + 12 cycles. At
 0.5 lines a cycle that is 96 entries at *L* = 180.
 
 Link credits
@@ -196,9 +196,9 @@ Both tables are single-ported SRAMs with one writer and one reader, and the writ
 =============== ======================================= ======================================= ===============
 Table           Writer                                  Reader                                  Reader prefetch
 =============== ======================================= ======================================= ===============
-Write table     Line splitter, one row per write line   Issue unit, byte enables for TXDAT,     4 rows
-                (every other cycle in the workload,     the scoreboard on an error or retry
-                every cycle for single-beat lines)
+Write table     Line splitter, one row per write line   Issue unit, byte enables of each        8 rows
+                (every other cycle in the workload,     partial line for TXDAT, the scoreboard
+                every cycle for single-beat lines)      on an error or retry
 Completion      Read splitter, one row per read line    Completion builder, one row per         4 rows
 table           in the cycle of ``rd_alloc``, at most   completion
                 every other cycle
@@ -207,9 +207,16 @@ table           in the cycle of ``rd_alloc``, at most   completion
 The read splitter never writes in two consecutive cycles, so the builder gets at least every other
 cycle, which is the rate at which it needs rows. A splitter that wrote the 64 rows of a 4 KB read
 in 64 consecutive cycles would lock the builder out for that long and cost about half the
-completion rate. On the write table a burst of single-beat writes can hold the port for as long as
-the burst lasts, but TXDAT waits for the DBID round trip anyway, and the four prefetched rows let
-TXDAT run at one beat a cycle once the burst ends.
+completion rate.
+
+The issue unit reads the write table only for a partial line, because a full line's byte enables
+are all ones. The workload's lines are all full, and a stream of 256-byte writes that start in
+mid-line needs two reads for every five lines written, so the port carries at most seven accesses
+in eight cycles there. A burst of single-beat writes can hold the port for as long as the burst
+lasts, but TXDAT waits for the DBID round trip anyway. Once the burst ends, TXDAT runs at one beat
+a cycle, because a read holds its place for 5 cycles from request to response and 8 can be
+outstanding. The issue unit keeps 8 write data jobs for the same reason: a single-beat job holds
+its place for 7 cycles from the scoreboard's hand-over to its beat on TXDAT.
 
 Data buffer banks
 ~~~~~~~~~~~~~~~~~
@@ -223,7 +230,8 @@ instead of all landing in bank 0.
 In the write buffer the writer (the aligner, one beat a cycle) has priority. The reader sends
 TXDAT for lines in the order their DBIDs arrive. It looks at the beats of the current and the next
 line, which always include one in the bank that the writer leaves free, and a 2-beat reorder
-register puts each line's beats back in DataID order.
+register puts each line's beats back in DataID order. A 32-byte write has only the beat of its
+half read and sent.
 
 Every input of the write buffer's SRAMs (address, chip enable, write enable and write data) comes
 straight from a register in front of its bank. The SRAM's setup and the hold buffers that the flow
@@ -325,18 +333,13 @@ then keeps the line until W2's CompAck would never answer W1, and W2's CompAck w
 ordering model found this deadlock. Each write entry keeps a 10-bit tag of its line address (bits
 15:6), and a line waits while an older write with the same tag is issued and unobserved or is
 itself still waiting. A false match between two lines 64 KB apart only delays the younger write
-until the older one's Comp. Sequential streams never match, so the workload is not slowed.
+until the older one's Comp. Line-aligned sequential streams never match, so the workload is not
+slowed. Writes that start or end in mid-line do match, on the line that two consecutive TLPs
+share.
 
-A line that has to wait does not stop the lines behind it. It leaves the REQ queue for a park
-queue of four entries, together with the ring index of the write it waits for: the issued write
-with its tag, or the youngest parked line with its tag. Parked lines issue in order, ahead of the
-REQ queue, each once the write it waits for has been seen observed. Only one write of a tag is
-issued and unobserved at a time, because each waits for the one before it, so that write is
-unique. For example, W0 is issued and its Comp is held, and W1 to W4 share its tag. W1 parks
-waiting for W0, W2 for W1, and so on, and the next line with another tag issues at once. A fifth
-line that has to wait while the park queue is full stays at the head of the REQ queue and holds
-the lines behind it until a parked line issues. Lines then issue on CHI out of ring order, while
-CompAck still leaves in ring order.
+A line that has to wait does not stop the lines behind it. It steps aside into the park queue
+(below) and issues from there once its wait has ended, so write REQs leave on CHI out of ring
+order, while CompAck still leaves in ring order.
 
 An ordered read R behind a write W to the same line records a boundary past W. R's REQ is issued
 only after W's Comp, so R returns W's data. A relaxed-ordered read issues at once and can return
@@ -350,6 +353,91 @@ Reads issue on CHI in any order among themselves, and their completions leave in
 over all non-posted TLPs, relaxed or not. The completions of one 4 KB read leave in address order,
 one per line. A posted TLP never waits behind a non-posted one, because a non-posted TLP starts
 only when ``tlp_rx_np_ready`` promises room for it.
+
+Park queue
+~~~~~~~~~~
+
+Write lines wait for REQ in a queue of 16 in ring order. The head issues unless an older write
+with its tag is issued and unobserved or is itself parked. A head that has to wait moves into a
+free slot of the park queue, together with its wait index, which is the ring index of the youngest
+older write of its tag: the youngest parked line of the tag if there is one, else the issued and
+unobserved write of the tag. Every waiting line thus waits for the write just before it, so the
+writes of one tag issue one at a time in ring order. At most one of them is issued and unobserved
+at any time, which makes the issued write that a head matches unique (a one-hot blocker).
+
+A slot becomes ready once the awaited write is observed. Each slot compares the entry index of
+every accepted Comp, CompDBIDResp or RetryAck of a write with its wait index and keeps a sticky
+ready bit. The bit must be sticky, because the awaited entry can be freed and taken by a new write
+while the parked line still waits. An observation in the cycle of the push is caught at the push,
+since the entry's observed flag is set only in the next cycle.
+
+Ready lines issue oldest first, ahead of the REQ queue head. Slots are taken from a free vector,
+lowest free slot first, so a slot's position says nothing about the age of its line. An age matrix
+keeps, for every pair of slots, which one holds the older line, and a push marks the new line as
+younger than every other. The matrix gives the oldest ready slot and the youngest parked line of
+the head's tag. The oldest ready slot is chosen a cycle ahead into a register, once with and once
+without the slot being taken in that cycle, so the take only selects between the two and the REQ
+multiplexer starts from a register. A Comp on ``chi_rxrsp`` at cycle *c* is decoded in *c* + 2,
+sets the ready bit for *c* + 3 and the choice for *c* + 4, and the waiting line's REQ is valid on
+``chi_txreq`` in *c* + 5 when the channel is free.
+
+The park queue has ``PARK_DEPTH`` slots. When all of them are in use, a head that has to wait
+stays at the head and holds the lines behind it until a slot frees. The allocation point takes a
+new write entry only while fewer than 16 allocated lines have not yet left the REQ queue, whether
+the lines that left it issued or parked. Counting REQs sent instead would stop allocation while
+many lines are parked and the REQ queue is empty.
+
+For example, W0 to line A is issued and the mesh takes 250 cycles to send its Comp. W1 to line
+A + 64 KB shares its tag, so it parks with W0's index. Pairs X1, Y1 to line B, X2, Y2 to line C
+and so on follow. Each X issues at once, and each Y parks with its X's index. When X1's Comp
+arrives after one round trip, Y1 is ready and issues, although W1 is older and still waits. W1
+issues 5 cycles after W0's Comp. A park queue that issued in push order would keep Y1 to Y4
+behind W1 for some 200 cycles, fill, and stop the receive port with few ring entries in use.
+
+The park queue is sized for writes that start or end in mid-line. Back-to-back 256-byte MWr
+that start 32 bytes past a line boundary (0x20, 0x120, and so on) take 8 receive cycles each and
+are cut into five lines: the upper half of the first line, three full lines and the lower half of
+the last. The first line of each TLP is the other half of the previous TLP's last line, so it
+waits for that line's Comp, which makes one waiting line every 8 cycles. Each half line goes out
+as a 32-byte write with one data beat, so TXDAT carries 1 + 6 + 1 = 8 beats a TLP, as many as
+arrive. With two beats for every line it would need 10 beats for every 8 received and hold the
+receive port to 800 per 1000 cycles.
+
+A waiting line holds its slot from the cycle after the REQ of the write it waits for is valid on
+``chi_txreq``, through that write's round trip *L* and the 4 cycles above to its own take, so for at
+least *L* + 4 cycles. We allow *L* + 10 for REQ arbitration with reads and for the spread of the
+mesh's answer times. At the covered round trip *L* = *D* - 76 (the read ring cover, rounded down),
+(*L* + 10) / 8 = (*D* - 66) / 8 lines wait at a time, and four more slots take bursts of same-line
+writes and false matches:
+
+.. math::
+
+   \mathrm{PARK\_DEPTH} = \left\lceil \frac{D - 66}{8} \right\rceil + 4
+
+======================================= ======== ========
+Depth ``TRACKER_DEPTH``                 160      256
+======================================= ======== ========
+Covered round trip *L* (cycles)         84       180
+Lines waiting at a time, (*L* + 10) / 8 11.75    23.5
+``PARK_DEPTH``                          16       28
+======================================= ======== ========
+
+The ring holds this stream too. Lines are allocated at five every 8 cycles and free in ring order
+behind the waiting lines, whose CompAck comes two round trips after allocation, so each entry is
+held about 2 *L* + 20 cycles and about 120 of the 160 entries are in use at *D* = 160. The
+unaligned run measures the receive rate of this stream at the covered round trip
+(``FIGURE unaligned_permille``, goal 980).
+
+Consecutive 32-byte writes, each 32 bytes after the last, are the slowest ordinary stream. Every
+second write is to the line of the write before it and waits for its Comp, and the writes in
+between need not wait. With at most ``PARK_DEPTH`` waiting lines in each wait of about *L* + 10
+cycles, the rate is about 2 ``PARK_DEPTH`` / (*L* + 10) TLPs a cycle. At *D* = 160 and *L* = 84
+that is 2 x 16 / 94 = 0.34 TLPs, or 340 receive beats per 1000 cycles (about 10.9 GB/s), and at
+most 2 x 16 / 88 = 0.36 when every slot is held only *L* + 4 cycles. The ring would allow
+*D* / (2 *L* + 20) = 0.85 TLPs a cycle, so the park queue sets the rate. The rate follows the
+mesh's actual round trip: with round trips spread over 64 to 84 cycles, as the workload's mesh
+model gives them, a slot is held about 78 cycles and the rate is about 0.41 TLPs a cycle. The
+receive port stops for a while whenever the park queue and then the REQ queue are full.
 
 Errors and limits
 -----------------
@@ -594,30 +682,51 @@ Sizing
 
 The sizing parameter is ``TRACKER_DEPTH``, the depth *D* of each ring, within 160 to 256 (RTL
 default 160). The SRAMs stay 256 deep whatever its value. The per-entry state of the two rings is
-the largest part of the logic and the only part that scales with *D*.
+the largest part of the logic, and it and the park queue (``PARK_DEPTH`` slots, see Park queue)
+are the parts that scale with *D*. The flip-flops below were counted by Yosys on the RTL before
+mapping, at both ends of the range.
 
-=============================================================== ==========================
-State                                                           Flops
-=============================================================== ==========================
-Write ring, per entry: DBID 12, home node ID 11, 8 flags        31 x *D*
-Read ring, per entry: beat flags 2, RespErr 2, failed, issued   6 x *D*
-Descriptors (16), header queue (8), REQ and park queues         about 2,800
-Completion staging (2 x 5) and window (4), write reorder (2)    about 4,300
-Port, skid, aligner, shift and flit registers                   about 4,500
-Registers and crossings                                         about 700
-=============================================================== ==========================
+==================== =========================================== ================== ======== ========
+State                Contents                                    Flip-flops         *D* 160  *D* 256
+==================== =========================================== ================== ======== ========
+Write ring           Per entry: DBID 12, home node ID 11, line   43 *D*             6,880    11,008
+                     tag 10, tag match, beat marks 2, Full, and
+                     6 flags
+Read ring            Per entry: two beat flags in the            8 *D*              1,280    2,048
+                     scoreboard and two in the builder, issued,
+                     failed, poisoned, aborted
+Park queue           Per slot: line index 8, address 46, Full,   69 *P* +           1,225    2,311
+                     beat marks 2, wait index 8, 5 flags. Age    *P* (*P* - 1) / 2
+                     matrix. *P* is ``PARK_DEPTH``               + 1
+Scoreboard, other    Descriptors (16), REQ queue (16), read                         3,498    3,552
+                     queue (4), response registers, data pick
+Receive path         Port, decoder, aligner, splitter, header                       2,381    2,381
+                     queue (8)
+Write buffer, table  Reorder and port registers                                     1,479    1,479
+Issue and link       Issue unit (8 jobs, 6-beat data queue, 8                       3,608    3,608
+                     table reads), link layer
+Completion path      Staging (2 x 5) and window (4), builder,                       7,639    7,639
+                     table, transmit
+Registers            Register file, crossings, reset                                810      810
+                     synchronizers
+Total                                                                               28,800   34,836
+==================== =========================================== ================== ======== ========
 
-At *D* = 256 this is about 21,800 flops, and at 160 about 18,200. Both are above the 15,000 that
-the area estimate assumes, so the fixed part is the first thing to check at the first synthesis,
-and we expect *D* to come out below 256. Each ring entry pair also brings next-state logic and its
-share of the read multiplexers and priority encoders, about 130 placed instances in all, so a step
-of 16 in *D* moves the count by about 2,100. Placed instances are the synthesized cells plus what
-the flow adds (hold buffers on about 1,300 SRAM inputs and on the scan paths, port buffers and the
-clock tree), which is 10,000 to 14,000. The synthesized count will therefore lie well below
-48,000. Cells are counted at the first synthesis and *D* is then set to bring placed instances
-nearest 48,000 within 160 to 256. The read ring cover and the workload's round trip follow *D* as
-derived above. The synthesized-cell ceiling stays at 96,000, twice the estimate, because synthesis
-settings alone can move the count by half.
+Both totals are far above the 15,000 that the first area estimate assumed. The line tag and its
+match bit (11 bits an entry, and *D* comparators) and the park queue are the state that the
+same-line hold added. Synthesis of the RTL at *D* = 160 (run rtlcheck) gives 156,120 cells, of
+which 28,268 are flip-flops (synthesis drops registers that it finds constant or duplicated), and
+sign-off's size check counts 141,562 cells without buffers and ties, against its limit of 144,000
+(1.5 times the 96,000 planned cells). The same RTL at *D* = 256 (run rtlcheck256) gives 194,917
+cells, or 176,616 without buffers and ties. Each ring entry therefore costs about 400 cells with
+its share of the multiplexers, priority encoders, tag comparators and park slots, and a step of 16
+in *D* moves the count by about 6,500. Only depths up to about 166 stay within the size limit, so
+*D* = 160 is used. Placed instances are the synthesized cells plus what the flow adds (hold buffers
+on about 1,300 SRAM inputs and on the scan paths, port buffers and the clock tree), which is
+10,000 to 14,000, so they miss the planned 48,000 by a factor of about three at every depth. The
+read ring cover, the park queue and the workload's round trip follow *D* as derived above. The
+planned cell count stays at 96,000, twice the first estimate, because synthesis settings alone can
+move the count by half.
 
 Power activity
 --------------
@@ -796,13 +905,13 @@ link_regs         11   Every register's reset value, read-write fields written w
 ================= ==== ======================================================================
 
 In np_saturation and np_descriptors a posted beat may be refused only while the write ring is full,
-except in the park queue cases, where a fifth waiting line holds the lines behind it and the receive
-path stops once they fill the REQ queue. The bench counts the ring at the ports. A line holds an
-entry from the cycle in which the beat with its first byte is taken, and entries are freed in ring
-order, each once its CompAck and its second write data beat have both been sent, or once its
-RetryAck has arrived. The count never falls below the entries in use, but it includes lines that
-were taken and still wait in the receive path for an entry, so a receive path that stops two entries
-short of a full ring is not caught, while one that stops three short is.
+except where more lines wait than the park queue holds (16 at *D* = 160): the next waiting line then
+holds the lines behind it, and the receive path stops once they fill the REQ queue. The bench counts
+the ring at the ports. A line holds an entry from the cycle in which the beat with its first byte is
+taken, and entries are freed in ring order, each once its CompAck and its last write data beat have
+both been sent, or once its RetryAck has arrived. The count never falls below the entries in use,
+but it includes lines that were taken and still wait in the receive path for an entry, so a receive
+path that stops two entries short of a full ring is not caught, while one that stops three short is.
 
 The bench's AHB master shares the bus with a second slave of its own, which answers after up to 5
 wait states and drives all ones on ``ahb_hwdata`` in its write data phases, so ``ahb_hready`` is

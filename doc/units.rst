@@ -44,6 +44,9 @@ Write request (line splitter to scoreboard), one pulse per line, in allocation o
 ``wreq_idx[7:0]``        Its entry
 ``wreq_addr[51:6]``      Line address
 ``wreq_full``            All 64 bytes enabled (WriteUniqueFull), else WriteUniquePtl
+``wreq_beats[1:0]``      Beats with enabled bytes, bit 0 for bytes 0 to 31 and bit 1 for bytes
+                         32 to 63. A line with one bit set is a 32-byte write of that half with
+                         one data beat. A line with no enabled byte has bit 0 set
 ======================== ==================================================================
 
 Non-posted header at the allocation point (line splitter to scoreboard), no ready
