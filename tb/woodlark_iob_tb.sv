@@ -1141,8 +1141,8 @@ module woodlark_iob_tb;
     check_events("np descriptors");
   endtask
 
-  // 32 back-to-back single-beat writes at one line offset, released together. TXDAT is measured
-  // from its first to its last beat of the burst.
+  // 32 back-to-back single-beat writes at one line offset, released together. Each is a 32-byte
+  // write with one TXDAT beat. TXDAT is measured from its first to its last beat of the burst.
   task automatic single_beat_burst(bit [63:0] base, int offset, string what, inout int slowest);
     longint first_data, last_data, data_start;
     int permille;
@@ -1153,14 +1153,14 @@ module woodlark_iob_tb;
     @(negedge clk);
     source.hold = 0;
     first_data = 0;
-    while (mesh.write_data_beats - data_start < 64) begin
+    while (mesh.write_data_beats - data_start < 32) begin
       @(posedge clk);
       if (first_data == 0 && mesh.write_data_beats != data_start) first_data = cycle;
       if (cycle > 60000) break;
     end
     last_data = cycle;
-    permille = int'((64 * 1000) / (last_data - first_data + 1));
-    $display("write burst %s: 64 TXDAT beats in %0d cycles", what, last_data - first_data + 1);
+    permille = int'((32 * 1000) / (last_data - first_data + 1));
+    $display("write burst %s: 32 TXDAT beats in %0d cycles", what, last_data - first_data + 1);
     if (permille < 980)
       fail($sformatf("write burst %s: TXDAT ran at %0d beats per 1000 cycles, below 980", what, permille));
     if (permille < slowest) slowest = permille;

@@ -22,6 +22,8 @@ package woodlark_mesh_pkg;
     longint comp_cycle;
     bit retried;
     bit [1:0] beats_in;
+    // Halves that the write carries: both for Size 6, one for a 32-byte write (Size 5)
+    bit [1:0] beats_expected;
     bit [511:0] data;
     bit [63:0] enables;
     bit acked;
@@ -283,7 +285,7 @@ module woodlark_mesh_model (
     mesh_line entry = line_of(line);
     while (entry.writes.size() != 0) begin
       mesh_txn txn = entry.writes[0];
-      if (!txn.comp_sent || txn.beats_in != 2'b11) break;
+      if (!txn.comp_sent || txn.beats_in != txn.beats_expected) break;
       memory.write(line, txn.data, txn.enables);
       model.write_committed(txn.write);
       if (memory.read(line) != model.lines[line].image[$])
@@ -303,7 +305,7 @@ module woodlark_mesh_model (
 
   function automatic void write_maybe_done(mesh_txn txn);
     if (txn.released) return;
-    if (txn.retried || (txn.beats_in == 2'b11 && txn.acked)) begin
+    if (txn.retried || (txn.beats_in == txn.beats_expected && txn.acked)) begin
       txn.released = 1;
       if (!txn.retried) model.write_freed(txn.write);
       by_txn.delete(int'(txn.txn_id));
@@ -359,7 +361,7 @@ module woodlark_mesh_model (
   // Requests
   function automatic void take_request(req_flit_t flit);
     mesh_txn txn;
-    bit is_read, is_full;
+    bit is_read, is_full, half_write;
     int latency;
     string what;
 
@@ -385,11 +387,21 @@ module woodlark_mesh_model (
       fail($sformatf("%s: SrcID %h TgtID %h MemAttr %h SnpAttr %0d QoS %h, programmed %h %h %h %0d %h", what, flit.src_id,
                      flit.tgt_id, flit.mem_attr, flit.snp_attr, flit.qos, model.active.src_id, model.active.tgt_id,
                      model.active.mem_attr, model.active.snp_attr, model.active.qos));
-    if (flit.return_nid != 0 || flit.stash_nid_valid || flit.return_txn_id != 0 || flit.size != 3'd6 ||
-        flit.addr[5:0] != 0 || flit.ns || flit.likely_shared || !flit.allow_retry || flit.order != 0 ||
-        flit.pcrd_type != 0 || flit.do_dwt || flit.pgroup_id != 0 || flit.excl || flit.exp_comp_ack != !is_read ||
-        flit.tag_op != 0 || flit.trace_tag)
+    if (flit.return_nid != 0 || flit.stash_nid_valid || flit.return_txn_id != 0 || flit.likely_shared ||
+        !flit.allow_retry || flit.order != 0 || flit.pcrd_type != 0 || flit.do_dwt || flit.pgroup_id != 0 || flit.excl ||
+        flit.exp_comp_ack != !is_read || flit.tag_op != 0 || flit.trace_tag)
       fail($sformatf("%s: fixed fields wrong in flit %h", what, flit));
+    if (!flit.ns) fail($sformatf("%s: NS 0, but every request must be Non-secure", what));
+
+    // Size and address: a 64-byte line, or for a WriteUniquePtl one 32-byte half with Addr bit 5
+    // naming the half
+    half_write = !is_read && !is_full && flit.size == 3'd5;
+    if (half_write) begin
+      if (flit.addr[4:0] != 0) fail($sformatf("%s: Size 5 with Addr bits 4:0 not zero", what));
+    end else if (flit.size != 3'd6 || flit.addr[5:0] != 0) begin
+      fail($sformatf("%s: Size %0d with Addr bits 5:0 %h, expected Size 6 on a line address%s", what, flit.size,
+                     flit.addr[5:0], is_read || is_full ? "" : " or Size 5 on a half"));
+    end
 
     txn = new();
     txn.is_read = is_read;
@@ -416,7 +428,8 @@ module woodlark_mesh_model (
       return;
     end
 
-    txn.write = model.match_write(txn.line, is_full);
+    txn.beats_expected = half_write ? (flit.addr[5] ? 2'b10 : 2'b01) : 2'b11;
+    txn.write = model.match_write(txn.line, is_full, half_write, flit.addr[5]);
     if (txn.write == null) begin
       // Already failed; answered like any write so that one fault does not stall the run
       txn.write = new();
@@ -518,6 +531,11 @@ module woodlark_mesh_model (
       return;
     end
     half = flit.data_id == 2'd2;
+    if (!txn.beats_expected[half]) begin
+      fail($sformatf("write data beat with DataID %0d for DBID %h, a 32-byte write of line %s's other half",
+                     flit.data_id, flit.txn_id, hex64(64'(txn.line) << 6)));
+      return;
+    end
     if (txn.beats_in[half]) fail($sformatf("second write data beat %0d for DBID %h", flit.data_id, flit.txn_id));
     if (flit.tgt_id != txn.home || !model.source_allowed(flit.src_id) || flit.resp_err != 0)
       fail($sformatf("write data for DBID %h: TgtID %h SrcID %h RespErr %0d, expected TgtID %h", flit.txn_id, flit.tgt_id,
@@ -535,7 +553,7 @@ module woodlark_mesh_model (
     txn.data[256 * half +: 256] = flit.data;
     txn.enables[32 * half +: 32] = flit.be;
     txn.beats_in[half] = 1;
-    if (txn.beats_in == 2'b11 && !txn.write.failed) apply_writes(txn.line);
+    if (txn.beats_in == txn.beats_expected && !txn.write.failed) apply_writes(txn.line);
     write_maybe_done(txn);
   endfunction
 

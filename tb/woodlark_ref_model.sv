@@ -394,7 +394,8 @@ package woodlark_ref_pkg;
       return observe_pointer >= next_write || writes[observe_pointer].seq > seq;
     endfunction
 
-    function write_line match_write(longint line, bit full);
+    // half_write: Size 5, with upper from Addr bit 5
+    function write_line match_write(longint line, bit full, bit half_write, bit upper);
       line_info info;
       write_line write;
       if (!lines.exists(line) || lines[line].unissued_writes.size() == 0) begin
@@ -408,6 +409,18 @@ package woodlark_ref_pkg;
         fail($sformatf("write of line %s issued as %s, expected %s (byte enables %h)", hex64(64'(line) << 6),
                        full ? "WriteUniqueFull" : "WriteUniquePtl", write.full ? "WriteUniqueFull" : "WriteUniquePtl",
                        write.enables));
+
+      // A partial line whose bytes all lie in one half is a 32-byte write of that half
+      begin
+        bit in_lower = write.enables[63:32] == 0;
+        bit in_upper = write.enables[31:0] == 0;
+        if (!write.full && (in_lower || in_upper) && !half_write)
+          fail($sformatf("write of line %s sent as Size 6, but its bytes all lie in the %s half (byte enables %h)",
+                         hex64(64'(line) << 6), in_upper ? "upper" : "lower", write.enables));
+        else if (half_write && !(upper ? in_upper : in_lower))
+          fail($sformatf("32-byte write of the %s half of line %s, but it has bytes outside that half (byte enables %h)",
+                         upper ? "upper" : "lower", hex64(64'(line) << 6), write.enables));
+      end
       return write;
     endfunction
 
