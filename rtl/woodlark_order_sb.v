@@ -713,9 +713,9 @@ module woodlark_order_sb #(
     end
 
 `ifdef WOODLARK_ASSERTIONS
-    // Simulation checks, enabled by the testbench. At most one write of a tag is issued and
-    // unobserved, so the blocker is one-hot; the REQ queue never overflows; a parked line
-    // issues only once its wait has ended.
+    // Simulation checks, on when WOODLARK_ASSERTIONS is defined. At most one write of a tag is
+    // issued and unobserved, so the blocker is one-hot; the REQ queue never overflows; a parked
+    // line issues only once its wait has ended.
     wire [4:0] write_queue_count = write_queue_in - write_queue_out;
 
     always @(posedge clk) begin
