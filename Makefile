@@ -26,7 +26,7 @@ help:
 	@echo "make check-skew     clk skew at the slow and fast corners on CHECK_ODB (default 6_final.odb), extracted or CHECK_SPEF"
 	@echo "make check-routed   utilization, aspect and SLVT share of CHECK_ODB (default 6_final.odb)"
 	@echo "make check-skew-bad, make check-routed-bad   both checks on scratch copies with faults, which they must catch"
-	@echo "make views      LEF abstract and Liberty views (SS, FF) of VIEWS_ODB (default 6_final.odb) in build/views, checked"
+	@echo "make views      GDS, LEF, Liberty (SS, FF), netlist and chains, SPEF and SDC (func, shift) of VIEWS_ODB (default 6_final.odb) in build/views, checked"
 	@echo "make views-bad  the views' checker on damaged copies, which it must fail"
 
 # Testbench, coverage-free function checks and mutants
