@@ -1007,15 +1007,16 @@ def check_sdc(paths, netlist):
     result("sdc_references", bool(problems), "; ".join(problems[:3]) if problems else
            f"{references} reference pins, each a register clock pin of the netlist")
 
-    # The corners of one mode differ only in their reference pins
+    # The corners of one mode differ only in their reference pins. The timer writes the objects of
+    # some commands in no fixed order (the two SRAM cells' derates), so commands are compared sorted.
     problems = []
     for mode in MODES:
-        texts = [[re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", text) for text in files[(mode, corner)]]
+        texts = [sorted(re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", text) for text in files[(mode, corner)])
                  for corner in CORNERS]
         if texts[0] != texts[1]:
             at = next((line for line, (a, b) in enumerate(zip(*texts)) if a != b), min(map(len, texts)))
             shown = texts[0][at][:120] if at < len(texts[0]) else "the end"
-            problems.append(f"{mode}: {' and '.join(CORNERS)} differ beyond reference pins at command {at + 1} ({shown})")
+            problems.append(f"{mode}: {' and '.join(CORNERS)} differ beyond reference pins, first at {shown}")
     result("sdc_corners", bool(problems), "; ".join(problems) if problems else
            f"{' and '.join(CORNERS)} of each mode differ only in their reference pins")
 
