@@ -7,6 +7,10 @@ mesh stop from its east edge. Its registers sit on the fabric's AHB-Lite bus on 
 with the clocks, resets and test ports. The ports and registers are given in *Woodlark-IOB
 interface*, and the sizes behind these notes in *Woodlark-IOB specification*.
 
+Figures marked pass6-160 come from that run's routed database, the views that ``make views``
+built from it and its sign-off run. The closure pass replaces them with its own when its run is
+recorded. Everything else here is a property of the design.
+
 Clocks
 ------
 
@@ -22,13 +26,37 @@ Both, shift  100 MHz    Scan shift, with ``test_mode`` at 1
 The block needs no relationship between the two clocks. Every crossing inside is a two-stage
 synchronizer or data qualified by one. Both clocks must run whenever either reset is asserted.
 
+Each clock enters on the south edge and is buffered inside the block to its registers, so the
+registers see it later than the pin. The port budgets below count from the mean arrival at the
+block's port registers, not from the pin.
+
+==================================================== ============ ============
+Figure (pass6-160)                                   SS           FF
+==================================================== ============ ============
+``clk``, mean arrival at the registers               420 ps       283 ps
+``hclk``, mean arrival at the registers              192 ps       130 ps
+``clk`` skew between registers (``make check-skew``) 84.1 ps      66.5 ps
+==================================================== ============ ============
+
+The arrivals are sign-off's figures. Sign-off also puts every register on a port path within
+42.7 ps of its clock's mean arrival (its port skew figure), and the clk skew misses the
+specification's 80 ps at SS.
+
+A top that times the block by its Liberty model gets the latency inside the arcs. In the views of
+pass6-160, for example, ``clk`` to ``tlp_tx_valid`` starts at 574 ps at SS (360 ps at FF), and
+``tlp_rx_valid`` must be held 278 to 283 ps after the ``clk`` edge at the pin at SS (217 to
+225 ps at FF), because the capture register sees that edge about 420 ps later. The top's tree
+should therefore deliver ``clk`` to the block's pin about that much ahead of the registers that
+talk to the block. Otherwise the paths into the block need hold repair at the top, and the paths
+out of it lose that time for setup.
+
 Resets and sequencing
 ---------------------
 
 ``rst_n`` (clk domain) and ``hresetn`` (hclk domain) are active low, asserted asynchronously and
 released inside the block through two-stage synchronizers. Each must be held low for at least
 16 ns with both clocks running. A domain runs from the third rising edge of its clock after its
-pin rises.
+pin rises. No port accepts a transfer while the logic behind it is in reset.
 
 At power-up, assert both resets, start both clocks, and release them in either order. Then
 program the registers as below.
@@ -74,88 +102,247 @@ side takes new values only while nothing is outstanding, so a change made while 
 effect at some later idle point. After ``rst_n`` alone the registers keep their values and the
 configuration is sent to clk again without software action.
 
-Port timing and loads
----------------------
+Port budgets by mode
+--------------------
 
-The block's port timing assumes the budgets below, counted from the mean clock arrival at its port
-registers. The top must meet the outside part.
+Every port is registered inside the block, so no path runs through it. The top must meet the
+outside part of each budget. Minimum delays are 0 throughout.
 
-========== ============== =============== ============================ ===========
-Ports      Input delay    Output delay    Driver                       Load
-========== ============== =============== ============================ ===========
-``tlp_*``  400 ps         400 ps          BUFx4_ASAP7_75t_R            4 fF
-``chi_*``  500 ps         550 ps          BUFx4_ASAP7_75t_R            10 fF
-``ahb_*``  1.6 ns         1.6 ns          BUFx4_ASAP7_75t_R            4 fF
-========== ============== =============== ============================ ===========
+================================ ========= ======================= ======================= =======
+Ports                            Clock     ``func``                ``shift``               Load
+================================ ========= ======================= ======================= =======
+``tlp_*``                        clk       400 ps in, 400 ps out   as in ``func``          4 fF
+``chi_*``                        clk       500 ps in, 550 ps out   as in ``func``          10 fF
+``ahb_*``                        hclk      1.6 ns in and out       as in ``func``          4 fF
+``scan_in[i]``, ``scan_out[i]``  its chain 400 ps in and out       4.0 ns in and out       4 fF
+``scan_en``                      clk       held at 0               4.0 ns in
+``test_mode``                              held at 0               held at 1
+``rst_n``, ``hresetn``                     asynchronous, at most   as in ``func``
+                                           1.0 ns to every flop
+================================ ========= ======================= ======================= =======
 
-Every port is registered inside the block, so no path runs through it. ``rst_n`` and ``hresetn``
-are asynchronous inputs. ``scan_en`` is timed as an input on the 100 MHz shift clocks, and
-``test_mode`` is static.
+Every input, the clocks included, is driven by a BUFx4_ASAP7_75t_R. In ``shift`` both clocks run
+at 10 ns and the functional ports keep their ``func`` budgets. A scan port takes the clock of its
+own chain (``hclk`` for the one hclk chain). The budgets count from the mean arrival of the port's
+clock at the block's port registers, which the SDC names as one register's clock pin
+(``-reference_pin``) chosen at each corner. Uncertainty is 30 ps for setup and 10 ps for hold,
+with 5% on-chip variation on cells and nets and 10% on the SRAMs, in both modes.
+
+Pins by edge
+------------
+
+The signal pins lie on M4 on the west and east edges and on M5 on the south edge. The north edge
+has none. Positions are pin centres along the edge, from the die's lower-left corner.
+
+======= ============================================== ======= ======================
+Edge    Ports                                          Pins    Position (pass6-160)
+======= ============================================== ======= ======================
+West    ``tlp_rx_*`` (north half)                      397     y 164.1 to 323.9 um
+West    ``tlp_tx_*`` (south half)                      396     y 30.8 to 123.7 um
+East    ``chi_txdat_*``                                385     y 218.7 to 323.9 um
+East    ``chi_txreq_*``                                155     y 109.4 to 213.6 um
+East    ``chi_txrsp_*``                                76      y 109.5 to 218.6 um
+East    ``chi_rxrsp_*``                                76      y 118.2 to 176.0 um
+East    Link control (``chi_txlinkactivereq`` etc.)    6       y 121.4 to 193.2 um
+East    ``chi_rxdat_*``                                385     y 4.0 to 109.3 um
+South   ``clk``                                        1       x 4.9 um
+South   ``scan_in``, ``scan_out``, ``scan_en``         33      x 4.0 to 14.1 um
+South   ``hclk``                                       1       x 80.8 um
+South   ``rst_n``, ``hresetn``, ``test_mode``          3       x 87.2 to 87.4 um
+South   ``ahb_*``                                      93      x 131.2 to 140.1 um
+======= ============================================== ======= ======================
+
+The REQ, RSP and link control pins share the middle of the east edge, interleaved.
 
 Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. One chain carries the
-hclk flops and fifteen carry the clk flops, and no chain mixes clocks. Every link inverts, because
-ASAP7 scan flops have only QN, so a chain's polarity is that of its length (and of any inverter
-on it). The chain list that ``make check-chains`` writes gives each chain's flops, clock, length
-and polarity. Shift with ``test_mode`` at 1 and ``scan_en`` at 1, both clocks at
-up to 100 MHz. With ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset pins act
-directly. Clock gates pass the clock while ``scan_en`` is high, and the SRAMs are disabled while
+hclk flops and fifteen carry the clk flops, and no chain mixes clocks. In pass6-160 the hclk chain
+holds 363 flops and the clk chains up to 1,729, 26,296 in all. Every link inverts, because ASAP7
+scan flops have only QN, so a chain's polarity is that of its length (and of any inverter on it).
+The chain list beside the netlist gives each chain's flops in shift order, its clock, length and
+inversions. Shift with ``test_mode`` at 1 and ``scan_en`` at 1, both clocks at up to 100 MHz.
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset pins act directly.
+Clock gates pass the clock while ``scan_en`` is high, and the SRAMs are disabled while
 ``scan_en`` is high. In function ``scan_en`` and ``test_mode`` must be 0.
 
-Power and bumps
----------------
+Placement, bumps and supply
+---------------------------
 
-The block's grid uses M8 and M9 only above the cell rails. It expects package bumps on a 50 um grid
-anchored at (25 um, 25 um) from its die origin, VDD where the sum of the column and row index is
-even and VSS where it is odd, each on a 16 um square pad on M9. Its static IR drop is kept within
-3% per rail at 1.25 times the virus power, which is its own share of the supply budget. The drop in
-the package and in any grid above the block adds to it, so the chip's budget must leave the block
-its 3%.
+The block's grid uses M8 and M9 only above the cell rails, and it is fed from the package bumps
+straight onto its M9 straps. The grid and every IR figure assume the chip's bump array falls on
+the block like this:
+
+- a 50 um pitch, with a bump centre at (25 um, 25 um) from the die's lower-left corner;
+- VDD where the sum of the column and row index (counted from that bump) is even, VSS where it is
+  odd;
+- a 16 um square pad at each bump.
+
+The block must therefore be placed unrotated and unmirrored, with its lower-left corner 25 um
+west and south of a VDD bump. The die is not a whole number of pitches (218.646 x 328.05 um in
+pass6-160), so a flipped or rotated block would meet the bumps away from where its grid and its
+IR figures expect them. In pass6-160, 24 pads lie wholly
+on the die: 4 columns (x 25 to 175 um) by 6 rows (y 25 to 275 um), 12 of each rail. The east
+strip beyond x 183 um and the north strip beyond y 283 um have no full pad.
+
+Two straps of each rail run under every pad. For example, the VDD pad at (25, 25) um covers VDD
+straps at x 18.1 to 19.9 and 26.1 to 27.9 um and VSS straps at x 22.1 to 23.9 and 30.1 to 31.9 um.
+A pad must connect to the straps of its own rail only. The LEF abstract gives exactly those pieces
+(1.8 um wide, 16 um long) as the supply pins and obstructs the rest of M9, the other rail's
+straps included. Sign-off feeds each such strap at five points along the pad.
 
 Routing over the block
 ----------------------
 
-Signals use M1 to M7. A third of the M7 tracks are left free for the top's mesh wiring, as evenly
-spaced vertical channels that the LEF abstract leaves open. M8 and M9 carry the block's power grid
-and are not available over the block.
+Signals use M1 to M7. A third of the M7 tracks are left free for the top's mesh wiring, as
+vertical channels over the whole height of the block that the LEF abstract leaves open. In
+pass6-160 there are 8 channels on a 25 um pitch, each 9.152 um wide, at x = 7.924 to 17.076 um,
+32.924 to 42.076 um and so on up to 182.924 to 192.076 um. The top may route vertical M7 there
+and nowhere else over the block. The M9 strap pair above each channel has no vias down into it.
+M8 and M9 carry the block's grid and are not available over the block.
+
+IR drop budget
+--------------
+
+The block's limit is a static drop of 3% of the supply per rail at 1.25 times the virus power,
+which is 2.4% at the virus power as measured. Its figure is taken with the supply ideal at the
+bump pads, so the drop in the bumps, the package and any grid of the top comes on top of it. The
+chip's static IR limit must leave the block its 3%, and only the rest is left for the levels
+above it.
+
+============================================ =========== ===========
+Static drop, 1.25 times the virus power      VDD         VSS
+============================================ =========== ===========
+Block's limit                                3.0%        3.0%
+Block, pass6-160 (3.97% and 3.45% at virus)  4.96%       4.31%
+============================================ =========== ===========
+
+For a chip limit of L% of the supply, the block's limit takes 3/L of it. For example, at 5%
+(sign-off's limit for a level that sets none), the limit takes 60% and leaves 2% (14 mV at
+0.7 V) to the package and the top. Pass6-160's VDD figure would take 99% of the same 5%. The
+block's figures rest on assumed SRAM powers (sign-off adds 3 mW for each 256x128 and 2 mW for
+the 256x64 to their Liberty power), so they are estimates.
 
 Hand-off views
 --------------
 
-======================================= ===================================================
-View                                    Contents
-======================================= ===================================================
-GDS                                     Routed layout of ``woodlark_iob``
-LEF abstract                            Outline, pins, blockages on M1 to M6, M7 outside the
-                                        channels, and the M8 and M9 grid
-Liberty                                 Timing model of the block at SS and FF
-Netlist                                 Scan-inserted gate-level Verilog
-SPEF                                    Extracted parasitics of the routed block
-SDC                                     Constraints for ``func`` and ``shift``
-Virus IR map                            Static IR drop per rail at the virus power
-======================================= ===================================================
+``make views`` builds every view but the IR map into build/views from one database,
+``VIEWS_ODB``, by default the flow's 6_final.odb, which is the ECO'd database when the ECO has
+run ahead of the final stage. Each view comes from a session of its own. The views are then
+checked against the database: the LEF's pins and obstructions against the die, the channels and
+the straps, the Liberty pins against the netlist and the fast arcs against the slow ones, the
+netlist's cells against the database's and its chains, traced through the netlist, against the
+chain list, the SPEF's nets against the netlist, each SDC's clocks, case analysis and port delays
+against its mode, and the GDS's cells and vias against the database and the DEF it was streamed
+from. Each SDC is also read back with the netlist and the SPEF, and the timer must write the same
+constraints again, so every name in it is found. ``make views-bad`` shows each check failing on
+a damaged copy.
 
-All views are built by ``make`` from the repository. ``make views`` writes the LEF abstract and
-the two Liberty views into build/views and checks them against the database and the netlist. IR
-figures that rest on the SRAM power figures (3 mW for each 256x128 and 2 mW for the 256x64) are
-estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 30
 
-A few things to know about the Liberty views:
+   * - View
+     - File
+     - Holds
+     - Leaves out
+   * - GDS
+     - woodlark_iob.gds
+     - The routed layout, streamed by the flow's own merge with the kit's cell layouts
+     - The SRAM layouts, which the kit gives as abstracts only (their cells are empty)
+   * - LEF abstract
+     - woodlark_iob.lef
+     - Outline, signal pins, supply pins on the M9 straps under each bump pad, obstructions on
+       M1 to M6 and M8 over the die, on M7 outside the channels and on M9 outside the supply
+       pins
+     - Antenna data, and the shapes under the obstructions
+   * - Liberty
+     - woodlark_iob_slow.lib, woodlark_iob_fast.lib
+     - A timing model at SS and at FF, each written with that corner alone loaded, on the
+       extracted parasitics, with supply pins as pg_pin
+     - See the table below
+   * - Netlist
+     - woodlark_iob.v, woodlark_iob_chains.txt
+     - The scan-inserted gate-level netlist and its chain list (flops in shift order, clock,
+       length, inversions)
+     - Supply connections, and taps, fill and decaps
+   * - SPEF
+     - woodlark_iob.spef
+     - Resistance, ground and coupling capacitance of every connected net
+     - Nothing by corner: the kit has one set of extraction rules, so SS and FF read this file
+   * - SDC
+     - woodlark_iob_MODE_CORNER.sdc for ``func`` and ``shift`` at slow and fast
+     - The mode's constraints as sign-off reads them, in ns and fF, with clocks propagated
+     - See the table below
+   * - Virus IR map
+     - runs/ir_map.png (``make ir-map``)
+     - Static drop per rail at the virus power, from the sign-off run's voltage files
+     - Not built by ``make views``, since it needs a sign-off run of the same database
 
-- Each corner is written in an OpenSTA session of its own, with only that corner's libraries
-  loaded, so the FF view carries the fast clock-to-output delays.
-- They are written without the input driving cell of the block's SDC, which would otherwise be
-  counted into every arc a second time at the top.
-- The clock-to-output arcs include the block's clk tree latency (about 490 ps at SS), so the input
-  hold requirements are large (257 ps at SS on ``tlp_rx_valid``, for example). The top's tree
-  should allow for that latency.
-- They model the ``func`` mode only. ``scan_en`` and ``test_mode`` are held by case analysis and
-  have no arcs, and there is no shift-mode view.
-- The 5% OCV derates and clock uncertainty of the block's SDC are not in the model, and only the
-  late clock-to-output delay is written, also in the FF view.
+The timing views differ in what they carry:
 
-The LEF abstract obstructs M1 to M6 over the whole block and M7 outside the channels. M8 and M9
-are obstructed over the whole block, the supply pins included, as ``write_abstract_lef`` gives
-them.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - View
+     - Mode
+     - OCV
+     - Uncertainty
+     - Clock latency
+   * - Liberty
+     - ``func`` only. ``scan_en`` and ``test_mode`` are held at 0 and have no arcs
+     - Not in the model
+     - Not in the model
+     - In every arc, from the clock pin through the block's tree
+   * - SDC
+     - One file for each mode and corner
+     - 5% on cells and nets, 10% on the SRAMs
+     - 30 ps setup, 10 ps hold
+     - Budgets count from the mean arrival at the port registers, by a reference pin inside the
+       block
+   * - Netlist and SPEF
+     - Both (the scan logic is in)
+     - Not applicable
+     - Not applicable
+     - The built tree, as cells and wires
+
+A few things to know about these views:
+
+- The Liberty views are written without the input driving cell of the block's SDC, which would
+  otherwise be counted into every arc a second time at the top. Only the late clock-to-output
+  delay is written, also in the FF view.
+- The SDC names cells and pins inside the block, so it serves the block's own timing, with its
+  netlist and SPEF (flat at the top, under the block's instance path). The slow and fast files of
+  one mode hold the same commands but for the reference pins. The files carry no set_units
+  command. In OpenSTA, whose units follow ASAP7's Liberty (ps), run
+  ``set_cmd_units -time ns -capacitance fF`` before ``read_sdc``.
+
+The views of pass6-160 agree with sign-off's run of the same database. Each of the four SDC files
+holds the same commands as the one sign-off wrote for that mode at SS or FF (the two SRAM derates
+can come in either order), the views' extraction is the same as sign-off's parasitics but for the
+date line, and the GDS has the same layout as the flow's 6_final.gds (``strmcmp``). Read back
+together, the netlist, SPEF and SDC give sign-off's worst slacks:
+
+============== ============ ============
+Mode, corner   Setup        Hold
+============== ============ ============
+``func``, SS   16.2 ps      6.0 ps
+``func``, FF   171.1 ps     -8.0 ps
+``shift``, SS  291.2 ps     6.0 ps
+``shift``, FF  561.3 ps     -8.0 ps
+============== ============ ============
+
+The views of pass6-160 take about 500 MB in all:
+
+======================================= ================ ==================
+View (pass6-160)                        File             Size
+======================================= ================ ==================
+GDS                                     .gds             204.4 MB
+LEF abstract                            .lef             0.33 MB
+Liberty, SS and FF                      _slow, _fast     1.43 MB each
+Netlist and chain list                  .v, _chains.txt  18.6 MB, 1.1 MB
+SPEF                                    .spef            241.3 MB
+SDC, four files                         _MODE_CORNER     7.5 MB each
+======================================= ================ ==================

@@ -119,8 +119,9 @@ runs/signoff.rst gives the figures. The main ones:
 - The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
   same-line write deadlock that the ordering model found. The hold itself is checked at the
   ports in every run, but the deadlock is shown only by the message model.
-- The LEF and Liberty views (`make views`) model the func mode only, without OCV or clock
-  uncertainty; doc/integration.rst says what they hold.
+- The Liberty views (`make views`) model the func mode only, without OCV or clock uncertainty.
+  The SDC views carry both modes with their margins, and doc/integration.rst says what each view
+  holds.
 - Flat timing across a hierarchy does not apply: the block is one flat level, so its sign-off
   timing is the whole of it.
 
@@ -129,7 +130,8 @@ runs/signoff.rst gives the figures. The main ones:
 - `signoff` (the machine's sign-off command), which judges the bench, mutants, constraints and
   layout. Only its SIGNOFF PASS counts as signed off.
 - OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`, default /opt/orfs/flow), Yosys,
-  OpenROAD, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
+  OpenROAD, Verilator, Icarus Verilog and KLayout, as installed on the build machine. The views'
+  check reads the GDS through KLayout's Python module (`klayout.db`).
 - rumur (Debian package) for `make model`, which runs outside CI.
 
 ## Commands
@@ -145,7 +147,7 @@ runs/signoff.rst gives the figures. The main ones:
 | `make check-skew`, `make check-routed` | clk skew at both corners, and utilization, aspect and SLVT share, on the routed database |
 | `make ir-map` | The virus IR map from the sign-off run's voltage files (runs/ir_map.png) |
 | `make layout-image`, `make congestion-image` | Pictures of the layout and of global route usage for runs/ |
-| `make views`, `make views-bad` | LEF abstract and Liberty views (SS, FF) of the final database in build/views, checked; the second damages copies that the check must fail |
+| `make views`, `make views-bad` | Hand-off views of the final database in build/views (GDS, LEF abstract, Liberty at SS and FF, netlist with its chain list, SPEF, and the SDC of each mode at each corner), checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
 | `make eco`, `make scan-out-names` | Repair and incremental route on the routed database; net names of the scan output buffers on a final database made before their fix |
 | `make signoff` | Every stage from a clean checkout to GDS, then the whole sign-off run |
