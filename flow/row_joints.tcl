@@ -4,11 +4,11 @@
 # pitch, so the two never line up and otherwise meet only through M9. Each run
 # of macros gets an upright M8 bar at its ends, VDD at the west end and VSS at
 # the east end, over the ends of the core straps of that net, and the row
-# straps of that net are drawn out to it. The other net has no M8 there, since
-# pdngen ends each core strap at the last M9 strap of its net. M8 carries no
-# signal wires, so this runs after detailed routing and touches nothing that
-# the router made. An end where the bar would come too close to other metal
-# is left without one and named in a warning.
+# straps of that net are drawn out to it. The other net's M8 is cut back from
+# the bar where it comes too close. M8 carries no signal wires, so this runs
+# after detailed routing and touches nothing that the router made. An end
+# where the bar would still come too close to other metal is left without one
+# and named in a warning.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -69,7 +69,8 @@ dict for {center net_name} $pin_rows {
   }
 }
 
-# M8 shapes of both nets: {net x1 y1 x2 y2 box}, box empty for a via's M8 pad
+# M8 shapes of both nets: {net x1 y1 x2 y2 box kind}, kind wire or via (the
+# via's M8 pad), and for a via also the layer below it
 proc m8_shapes {block m8} {
   set shapes {}
   foreach net_name {VDD VSS} {
@@ -77,7 +78,7 @@ proc m8_shapes {block m8} {
       foreach box [$swire getWires] {
         if {![$box isVia]} {
           if {[$box getTechLayer] eq $m8} {
-            lappend shapes [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box]
+            lappend shapes [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box wire]
           }
           continue
         }
@@ -85,11 +86,12 @@ proc m8_shapes {block m8} {
         if {$via eq "NULL"} {
           set via [$box getTechVia]
         }
+        set kind [expr {[$via getBottomLayer] eq $m8 ? "via" : "stack"}]
         lassign [$box getViaXY] x y
         foreach shape [$via getBoxes] {
           if {[$shape getTechLayer] eq $m8} {
             lappend shapes [list $net_name [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
-              [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}] {}]
+              [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}] $box $kind]
           }
         }
       }
@@ -145,6 +147,18 @@ dict for {end centers} $ends {
   lappend runs [list $end $run]
 }
 
+# Shapes within reach of one run end
+proc near_shapes {shapes edge reach y1 y2} {
+  set near {}
+  foreach shape $shapes {
+    if {[touches $shape [expr {$edge - 3 * $reach}] [expr {$y1 - [um 2.0]}] \
+        [expr {$edge + 3 * $reach}] [expr {$y2 + [um 2.0]}]]} {
+      lappend near $shape
+    }
+  }
+  return $near
+}
+
 set all_shapes [m8_shapes $block $m8]
 set bars 0
 set drawn 0
@@ -155,20 +169,14 @@ foreach entry $runs {
   set net_name [expr {$side eq "west" ? "VDD" : "VSS"}]
   set bar_y1 [expr {[lindex $centers 0] - $strap_half}]
   set bar_y2 [expr {[lindex $centers end] + $strap_half}]
-  set near {}
-  foreach shape $all_shapes {
-    if {[touches $shape [expr {$edge - 3 * $reach}] [expr {$bar_y1 - [um 2.0]}] \
-        [expr {$edge + 3 * $reach}] [expr {$bar_y2 + [um 2.0]}]]} {
-      lappend near $shape
-    }
-  }
+  set near [near_shapes $all_shapes $edge $reach $bar_y1 $bar_y2]
 
   # The bar stands over the ends of the core straps of its net nearest to
   # the macro edge, which pdngen stops at the last M9 strap of that net
   set core_end {}
   foreach shape $near {
-    lassign $shape shape_net x1 y1 x2 y2 box
-    if {$box eq "" || $shape_net ne $net_name || $y1 < $bar_y1 || $y2 > $bar_y2} {
+    lassign $shape shape_net x1 y1 x2 y2 box kind
+    if {$kind ne "wire" || $shape_net ne $net_name || $y1 < $bar_y1 || $y2 > $bar_y2} {
       continue
     }
     if {$side eq "west" && $x2 <= $edge && ($core_end eq "" || $x2 > $core_end)} {
@@ -189,6 +197,59 @@ foreach entry $runs {
   } else {
     set bar_x1 [expr {$core_end - $overlap}]
     set bar_x2 [expr {$core_end + $bar_width - $overlap}]
+  }
+
+  # The other net's M8 is cleared from the joint. Since the outline of
+  # pass6-160, the other net's core straps run on to the macro edge, or its
+  # row straps end within the spacing of the bar, and four of five ends had
+  # no bar. Its core straps are cut back to the bar's core side, with the M8
+  # to M9 vias on the cut part, and its row straps to the bar's macro side.
+  # Anything else in the way still leaves the end without a bar.
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  if {$side eq "west"} {
+    set window_x1 [expr {$bar_x1 - $spacing}]
+    set window_x2 [expr {max($edge, $bar_x2 + $spacing)}]
+  } else {
+    set window_x1 [expr {min($edge, $bar_x1 - $spacing)}]
+    set window_x2 [expr {$bar_x2 + $spacing}]
+  }
+  set cut 0
+  foreach shape $near {
+    lassign $shape shape_net x1 y1 x2 y2 box kind
+    if {$shape_net ne $other || $x2 <= $window_x1 || $x1 >= $window_x2 \
+        || $y2 <= $bar_y1 - $spacing || $y1 >= $bar_y2 + $spacing} {
+      continue
+    }
+    if {$kind eq "via"} {
+      odb::dbSBox_destroy $box
+      incr cut
+      continue
+    }
+    if {$kind ne "wire"} {
+      continue
+    }
+    set core_side [expr {(($x1 + $x2) / 2 < $edge) == ($side eq "west")}]
+    if {$core_side == ($side eq "west")} {
+      set keep_x1 $x1
+      set keep_x2 $window_x1
+    } else {
+      set keep_x1 $window_x2
+      set keep_x2 $x2
+    }
+    if {$keep_x2 - $keep_x1 < [um 1.0]} {
+      continue
+    }
+    set swire [$box getSWire]
+    set type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $m8 $keep_x1 $y1 $keep_x2 $y2 $type
+    incr cut
+  }
+  if {$cut} {
+    utl::info FLW 947 [format "row_joints: %d %s M8 shapes cut back at the %s end at %.3f um" \
+      $cut $other $side [ord::dbu_to_microns $edge]]
+    set all_shapes [m8_shapes $block $m8]
+    set near [near_shapes $all_shapes $edge $reach $bar_y1 $bar_y2]
   }
 
   # Outer rows are left out while a shape of the own net crosses a bar end,
@@ -247,7 +308,7 @@ foreach entry $runs {
     if {$reason ne ""} {
       break
     }
-    lappend placed [list $net_name {*}$shape {}]
+    lappend placed [list $net_name {*}$shape {} wire]
   }
   if {$reason ne ""} {
     utl::warn FLW 946 [format "row_joints: no bar at the %s end at %.3f um, too close to %s" $side \
