@@ -198,4 +198,52 @@ dict for {center net_name} $pin_rows {
 }
 utl::info FLW 924 "post_pdn: $segments M8 segments on the macro rows, $vias added M8 to M9 vias"
 
+# Two more M9 straps in each M7 channel
+#
+# Beyond the last bump row a corner's whole current runs north along M9
+# (pass6-160), and the channels hold M9 room that pdngen leaves empty beside
+# the channel pair. Each channel gets a VDD strap west of the pair and a VSS
+# strap east of it, 1.1 um wide and 1.1 um from the pair. Their outer edges
+# fall on the edges of the bump pads' columns, so they add no feed point. Like
+# the channel pair they reach the rails and SRAMs through M8 only, with an
+# M8 to M9 via at every M8 strap of their net that crosses them. pdngen drew
+# no strap of a fourth M9 pattern, so they are drawn here.
+set m9 [$tech findLayer M9]
+set core [$block getCoreArea]
+set extra_width [ord::microns_to_dbu 1.1]
+set extra_offset [ord::microns_to_dbu [expr {1.0 / 2 + $::env(STRAP_WIDTH_UM) + 1.1}]]
+
+set params [$via getViaParams]
+$params setNumCutCols 9
+$params setXTopEnclosure [expr {($extra_width - 9 * [$params getXCutSize] - 8 * [$params getXCutSpacing]) / 2}]
+set extra_via [odb::dbVia_create $block via8_9_1100_150_1_9_114_114]
+$extra_via setViaParams $params
+
+set extra_straps {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M7"} {
+    continue
+  }
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend extra_straps [list VDD [expr {$center - $extra_offset - $extra_width}] [expr {$center - $extra_offset}]]
+  lappend extra_straps [list VSS [expr {$center + $extra_offset}] [expr {$center + $extra_offset + $extra_width}]]
+}
+set extra_vias 0
+foreach strap $extra_straps {
+  lassign $strap net_name x1 x2
+  set swire [dict get $swires $net_name]
+  odb::dbSBox_create $swire $m9 $x1 [$core yMin] $x2 [$core yMax] STRIPE
+  foreach m8_swire [[$block findNet $net_name] getSWires] {
+    foreach box [$m8_swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box xMin] > $x1 || [$box xMax] < $x2} {
+        continue
+      }
+      odb::dbSBox_create $swire $extra_via [expr {($x1 + $x2) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+      incr extra_vias
+    }
+  }
+}
+utl::info FLW 926 "post_pdn: [llength $extra_straps] M9 straps in the M7 channels, $extra_vias M8 to M9 vias on them"
+
 source $::env(WOODLARK_FLOW)/bumps.tcl
