@@ -105,6 +105,52 @@ foreach entry $::woodlark_sram_clocks {
 }
 global_connect
 
+# Clock buffers off the M7 channels
+#
+# No supply stack may pass an M7 channel, so a rail runs 17 um between stacks
+# across each channel. In pass6-160 the worst drop of each net was a BUFx24
+# leaf buffer in a channel column, 6.7 mV of it (VDD) on the rails alone.
+# Each buffer of the tree that stands over a channel moves sideways to the
+# nearer channel edge, 0.5 um clear of it, next to the stack columns there;
+# detailed placement below makes room. On a copy of pass6-160 with the current
+# grid this took the north-west corner from 20.1 to 18.5 mV (VDD, an estimate
+# without legalization).
+set post_cts_channels {}
+foreach obstruction [$post_cts_block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend post_cts_channels [list [$box xMin] [$box xMax]]
+  }
+}
+set post_cts_clearance [ord::microns_to_dbu 0.5]
+set post_cts_row [lindex [$post_cts_block getRows] 0]
+set post_cts_site [$post_cts_row getSpacing]
+set post_cts_row_x [lindex [$post_cts_row getOrigin] 0]
+set post_cts_moved 0
+foreach inst [$post_cts_block getInsts] {
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"
+      || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach channel $post_cts_channels {
+    lassign $channel channel_x1 channel_x2
+    if {[$box xMax] <= $channel_x1 - $post_cts_clearance || [$box xMin] >= $channel_x2 + $post_cts_clearance} {
+      continue
+    }
+    set west [expr {$channel_x1 - $post_cts_clearance - [$box getDX]}]
+    set east [expr {$channel_x2 + $post_cts_clearance}]
+    set x [expr {[$box xMin] - $west < $east - [$box xMin] ? $west : $east}]
+    set x [expr {$post_cts_row_x + int(ceil(double($x - $post_cts_row_x) / $post_cts_site)) * $post_cts_site}]
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $x - [$box xMin]}] $origin_y
+    incr post_cts_moved
+    break
+  }
+}
+utl::info FLW 976 "post_cts: $post_cts_moved clock buffers moved off the M7 channels"
+
 # Constraints again, with the tree built
 set ::clock_tree_built 1
 source $::env(WOODLARK_SDC)
