@@ -203,21 +203,15 @@ utl::info FLW 924 "post_pdn: $segments M8 segments on the macro rows, $vias adde
 # Beyond the last bump row a corner's whole current runs north along M9
 # (pass6-160), and the channels hold M9 room that pdngen leaves empty beside
 # the channel pair. Each channel gets a VDD strap west of the pair and a VSS
-# strap east of it, 1.1 um wide and 1.1 um from the pair. Their outer edges
-# fall on the edges of the bump pads' columns, so they add no feed point. Like
-# the channel pair they reach the rails and SRAMs through M8 only, with an
-# M8 to M9 via at every M8 strap of their net that crosses them. pdngen drew
-# no strap of a fourth M9 pattern, so they are drawn here.
+# strap east of it, filling the room to the next strap less 1.0 um on either
+# side (M9.S.8) and kept out of the bump pads' columns, so they add no feed
+# point. Like the channel pair they reach the rails and SRAMs through M8
+# only, with an M8 to M9 via at every M8 strap of their net that crosses
+# them. pdngen drew no strap of a fourth M9 pattern, so they are drawn here.
 set m9 [$tech findLayer M9]
 set core [$block getCoreArea]
-set extra_width [ord::microns_to_dbu 1.1]
-set extra_offset [ord::microns_to_dbu [expr {1.0 / 2 + $::env(STRAP_WIDTH_UM) + 1.1}]]
-
-set params [$via getViaParams]
-$params setNumCutCols 9
-$params setXTopEnclosure [expr {($extra_width - 9 * [$params getXCutSize] - 8 * [$params getXCutSpacing]) / 2}]
-set extra_via [odb::dbVia_create $block via8_9_1100_150_1_9_114_114]
-$extra_via setViaParams $params
+set m9_spacing [ord::microns_to_dbu 1.0]
+set m9_all [lsort -unique -index 0 -integer [concat [dict get $m9_straps VDD] [dict get $m9_straps VSS]]]
 
 set extra_straps {}
 foreach obstruction [$block getObstructions] {
@@ -226,13 +220,60 @@ foreach obstruction [$block getObstructions] {
     continue
   }
   set center [expr {([$box xMin] + [$box xMax]) / 2}]
-  lappend extra_straps [list VDD [expr {$center - $extra_offset - $extra_width}] [expr {$center - $extra_offset}]]
-  lappend extra_straps [list VSS [expr {$center + $extra_offset}] [expr {$center + $extra_offset + $extra_width}]]
+  set pair_west [tcl::mathfunc::max {*}[lmap strap $m9_all {expr {[lindex $strap 1] <= $center ? [lindex $strap 0] : -1}}]]
+  set neighbour_west [tcl::mathfunc::max {*}[lmap strap $m9_all {expr {[lindex $strap 1] <= $pair_west ? [lindex $strap 1] : -1}}]]
+  set pair_east [tcl::mathfunc::min {*}[lmap strap $m9_all {expr {[lindex $strap 0] >= $center ? [lindex $strap 1] : 1 << 40}}]]
+  set neighbour_east [tcl::mathfunc::min {*}[lmap strap $m9_all {expr {[lindex $strap 0] >= $pair_east ? [lindex $strap 0] : 1 << 40}}]]
+  lappend extra_straps [list VDD [expr {$neighbour_west + $m9_spacing}] [expr {$pair_west - $m9_spacing}]]
+  lappend extra_straps [list VSS [expr {$pair_east + $m9_spacing}] [expr {$neighbour_east - $m9_spacing}]]
 }
+
+# Ends clipped to the bump pads' columns
+set pad_columns {}
+set half_pad [ord::microns_to_dbu [expr {$::env(BUMP_PAD_UM) / 2.0}]]
+for {set x [ord::microns_to_dbu $::env(BUMP_ORIGIN_UM)]} {$x < [$core xMax]} {incr x [ord::microns_to_dbu $::env(BUMP_PITCH_UM)]} {
+  lappend pad_columns [list [expr {$x - $half_pad}] [expr {$x + $half_pad}]]
+}
+set extra_straps [lmap strap $extra_straps {
+  lassign $strap net_name x1 x2
+  foreach column $pad_columns {
+    lassign $column column_x1 column_x2
+    if {$column_x2 > $x1 && $column_x1 < $x2} {
+      if {$column_x2 <= $x2} {
+        set x1 $column_x2
+      } else {
+        set x2 $column_x1
+      }
+    }
+  }
+  list $net_name $x1 $x2
+}]
+
+# Vias as wide as the strap, cut columns at the core straps' pitch with the
+# deck's 20 nm enclosure
+set params [$via getViaParams]
+set cut [$params getXCutSize]
+set cut_pitch [expr {$cut + [$params getXCutSpacing]}]
+set strap_vias {}
+foreach strap $extra_straps {
+  set width [expr {[lindex $strap 2] - [lindex $strap 1]}]
+  if {[dict exists $strap_vias $width]} {
+    continue
+  }
+  set columns [expr {($width - 2 * [ord::microns_to_dbu 0.02] - $cut) / $cut_pitch + 1}]
+  $params setNumCutCols $columns
+  $params setXTopEnclosure [expr {($width - $cut - ($columns - 1) * $cut_pitch) / 2}]
+  set width_nm [expr {round([ord::dbu_to_microns $width] * 1000)}]
+  set extra_via [odb::dbVia_create $block via8_9_${width_nm}_150_1_${columns}_114_114]
+  $extra_via setViaParams $params
+  dict set strap_vias $width $extra_via
+}
+
 set extra_vias 0
 foreach strap $extra_straps {
   lassign $strap net_name x1 x2
   set swire [dict get $swires $net_name]
+  set extra_via [dict get $strap_vias [expr {$x2 - $x1}]]
   odb::dbSBox_create $swire $m9 $x1 [$core yMin] $x2 [$core yMax] STRIPE
   foreach m8_swire [[$block findNet $net_name] getSWires] {
     foreach box [$m8_swire getWires] {
