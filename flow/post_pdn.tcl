@@ -287,4 +287,145 @@ foreach strap $extra_straps {
 }
 utl::info FLW 926 "post_pdn: [llength $extra_straps] M9 straps in the M7 channels, $extra_vias M8 to M9 vias on them"
 
+# Stacks at rail ends beside the SRAMs
+#
+# Rows stop at a macro's halo, so an M9 strap that crosses the halo gets no
+# stack on the rails that end there, and those rails are fed from the next
+# strap into the core alone (pass6-160: eight BUFx24 on the VDD rail at
+# y = 87.2 um west of the completion buffer's first SRAM, 6 um from their
+# stacks). Such a rail is carried on in M2 over the halo to the strap and
+# gets a copy of the strap's stack from a full rail. Only straps whose stack
+# stays 1 um clear of the macro edge are used, to keep the SRAM pin field open.
+set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set pin_clearance [ord::microns_to_dbu 1.0]
+set snap [ord::microns_to_dbu 0.1]
+set m2 [$tech findLayer M2]
+set rail_stacks 0
+set templates {}
+set channels {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend channels [list [$box xMin] [$box xMax]]
+  }
+}
+proc in_channel {x channels} {
+  foreach channel $channels {
+    if {$x >= [lindex $channel 0] && $x <= [lindex $channel 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set stack_shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        lassign [$box getViaXY] x y
+        if {$bottom ne "M1"} {
+          lappend stack_shapes [list via $via $x $y [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      } else {
+        set layer [$box getTechLayer]
+        if {[$layer getName] eq "M2" && [$box getDY] < $snap} {
+          lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {[$layer getName] ni {M1 M2 M9} && [$box getDX] < $snap * 4 && [$box getDY] < $snap * 4} {
+          lappend stack_shapes [list wire $layer 0 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set swire [dict get $swires $net_name]
+  foreach rail $rails {
+    lassign $rail rail_x1 rail_y1 rail_x2 rail_y2
+    set rail_y [expr {($rail_y1 + $rail_y2) / 2}]
+    foreach macro $macros {
+      lassign $macro macro_y1 macro_y2 reach_x1 reach_x2
+      set macro_x1 [expr {$reach_x1 + $reach}]
+      set macro_x2 [expr {$reach_x2 - $reach}]
+      if {$rail_y < $macro_y1 - $halo_y || $rail_y > $macro_y2 + $halo_y} {
+        continue
+      }
+
+      # Strap in the halo, on the side where the rail ends
+      set target ""
+      if {abs($rail_x2 - ($macro_x1 - $halo_x)) < $snap} {
+        foreach strap [dict get $m9_straps $net_name] {
+          set center [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+          if {$center > $rail_x2 && $center < $macro_x1 - $pin_clearance && ![in_channel $center $channels] \
+              && ($target eq "" || $center < $target)} {
+            set target $center
+          }
+        }
+      } elseif {abs($rail_x1 - ($macro_x2 + $halo_x)) < $snap} {
+        foreach strap [dict get $m9_straps $net_name] {
+          set center [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+          if {$center < $rail_x1 && $center > $macro_x2 + $pin_clearance && ![in_channel $center $channels] \
+              && ($target eq "" || $center > $target)} {
+            set target $center
+          }
+        }
+      }
+      if {$target eq ""} {
+        continue
+      }
+
+      # Template: the strap's stack on a rail that reaches it
+      if {![dict exists $templates $net_name $target]} {
+        set template_y ""
+        foreach shape $stack_shapes {
+          lassign $shape kind object x y
+          if {$kind eq "via" && $x == $target && [[$object getBottomLayer] getName] eq "M2"} {
+            set template_y $y
+            break
+          }
+        }
+        if {$template_y eq ""} {
+          utl::warn FLW 928 "post_pdn: no $net_name stack on the M9 strap at [ord::dbu_to_microns $target] um"
+          continue
+        }
+        set template {}
+        foreach shape $stack_shapes {
+          lassign $shape kind object x y x1 y1 x2 y2
+          if {$y1 >= $template_y - $snap / 2 && $y2 <= $template_y + $snap / 2 && $x1 <= $target && $x2 >= $target} {
+            lappend template $shape
+            if {$kind eq "via" && [[$object getBottomLayer] getName] eq "M2"} {
+              set stack_x1 $x1
+              set stack_x2 $x2
+            }
+          }
+        }
+        dict set templates $net_name $target [list $template_y $stack_x1 $stack_x2 $template]
+      }
+      lassign [dict get $templates $net_name $target] template_y stack_x1 stack_x2 template
+
+      set shift [expr {$rail_y - $template_y}]
+      if {$target > $rail_x2} {
+        odb::dbSBox_create $swire $m2 $rail_x2 $rail_y1 $stack_x2 $rail_y2 FOLLOWPIN
+      } else {
+        odb::dbSBox_create $swire $m2 $stack_x1 $rail_y1 $rail_x1 $rail_y2 FOLLOWPIN
+      }
+      foreach shape $template {
+        lassign $shape kind object x y x1 y1 x2 y2
+        if {$kind eq "via"} {
+          odb::dbSBox_create $swire $object $x [expr {$y + $shift}] STRIPE
+        } else {
+          odb::dbSBox_create $swire $object $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}] STRIPE
+        }
+      }
+      incr rail_stacks
+    }
+  }
+}
+utl::info FLW 927 "post_pdn: $rail_stacks rail ends beside the SRAMs carried to a stack in the halo"
+
 source $::env(WOODLARK_FLOW)/bumps.tcl
