@@ -25,3 +25,28 @@ foreach inst [$block getInsts] {
     [expr {max([$core xMin], [$box xMin] - $halo_x)}] [expr {max([$core yMin], [$box yMin] - $halo_y)}] \
     [expr {min([$core xMax], [$box xMax] + $halo_x)}] [expr {min([$core yMax], [$box yMax] + $halo_y)}]
 }
+
+# Half the sites of the north-west strip
+#
+# The TLP receive capture logic and its clock buffers gather beyond the last
+# bump row, west of the north SRAM row, at two to three times the average
+# power density, while the rows just south of them stay nearly empty
+# (pass6-160). Their current runs north along M9 from the pads of that row,
+# so a partial blockage over the strip spreads them south, nearer the pads.
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set bump_row [expr {$::env(BUMP_ORIGIN_UM) + $::env(BUMP_PITCH_UM) * \
+  floor(($die_height - $::env(BUMP_ORIGIN_UM) - $::env(BUMP_PAD_UM) / 2.0) / $::env(BUMP_PITCH_UM))}]
+set strip_east [ord::dbu_to_microns [$core xMax]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pattern $::env(MACRO_ROW_NORTH) {
+    if {[string match $pattern [$inst getName]]} {
+      set strip_east [expr {min($strip_east, [ord::dbu_to_microns [[$inst getBBox] xMin]] - $::env(MACRO_ROWS_HALO_X))}]
+    }
+  }
+}
+create_blockage -region [list [ord::dbu_to_microns [$core xMin]] $bump_row $strip_east [ord::dbu_to_microns [$core yMax]]] \
+  -max_density 50
+utl::info FLW 913 [format "tapcell: north-west strip x < %.2f um, y > %.2f um held to half its sites" $strip_east $bump_row]
