@@ -548,13 +548,17 @@ Layer                        Shapes
 M1, M2                       Rails on every row (0.018 um)
 M9 over the strap columns    Two VDD/VSS pairs, 1.8 um wide, each strap joined to the rails
                              of its net by stacks of two cut columns
-M9 over each M7 channel      One VDD/VSS pair, 1.8 um wide, 1.0 um apart, without stacks
+M9 over each M7 channel      One VDD/VSS pair, 1.8 um wide, 1.0 um apart, and a VDD strap
+                             west and a VSS strap east of it that fill the room to the next
+                             strap less 1.0 um, kept out of the pad columns, all without stacks
 M8 in the core               A 0.15 um strap between each pair of rails, joined to M9 only
 M8 over the SRAM rows        A 0.3 um strap along each M4 supply pin row, joined to M9
 ============================ ================================================================
 
 The M9 width stays below 1.805 um, where the technology asks for two cuts in every via. The M8
-straps between the rails keep 0.04 um from the stack pads on both sides.
+straps between the rails keep 0.04 um from the stack pads on both sides. Rows stop at the SRAM
+halos, so a rail that ends at a halo crossed by an M9 strap of its net is carried on in M2 to that
+strap and gets a stack there, as long as the stack stays 1 um clear of the macro's pin edge.
 
 Static IR drop must stay within 3% of the supply per rail at 1.25 times the virus power. Static
 drop is linear in current, so the limit is 2.4% at the virus power as measured. The SRAMs count as
@@ -565,7 +569,9 @@ With the 217.6 x 326.4 um die, full pads lie over columns at 25, 75, 125 and 175
 to 275 um, so the eastmost strip of about 35 um and the north strip of about 43 um have no full
 pad above them. The east strip was expected to be the first hot spot. In the estimates for the
 current grid it lies in the north-west corner instead, beyond the last pad row and next to the
-write table SRAM (see the run records).
+write table SRAM (see the run records). The TLP receive capture logic gathers there, so the
+floorplan holds that strip (north of the last pad row, west of the north SRAM row's halo) to half
+its placement sites, which spreads the logic south towards the pads.
 
 Clock tree and scan
 -------------------

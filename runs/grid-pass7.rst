@@ -1,5 +1,5 @@
-Grid estimates for pass7: row joints, channel M9 straps, clock buffers off the channels
-=======================================================================================
+Grid estimates for pass7: row joints, channel M9 straps, clock buffers, rail ends, north-west strip
+====================================================================================================
 
 Pass6-160's sign-off run read a static drop of 27.8 mV (VDD, 3.97%) and 24.1 mV (VSS, 3.45%)
 against 16.8 mV. Before the next pass, each grid change was put on a copy of pass6-160's routed
@@ -79,14 +79,82 @@ stack pads on M3 to M7 as pass6-160's grid, both nets connected in the solver. A
 the flow's deck on the supply shapes in windows at every row end and in four channel windows showed
 only classes that pass6-160's grid shows there too.
 
+Second round
+------------
+
+After the first three changes the estimate read 19.0 mV (VDD) and 20.1 mV (VSS). Three more
+candidates were estimated in the same way, each on top of the last one kept. The base is again
+pass6-160's database with the clock buffers moved off the channels.
+
+Wider M9 straps. The kit's deck allows M9 up to 2.0 um wide (M9.W.5) at 1.0 um spacing (M9.S.8),
+so the pair straps were widened from 1.8 to 1.99 um about the same centres (pair spacing 2.01 um)
+and the channel straps filled the room left. At exactly 2.0 um pdngen dropped every strap of the
+second pattern that lay 2.0 um from a strap of the other net of the first pattern (18 of its 26
+VDD straps left), without a message, so 1.99 um was used. The estimate rose to 21.6 mV (VDD) and
+21.7 mV (VSS), although the built grid has more metal and more cuts than before (301,110 against
+280,658 VDD M8 to M9 cuts, same stack counts, same feed points). With M9 made ideal in the solver,
+the 1.8 um and 1.99 um grids gave the same 17.7 mV, and feed squares held to 1.8 um on the wider
+straps gave 21.7 mV, so the rise is in how the solver models the wider M9 straps themselves. We did
+not find the cause. Sign-off runs the same solver, so the pair straps stay
+at 1.8 um.
+
+Channel straps to the spacing rule. The VDD and VSS straps in the channels now fill the room to
+their neighbours less 1.0 um, 1.2 to 1.3 um wide instead of 1.1 um, clipped where they would reach
+under a bump pad. The feed points are unchanged (``scripts/check_bumps.py`` against the sign-off
+configuration passes on the estimate's feed file).
+
+Rail ends beside the SRAMs. Rows stop at a macro's halo. West of the completion buffer's first
+SRAM the VDD strap at x = 77 um crosses the halo, so 78 VDD rails (y = 45.6 to 87.2 um) ended at
+x = 75.2 um with their nearest stack at x = 69 um. Eight BUFx24 sit on the rail at y = 87.2 um
+between x = 67.5 and 75.1 um. Each such rail is now carried on in M2 over the halo to the strap and
+gets a copy of the strap's own stack, 1.2 um from the macro's pin edge. The rule uses only straps
+whose stack stays 1 um clear of the macro and outside the M7 channels. No other rail end in this
+floorplan qualifies. The VSS rails west of the write table end at x = 52.5 um, and the VSS strap
+there (x = 55 to 57 um) lies over the macro's edge, so the spot at (52.2, 298.1) um keeps its feed
+from x = 48 um.
+
+North-west strip. Power per 10 um bin there is mostly 340 to 610 uW against a mean of 193 uW,
+at a cell utilization of 0.44, while the rows between y = 245 and 279 um west of the write table
+hold only 0.07. The flow now puts a partial placement blockage (half the sites) over the strip north of the
+last bump row (y = 275 um) and west of the north SRAM row's halo (x = 52.5 um). The estimate
+for it is rough: every instance in the strip above y = 279 um was moved south, its distance from
+the core's top edge scaled by 1.6, without legalization, so cells overlap and the cells already
+in the rows it moves into keep their power.
+
+=========================================== ==================================== ====================================
+Candidate, on pass6-160's database          VDD worst                            VSS worst
+=========================================== ==================================== ====================================
+First round, all three changes              19.0 mV (2.71%) at (74.3, 87.2)      20.1 mV (2.86%) at (193.4, 305.6)
+Pair straps 1.99 um (not kept)              21.6 mV (3.08%) at (6.5, 307.0)      21.7 mV (3.10%) at (52.2, 298.1)
+Channel straps to the spacing rule          18.9 mV (2.70%) at (74.3, 87.2)      19.8 mV (2.83%) at (193.4, 305.6)
+Same, with stacks at the rail ends          18.1 mV (2.59%) at (6.5, 307.0),     19.8 mV (2.83%) at (193.4, 305.6),
+                                            (74.3, 87.2) at 10.6 mV              (52.2, 298.1) at 19.6 mV
+Same, north-west strip spread (rough)       17.2 mV (2.46%) at (181.6, 315.6),   19.8 mV (2.83%) at (193.4, 305.6),
+                                            north-west corner 16.0 mV            north-west corner 16.8 mV
+=========================================== ==================================== ====================================
+
+The limit is 16.8 mV, so VDD misses it by 0.4 mV and VSS by 3.0 mV, both in the north-east strip
+beyond the last bump row and east of the last channel, where the nearest VSS pads are at (175, 225)
+and (125, 275) um. The architecture names the eastmost strip as the first expected hot spot. None
+of the three candidates here changes that corner.
+
+The rail-end stacks were checked on the built copy: no VDD/VSS overlap and no M8 or M9 spacing
+between the nets below the layer tables. KLayout runs of the flow's deck on the supply shapes in
+two windows over the new stacks, and in two windows over channel straps, showed only the classes
+that the same windows show without the change, with counts in proportion to the number of stacks.
+
 Not done or not checked
 -----------------------
 
 - No flow run has used these changes, so routing, timing and the full DRC of the new grid and of
   the moved clock buffers are unchecked. The clock buffer move is a timing change too.
-- A lower placement density or a partial blockage for the north-west capture logic was not
-  tried. A placement change can be estimated on pass6-160's placement only roughly.
-- The rail at (74.3, 87.2) um and the row ends west of the write table need stacks nearer to
-  their loads. Neither was changed.
+- The partial blockage in the north-west strip was estimated only by moving pass6-160's cells.
+  How the global placer spreads them, and what that does to timing and to the TLP receive
+  paths, is unchecked.
+- The rail ends west of the write table (VSS at (52.2, 298.1) um) have no strap in the halo
+  that a stack could use away from the SRAM's pins, and were not changed.
+- The new stacks in the completion buffer's halo stand 1.2 um from the SRAM's signal pins on
+  M4. Pin access there is unchecked until the router has run.
+- The north-east strip (VSS 19.8 mV, VDD 17.2 mV) was not addressed.
 - pdngen drew no strap for a fourth M9 pattern (add_pdn_stripe, with or without trimming), so the
   channel straps are drawn in the post step.
