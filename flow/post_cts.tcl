@@ -110,11 +110,12 @@ global_connect
 # No supply stack may pass an M7 channel, so a rail runs 17 um between stacks
 # across each channel. In pass6-160 the worst drop of each net was a BUFx24
 # leaf buffer in a channel column, 6.7 mV of it (VDD) on the rails alone.
-# Each buffer of the tree that stands over a channel moves sideways to the
-# nearer channel edge, 0.5 um clear of it, next to the stack columns there;
-# detailed placement below makes room. On a copy of pass6-160 with the current
-# grid this took the north-west corner from 20.1 to 18.5 mV (VDD, an estimate
-# without legalization).
+# Each buffer of the tree that stands within 3.5 um of a channel moves
+# sideways to that distance from the nearer channel edge, which centres a
+# BUFx24 between the VDD and the VSS stack column beside the channel.
+# Detailed placement below makes room. At 0.5 um from the edge the buffers
+# sat 5.4 um from the stacks of one net, and the north-east channel column
+# read 19.8 mV (VSS) in the estimate on a copy of pass6-160.
 set post_cts_channels {}
 foreach obstruction [$post_cts_block getObstructions] {
   set box [$obstruction getBBox]
@@ -122,7 +123,7 @@ foreach obstruction [$post_cts_block getObstructions] {
     lappend post_cts_channels [list [$box xMin] [$box xMax]]
   }
 }
-set post_cts_clearance [ord::microns_to_dbu 0.5]
+set post_cts_clearance [ord::microns_to_dbu 3.5]
 set post_cts_row [lindex [$post_cts_block getRows] 0]
 set post_cts_site [$post_cts_row getSpacing]
 set post_cts_row_x [lindex [$post_cts_row getOrigin] 0]

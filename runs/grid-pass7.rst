@@ -1,5 +1,5 @@
 Grid estimates for pass7: row joints, channel M9 straps, clock buffers, rail ends, north-west strip
-====================================================================================================
+===================================================================================================
 
 Pass6-160's sign-off run read a static drop of 27.8 mV (VDD, 3.97%) and 24.1 mV (VSS, 3.45%)
 against 16.8 mV. Before the next pass, each grid change was put on a copy of pass6-160's routed
@@ -121,6 +121,14 @@ for it is rough: every instance in the strip above y = 279 um was moved south, i
 the core's top edge scaled by 1.6, without legalization, so cells overlap and the cells already
 in the rows it moves into keep their power.
 
+Clock buffers between the stack columns. The VSS hot spot of the north-east strip lies in the
+column of the last channel (x = 183 to 192 um), 5 mV above the columns beside it. The clock tree
+hook had moved each buffer out of a channel to 0.5 um from its edge, which left the east-side
+buffers 5.4 um from the next VSS stack column (x = 198 um) and the west-side ones 4.6 um from the
+next VDD column (x = 177 um). The hook now moves every clock buffer within 3.5 um of a channel to 3.5 um from
+its edge, which centres a BUFx24 between the VDD and the VSS stack column beside the channel.
+The estimate moves the buffers in the same way, without legalization (1,110 of 1,709 moved).
+
 =========================================== ==================================== ====================================
 Candidate, on pass6-160's database          VDD worst                            VSS worst
 =========================================== ==================================== ====================================
@@ -131,12 +139,19 @@ Same, with stacks at the rail ends          18.1 mV (2.59%) at (6.5, 307.0),    
                                             (74.3, 87.2) at 10.6 mV              (52.2, 298.1) at 19.6 mV
 Same, north-west strip spread (rough)       17.2 mV (2.46%) at (181.6, 315.6),   19.8 mV (2.83%) at (193.4, 305.6),
                                             north-west corner 16.0 mV            north-west corner 16.8 mV
+Same, clock buffers 3.5 um off the channels 16.0 mV (2.29%) at (217.3, 105.0)     17.9 mV (2.56%) at (194.3, 305.6)
 =========================================== ==================================== ====================================
 
-The limit is 16.8 mV, so VDD misses it by 0.4 mV and VSS by 3.0 mV, both in the north-east strip
-beyond the last bump row and east of the last channel, where the nearest VSS pads are at (175, 225)
-and (125, 275) um. The architecture names the eastmost strip as the first expected hot spot. None
-of the three candidates here changes that corner.
+The same rough spreading was tried on the north-east strip (x > 166 um, y > 283 um, distance from
+the top edge scaled by 1.3). VDD fell to 16.5 mV, but VSS rose to 21.8 mV at (190.5, 271.1) um,
+because the rows south of that strip are already at a utilization of 0.53 and the moved cells
+landed on them. No blockage was added there.
+
+Against the limit of 16.8 mV, VDD now meets it in the estimate (16.0 mV, at a hold buffer on the
+east edge) but misses the 15.4 mV aimed at, and VSS misses it by 1.1 mV, at a hold buffer 2.2 um
+east of the last channel in the north-east strip beyond the last bump row, where the nearest VSS
+pads are at (175, 225) and (125, 275) um. The architecture names the eastmost strip as the first
+expected hot spot.
 
 The rail-end stacks were checked on the built copy: no VDD/VSS overlap and no M8 or M9 spacing
 between the nets below the layer tables. KLayout runs of the flow's deck on the supply shapes in
@@ -155,6 +170,10 @@ Not done or not checked
   that a stack could use away from the SRAM's pins, and were not changed.
 - The new stacks in the completion buffer's halo stand 1.2 um from the SRAM's signal pins on
   M4. Pin access there is unchecked until the router has run.
-- The north-east strip (VSS 19.8 mV, VDD 17.2 mV) was not addressed.
+- The north-east strip still reads 17.9 mV (VSS) in the estimate. No grid change for it was
+  found in this round.
+- The clock buffer moves (3.5 um from the channel edges) and the north-west spreading were both
+  estimated without legalization. Their figures are rough, and the last line of the table rests
+  on both.
 - pdngen drew no strap for a fourth M9 pattern (add_pdn_stripe, with or without trimming), so the
   channel straps are drawn in the post step.
