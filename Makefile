@@ -118,7 +118,7 @@ check-bumps-bad:
 # after the flow runs even when an earlier one failed, so that every miss shows, and the target
 # fails if any did. Wall time and peak memory of every stage and of the sign-off run go to
 # STAGE_TABLE.
-SIGNOFF_CHECKS = check-chains scan-shift check-skew check-routed ir-map layout-image views
+SIGNOFF_CHECKS = check-floorplan check-chains scan-shift check-skew check-routed fourstate ir-map layout-image views
 SIGNOFF_TIME_LOG = build/signoff/signoff_run.log
 STAGE_TABLE = build/stage_times.rst
 FLOW_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
