@@ -3,10 +3,14 @@ design = "design.json"
 # About 160,000 placed instances: every tool gets four times its usual time
 patience = 4
 
+# Flow variant whose results are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/woodlark_iob/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/woodlark_iob/base/6_final.odb"
-gds = "build/flow/results/asap7/woodlark_iob/base/6_final.gds"
+synth = "build/flow/results/asap7/woodlark_iob/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/woodlark_iob/$variant/6_final.odb"
+gds = "build/flow/results/asap7/woodlark_iob/$variant/6_final.gds"
 
 # Modes
 [[mode]]
@@ -154,11 +158,15 @@ reason = "ReturnNID, StashNIDValid, ReturnTxnID, LikelyShared, Order, PCrdType, 
 what = "constant_output"
 names = [
     "chi_txreq_flit[35]", "chi_txreq_flit[36]", "chi_txreq_flit[37]", "chi_txreq_flit[64]",
-    "chi_txreq_flit[67]", "chi_txreq_flit[68]", "chi_txreq_flit[69]", "chi_txreq_flit[72]",
+    "chi_txreq_flit[67]", "chi_txreq_flit[68]", "chi_txreq_flit[72]",
     "chi_txreq_flit[73]", "chi_txreq_flit[74]", "chi_txreq_flit[75]", "chi_txreq_flit[76]",
-    "chi_txreq_flit[77]",
 ]
-reason = "These bits are 0 in every request because TxnID is {3'b000, ring, index}, the opcodes are ReadOnce 0x03, WriteUniquePtl 0x18 and WriteUniqueFull 0x19, Size is 6 and the address is a line address (Woodlark-IOB interface, \"CHI flits\")"
+reason = "These bits are 0 in every request because TxnID is {3'b000, ring, index}, the opcodes are ReadOnce 0x03, WriteUniquePtl 0x18 and WriteUniqueFull 0x19, and the address is a line address, or a half-line address for a 32-byte write, so its bits 4:0 are 0 (Woodlark-IOB interface, \"CHI flits\")"
+
+[[allow]]
+what = "constant_output"
+names = ["chi_txreq_flit[124]"]
+reason = "NS is 1 in every request: all traffic through the root port comes from its devices and is Non-secure (Woodlark-IOB interface, \"CHI flits\")"
 
 [[allow]]
 what = "constant_output"
