@@ -64,12 +64,12 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=2 +rounds=2",
       "+test=ordering +seed=4",
       "+test=np_saturation +seed=5",
       "+test=np_descriptors +seed=12",
       "+test=write_burst +seed=6",
+      "+test=unaligned +seed=13",
       "+test=errors +seed=7",
       "+test=malformed +seed=8",
       "+test=reset_traffic +seed=9",

@@ -654,7 +654,8 @@ workload          1    The workload above after 2,500 cycles of warm-up. The mes
                        (10,320 cycles) and the longest round trip seen, and fails if the
                        figure is below the goal of 980. Then the power phase with its window
                        of 16 periods.
-random            2, 3 2,400 random requests per seed in a low window, in a window with high
+random            2    Two rounds from reset, seeded 2 and 3 (``+rounds=2``), each of 2,400
+                       random requests in a low window, in a window with high
                        address bits set, and in a region where the reference model returns
                        DERR on some read lines and NDERR or DERR on some write lines, with an
                        occasional read of up to 4 KB. Lengths, offsets, byte enables,
@@ -704,11 +705,19 @@ np_saturation     5    With ``tlp_tx_ready`` low, twelve 4 KB reads and 28 short
                        The park queue: a write whose Comp is held, three writes to its line
                        with different bytes (one full, two partial) and one to another line
                        of its tag, then 40 writes of other tags, all of which must issue while
-                       the Comp is held. Then five waiting lines and 16 writes of other tags,
-                       with nothing issued but the held write for 300 cycles. The mesh model
-                       then releases the held Comp alone, after which exactly the first
-                       parked line and the 16 lines of other tags must issue. Ordered reads of
-                       these lines afterwards must return the last write's bytes. Then reads
+                       the Comp is held. Then 16 waiting lines, to the held line and three
+                       more lines of its tag, and 24 writes of other tags. All 41 TLPs must
+                       be taken with no posted beat refused, and the 24 must issue while the
+                       Comp is held. The mesh model then releases the held Comp alone, after
+                       which exactly one more line (the first waiting one, to the held line)
+                       must issue. Ordered reads of these lines afterwards must return the
+                       last write's bytes. The false match: W0's Comp is held for 250 cycles
+                       and W1, 64 KB away, waits for it. Four pairs X, Y to lines of other
+                       tags follow, Y waiting for X's Comp (10 to 20 cycles), then 60
+                       256-byte writes. While W1 waits, each Y must reach ``chi_txreq``
+                       within 8 cycles of X's Comp on ``chi_rxrsp`` (3 to the observed flag,
+                       2 to the pick, 3 to the port), one more for each other Y ready no
+                       later that went first, and no posted beat may be refused. Then reads
                        that overfill the read ring by eight lines while completions are held,
                        ending in short reads that start mid-line, so that one of them waits
                        in the splitter for its only entry.
@@ -725,16 +734,32 @@ np_descriptors    12   A write whose Comp the mesh model holds and eight writes 
                        outstanding must be taken at two in every five cycles or faster
                        (``FIGURE np_read_take_permille``, at least 400).
 write_burst       6    32 single-beat writes released together, first straight after reset
-                       and then behind earlier traffic at line offsets 0 and 32. In each burst
-                       TXDAT must carry at least 980 beats per 1000 cycles from its first to
-                       its last beat (``FIGURE write_burst_txdat_permille``, the slowest
-                       burst). A 32-byte and a 256-byte write, each alone, must reach
-                       ``chi_txreq_flitv`` at most 6 cycles after the sop beat is taken.
-                       Then 32 two-beat lines, reads of the burst lines, and 700 writes of
-                       every size and offset while the mesh model withholds TXDAT credits at
-                       random.
+                       and then behind earlier traffic at line offsets 0 and 32. Each is a
+                       32-byte write with one TXDAT beat. In each burst TXDAT must carry at
+                       least 980 beats per 1000 cycles from its first to its last beat
+                       (``FIGURE write_burst_txdat_permille``, the slowest burst). A 32-byte
+                       and a 256-byte write, each alone, must reach ``chi_txreq_flitv`` at
+                       most 6 cycles after the sop beat is taken. Then 32 two-beat lines,
+                       reads of the burst lines, and 700 writes of every size and offset
+                       while the mesh model withholds TXDAT credits at random.
+unaligned         13   Back-to-back 256-byte writes starting 32 bytes past a line boundary
+                       (0x20, 0x120, ...), offered on every cycle, with the workload's mesh
+                       model (answers within the covered round trip). Each TLP makes a
+                       32-byte write, three full lines and a 32-byte write, and its first
+                       line waits for the last line of the TLP before. After 1,500 cycles of
+                       warm-up the run prints ``FIGURE unaligned_permille``, the posted beats
+                       taken per 1000 cycles over 8,000 cycles, and fails below 980. Then
+                       consecutive 32-byte writes, each 32 bytes after the last, where every
+                       second one waits for the first half of its line, measured the same way
+                       over 4,000 cycles after 1,000 (``FIGURE sequential32_permille``, no
+                       goal). Ordered reads of both streams and the memory image check the
+                       data.
 errors            7    Every UR type (MRdLk, IO, Cfg and atomics), a read and a write with an
-                       address bit 52 or above, poisoned MWr, EP on an MRd (ignored),
+                       address bit 52 or above, poisoned MWr, EP on an MRd (ignored), the
+                       classification order (an MRd and an MWr that cross 4 KB with an
+                       address bit 52 or above, and a poisoned MWr crossing 4 KB, all
+                       malformed, and a poisoned MWr with an address bit 52 or above, which
+                       is unsupported),
                        messages with and without header bytes 8 to 15 set, and received
                        completions. DERR, NDERR and RetryAck on write lines, NDERR on line 10
                        of an ordered 4 KB read and RetryAck on line 20 of a relaxed one,
@@ -795,9 +820,8 @@ link_regs         11   Every register's reset value, read-write fields written w
                        down.
 ================= ==== ======================================================================
 
-In np_saturation and np_descriptors a posted beat may be refused only while the write ring is full,
-except in the park queue cases, where a fifth waiting line holds the lines behind it and the receive
-path stops once they fill the REQ queue. The bench counts the ring at the ports. A line holds an
+In np_saturation and np_descriptors a posted beat may be refused only while the write ring is full.
+The bench counts the ring at the ports. A line holds an
 entry from the cycle in which the beat with its first byte is taken, and entries are freed in ring
 order, each once its CompAck and its second write data beat have both been sent, or once its
 RetryAck has arrived. The count never falls below the entries in use, but it includes lines that
@@ -837,8 +861,10 @@ bench also fails on any of the following:
 * a CHI flit without a credit or without ``flitpend`` in the cycle before, a link handshake out of
   order, more than 15 receive credits granted, or ``chi_txsactive`` low while a transaction is
   outstanding
-* a flit with wrong node IDs, attributes, TxnID or fixed fields, a CompAck before its Comp or
-  twice, write data before its DBIDResp, or wrong byte enables or data
+* a flit with wrong node IDs, attributes, TxnID or fixed fields (NS 0 among them), a write line
+  with bytes in one half only that is not a Size 5 write of that half, a Size 5 write with bytes
+  outside its half or with a data beat of the other half, a CompAck before its Comp or twice,
+  write data before its DBIDResp, or wrong byte enables or data
 * a write REQ that reaches the mesh model before the Comp of an older write to the same line or
   while an older write with the same 64 KB tag is issued and unobserved, a CompAck out of TLP
   order, or an ordered ReadOnce before every older write is observed

@@ -24,6 +24,9 @@ module woodlark_iob_tb;
   // Throughput goal of the workload, in beats per 1000 cycles each way
   localparam int SUSTAINED_GOAL = 980;
 
+  // Posted beats per 1000 cycles for back-to-back 256-byte writes 32 bytes past a line boundary
+  localparam int UNALIGNED_GOAL = 980;
+
   localparam real WATCHDOG_NS = 400_000.0;
 
   // Non-posted descriptors in the scoreboard, from the sizing of the specification
@@ -607,6 +610,74 @@ module woodlark_iob_tb;
     check_events("workload");
   endtask
 
+  // Write streams that leave lines waiting: back-to-back 256-byte writes 32 bytes past a line
+  // boundary, whose first line waits for the last line of the write before, and consecutive
+  // 32-byte writes, where every second one waits for the first half of its line
+  bit stream_stop = 0;
+
+  task automatic write_stream(bit [63:0] base, int stride, int length_dw);
+    longint index = 0;
+    while (!stream_stop) begin
+      tlp_item item;
+      wait_queue(24);
+      item = write_tlp(base + 64'(stride * index), length_dw);
+      item.name = $sformatf("stream MWr %s", hex64(base + 64'(stride * index)));
+      send(item);
+      index++;
+    end
+  endtask
+
+  task automatic measure_stream(bit [63:0] base, int stride, int length_dw, int warm_up, int window, string figure,
+                                output int permille);
+    longint posted_start;
+    stream_stop = 0;
+    fork
+      write_stream(base, stride, length_dw);
+    join_none
+    wait_cycles(warm_up);
+    posted_start = source.posted_beats_taken;
+    wait_cycles(window);
+    permille = int'((1000 * (source.posted_beats_taken - posted_start)) / window);
+    $display("%s: %0d posted beats in %0d cycles, %0d write ring entries held at the end, longest mesh round trip %0d",
+             figure, source.posted_beats_taken - posted_start, window, model.ring_held(), mesh.longest_round_trip);
+    $display("FIGURE %s %0d", figure, permille);
+    stream_stop = 1;
+    drain(20000, figure);
+  endtask
+
+  task automatic test_unaligned();
+    int permille;
+
+    // The workload's mesh: every answer within the covered round trip
+    mesh.latency_min = COVERED_LATENCY - 20;
+    mesh.latency_max = COVERED_LATENCY;
+    mesh.weight_combined = 100;
+    mesh.weight_dbid_first = 0;
+    mesh.weight_comp_first = 0;
+    mesh.credit_delay_min = 1;
+    mesh.credit_delay_max = 8;
+    mesh.deadline = COVERED_LATENCY;
+    power_on();
+    bring_up();
+
+    // Five lines a TLP (a 32-byte write, three full lines, a 32-byte write), eight beats on each side
+    measure_stream(64'h0000_0000_6800_0020, 256, 64, 1500, 8000, "unaligned_permille", permille);
+    if (permille < UNALIGNED_GOAL)
+      fail($sformatf("unaligned writes: %0d posted beats per 1000 cycles, below the goal of %0d", permille, UNALIGNED_GOAL));
+
+    // One beat and one line a TLP. No goal: the rate follows from the waiting lines that a round
+    // trip holds.
+    measure_stream(64'h0000_0000_6900_0000, 32, 8, 1000, 4000, "sequential32_permille", permille);
+
+    // Ordered reads of a few lines of each stream
+    for (int i = 0; i < 8; i++) begin
+      send(read_tlp(64'h0000_0000_6800_0000 + 64'(4096 * i), 64, 0));
+      send(read_tlp(64'h0000_0000_6900_0000 + 64'(1024 * i), 64, 0));
+    end
+    drain(4000, "reads after the streams");
+    check_events("unaligned");
+  endtask
+
   // Random traffic against the model
   bit random_stalls = 0;
 
@@ -643,6 +714,7 @@ module woodlark_iob_tb;
     ahb.other_permille = 200;
     power_on();
     bring_up();
+    model.also_allowed.delete();
 
     // Poisoned read data and failed writes in a region of their own
     for (int i = 0; i < 16; i++) model.error_on_read[longint'((faulty >> 6) + 64'(2 * i))] = ERR_DERR;
@@ -929,6 +1001,7 @@ module woodlark_iob_tb;
     sink.stall = 0;
     drain(20000, "np saturation");
     park_queue_cases(base + 64'h10_0000);
+    false_match_case(base + 64'h20_0000);
 
     // Reads that overfill the read ring by eight lines while completions are held. The single-line
     // reads at the end start mid-line with a partial First DW BE, and the one that reaches the
@@ -963,8 +1036,8 @@ module woodlark_iob_tb;
     longint taken;
     int issued;
 
-    // Three writes to the held line with different bytes and one to another line of its tag fill
-    // the park queue. Every line of another tag behind them issues while the Comp is held.
+    // Three writes to the held line with different bytes and one to another line of its tag wait
+    // in the park queue. Every line of another tag behind them issues while the Comp is held.
     mesh.held_line = longint'(held >> 6);
     mesh.hold_line_comp = 1;
     requests_start = mesh.requests_seen;
@@ -989,49 +1062,152 @@ module woodlark_iob_tb;
     for (int i = 0; i < 40; i += 8) send(read_tlp(others + 64'(64 * i), 16, 0));
     drain(4000, "reads after the park queue");
 
-    // Five lines wait, so the fifth stays at the head of the REQ queue and holds the lines behind
-    // it until the first parked line issues. The receive path may stop once the REQ queue is full,
-    // but at least one line of another tag must be taken behind the fifth.
+    // Sixteen lines wait, to the held line and to three more lines of its tag, each behind the one
+    // before. They hold nothing, so the 24 lines of other tags behind them issue while the Comp is
+    // held, and posted beats keep flowing.
     held = base + 64'h2_0080;
     twin = held + 64'h1_0000;
     others = base + 64'h4_2000;
     mesh.held_line = longint'(held >> 6);
     mesh.hold_line_comp = 1;
+    source.check_posted_flow = 1;
     requests_start = mesh.requests_seen;
-    taken = model.tlps_taken + 22;
+    taken = model.tlps_taken + 41;
+    send(write_tlp(held, 16));
     send(write_tlp(held, 16));
     send(write_tlp(held + 64'h10, 8));
     send(write_tlp(twin, 16));
     send(write_tlp(held, 16));
     send(write_tlp(twin + 64'h1_0000, 16));
     send(write_tlp(held + 64'h4, 3));
-    for (int i = 0; i < 16; i++) send(write_tlp(others + 64'(64 * i), 16));
-    wait_taken(taken - 15, "full park queue");
+    send(write_tlp(held + 64'h20, 8));
+    send(write_tlp(twin + 64'h8, 4));
+    send(write_tlp(held, 16, 4'hE, 4'h7));
+    send(write_tlp(twin + 64'h2_0000, 16));
+    send(write_tlp(held + 64'h30, 4));
+    send(write_tlp(twin + 64'h1_0020, 8));
+    send(write_tlp(held, 16));
+    send(write_tlp(twin + 64'h2_0004, 2));
+    send(write_tlp(held + 64'h8, 2));
+    send(write_tlp(twin, 16));
+    for (int i = 0; i < 24; i++) send(write_tlp(others + 64'(64 * i), 16));
+    wait_taken(taken, "sixteen waiting lines");
     wait_cycles(300);
     issued = int'(mesh.requests_seen - requests_start);
-    $display("full park queue: %0d requests issued with five lines waiting behind the held Comp and %0d TLPs taken",
-             issued, 22 - (taken - model.tlps_taken));
-    if (issued != 1)
-      fail($sformatf("full park queue: %0d requests issued while a fifth line waited, expected only the held write", issued));
-
-    // The held Comp alone goes out: the first parked line issues and holds its own Comp, the
-    // fifth line parks, and the lines of other tags follow
-    if (!mesh.permit_comp(longint'(held >> 6))) fail("full park queue: no held write to release");
-    wait_taken(taken, "full park queue");
-    wait_cycles(300);
-    issued = int'(mesh.requests_seen - requests_start);
-    $display("full park queue: %0d requests issued after the first Comp", issued);
-    if (issued != 18)
-      fail($sformatf("full park queue: %0d requests issued after the first Comp, expected 18 (two of the held line and the 16 of other tags)",
+    $display("sixteen waiting lines: %0d requests issued behind the held Comp and %0d TLPs taken", issued,
+             41 - (taken - model.tlps_taken));
+    if (issued != 25)
+      fail($sformatf("sixteen waiting lines: %0d requests issued while they waited, expected the held write and the 24 lines of other tags",
                      issued));
+
+    // The held Comp alone goes out: the first waiting line issues and holds its own Comp, and the
+    // other fifteen wait on behind it
+    if (!mesh.permit_comp(longint'(held >> 6))) fail("sixteen waiting lines: no held write to release");
+    wait_cycles(300);
+    issued = int'(mesh.requests_seen - requests_start);
+    $display("sixteen waiting lines: %0d requests issued after the first Comp", issued);
+    if (issued != 26)
+      fail($sformatf("sixteen waiting lines: %0d requests issued after the first Comp, expected 26 (one more of the held line)",
+                     issued));
+    source.check_posted_flow = 0;
     mesh.hold_line_comp = 0;
-    drain(8000, "full park queue");
+    drain(8000, "sixteen waiting lines");
     send(read_tlp(held, 16, 0));
-    send(read_tlp(twin, 16, 0));
-    send(read_tlp(twin + 64'h1_0000, 16, 0));
+    for (int i = 0; i < 3; i++) send(read_tlp(twin + 64'(64'h1_0000 * i), 16, 0));
     send(read_tlp(others, 16, 0));
-    send(read_tlp(others + 64'(64 * 15), 16, 0));
-    drain(4000, "reads after the full park queue");
+    send(read_tlp(others + 64'(64 * 23), 16, 0));
+    drain(4000, "reads after the sixteen waiting lines");
+  endtask
+
+  // A false tag match with a slow Comp. W0's Comp is held for 250 cycles and W1, 64 KB away,
+  // waits for it. Four pairs X, Y to lines of other tags follow, where Y waits for X's Comp,
+  // which comes within 20 cycles. Each Y must issue once it is ready, while W1 still waits, and
+  // posted beats must keep flowing behind them.
+  //
+  // A Y is ready 3 cycles after X's Comp on chi_rxrsp (the observed flag). The ready bit and the
+  // pick take 2 more and the REQ 3 more to chi_txreq, as for a released read, which is 8 cycles.
+  // Every other Y ready no later and issued earlier can take one cycle of the REQ channel first.
+  localparam int PARKED_ISSUE_CYCLES = 8;
+
+  task automatic false_match_case(bit [63:0] base);
+    bit [63:0] slow = base + 64'h40;
+    bit [63:0] alias_line = slow + 64'h1_0000;
+    longint pair_line[4];
+    mesh_txn first[4];
+    mesh_txn second[4];
+    mesh_txn held_write;
+    longint waited;
+    int saved_min = mesh.latency_min;
+    int saved_max = mesh.latency_max;
+
+    mesh.latency_min = 10;
+    mesh.latency_max = 20;
+    mesh.held_line = longint'(slow >> 6);
+    mesh.hold_line_comp = 1;
+    source.check_posted_flow = 1;
+    send(write_tlp(slow, 16));
+    send(write_tlp(alias_line, 16));
+    for (int i = 0; i < 4; i++) begin
+      bit [63:0] line = base + 64'(64'h1000 * (i + 1) + 64'h80);
+      pair_line[i] = longint'(line >> 6);
+      first[i] = null;
+      second[i] = null;
+      send(write_tlp(line, 16));
+      send(write_tlp(line + 64'h8, 4));
+    end
+    for (int i = 0; i < 60; i++) send(write_tlp(base + 64'h8000 + 64'(256 * i), 64));
+
+    // Follow the pairs at the mesh until W0 has held its Comp for 250 cycles
+    waited = cycle;
+    held_write = null;
+    while (held_write == null && cycle - waited < 2000) begin
+      @(posedge clk);
+      held_write = mesh.oldest_write(mesh.held_line);
+    end
+    if (held_write == null) begin
+      fail("false match: W0 never issued");
+      return;
+    end
+    while (mesh.cycle - held_write.arrived < 250) begin
+      @(posedge clk);
+      for (int i = 0; i < 4; i++)
+        if (mesh.lines.exists(pair_line[i]))
+          foreach (mesh.lines[pair_line[i]].writes[k]) begin
+            mesh_txn txn = mesh.lines[pair_line[i]].writes[k];
+            if (txn.write.full) first[i] = txn;
+            else second[i] = txn;
+          end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      string what = $sformatf("false match: Y%0d of line %s", i, hex64(64'(pair_line[i]) << 6));
+      if (first[i] == null || !first[i].comp_sent) begin
+        fail($sformatf("%s: X had no Comp within 250 cycles", what));
+      end else if (second[i] == null) begin
+        fail($sformatf("%s: not issued in the %0d cycles after X's Comp while W1 waited", what,
+                       mesh.cycle - first[i].comp_cycle - 1));
+      end else begin
+        int delay = int'(second[i].arrived - first[i].comp_cycle - 1);
+        int bound = PARKED_ISSUE_CYCLES;
+        for (int j = 0; j < 4; j++)
+          if (j != i && first[j] != null && second[j] != null)
+            if (first[j].comp_sent && first[j].comp_cycle <= first[i].comp_cycle && second[j].arrived < second[i].arrived)
+              bound++;
+        $display("%s: issued %0d cycles after X's Comp, bound %0d", what, delay, bound);
+        if (delay > bound) fail($sformatf("%s: issued %0d cycles after X's Comp, more than %0d", what, delay, bound));
+      end
+    end
+    if (held_write.comp_sent) fail("false match: W0's Comp was not held");
+    mesh.hold_line_comp = 0;
+    source.check_posted_flow = 0;
+    drain(8000, "false match");
+    mesh.latency_min = saved_min;
+    mesh.latency_max = saved_max;
+
+    send(read_tlp(slow, 16, 0));
+    send(read_tlp(alias_line, 16, 0));
+    for (int i = 0; i < 4; i++) send(read_tlp(64'(pair_line[i]) << 6, 16, 0));
+    drain(4000, "reads after the false match");
   endtask
 
   // Small ordered reads behind a write whose Comp the mesh holds. Each read gets its ring entry at
@@ -1268,6 +1444,13 @@ module woodlark_iob_tb;
     send(other_tlp(K_CPL, 64'h0, 0, "Cpl"));
     send(other_tlp(K_CPL_DATA, 64'h0, 4, "CplD"));
     send(read_tlp(base + 64'h100, 16, 0, 4'hF, 4'hF, 3'd0, 2'b00, 1'b1));
+
+    // Precedence: crossing 4 KB is malformed whatever the address or EP, then a high address is
+    // unsupported whatever EP
+    send(read_tlp(64'h0010_0000_0000_0FC0, 32, 0));
+    send(write_tlp(64'h0100_0000_0000_1FE0, 16));
+    send(write_tlp(base + 64'h2FF0, 8, 4'hF, 4'hF, 3'b000, 3'b000, 1'b1));
+    send(write_tlp(64'h0100_0000_0000_0200, 16, 4'hF, 4'hF, 3'b000, 3'b000, 1'b1));
     drain(6000, "unsupported requests");
 
     // CHI errors by line: failed and retried writes, poisoned, aborted and retried read lines
@@ -1897,7 +2080,15 @@ module woodlark_iob_tb;
              period_ns, TRACKER_DEPTH, COVERED_LATENCY);
     case (test_name)
       "workload": test_workload();
-      "random": test_random(2400);
+      "random": begin
+        int rounds;
+        if (!$value$plusargs("rounds=%d", rounds)) rounds = 1;
+        for (int round = 0; round < rounds; round++) begin
+          if (round != 0) seed_random(seed + round);
+          test_random(2400);
+        end
+      end
+      "unaligned": test_unaligned();
       "ordering": test_ordering();
       "np_saturation": test_np_saturation();
       "np_descriptors": test_np_descriptors();

@@ -232,7 +232,7 @@ package woodlark_ref_pkg;
         return;
       end
       if (kind_type == TYPE_MEM && !fmt[1]) begin
-        if (crosses && !high_address) begin
+        if (crosses) begin
           count(EV_MALFORMED);
           return;
         end
@@ -255,16 +255,17 @@ package woodlark_ref_pkg;
       bit have_line;
       int line_start;
 
-      if (dw0[14]) begin
-        count(EV_POISONED);
+      // Malformed first, then the address, then EP
+      if (crosses) begin
+        count(EV_MALFORMED);
         return;
       end
       if (high_address) begin
         count(EV_UR);
         return;
       end
-      if (crosses) begin
-        count(EV_MALFORMED);
+      if (dw0[14]) begin
+        count(EV_POISONED);
         return;
       end
       expected_beats = (length + 7) / 8;
