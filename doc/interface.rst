@@ -244,6 +244,25 @@ Counters and status are kept on ``clk`` and copied to ``hclk`` continuously, so 
 that starts 64 clk cycles after an event shows it. A STATUS bit is set by any new event and
 cleared by writing 1.
 
+The register file answers every transfer from ``hclk`` registers alone, so the number of wait
+states is fixed and never depends on ``clk`` or on earlier transfers. A wait state is a cycle of the
+data phase with ``ahb_hreadyout`` low.
+
+============================== =========== ===========================================================
+Transfer                       Wait states Data phase
+============================== =========== ===========================================================
+OKAY write                     0           One cycle. The register takes the value at the end of it.
+OKAY read                      1           Two cycles. ``ahb_hrdata`` is valid in the second, with
+                                           ``ahb_hreadyout`` high.
+ERROR                          1           Two cycles from the first cycle of the data phase:
+                                           ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
+                                           high. The transfer has no effect.
+Register file in reset         0           One cycle, OKAY, with no effect (see Resets).
+============================== =========== ===========================================================
+
+A read right behind a write returns the value written, because the read data is formed in the
+read's wait state, after the write has taken effect.
+
 Resets
 ------
 

@@ -47,7 +47,11 @@ module woodlark_ahb_master (
 
   assign hready = register_owner ? hreadyout : (other_owner ? other_ready : 1'b1);
 
-  // Wait states of OKAY transfers, which must not depend on what went before
+  // Wait states of a data phase (Woodlark-IOB interface, "Registers"): none for an OKAY write,
+  // one for an OKAY read, one before the second cycle of ERROR, and none in reset
+  localparam int WRITE_WAITS = 0;
+  localparam int READ_WAITS = 1;
+  localparam int ERROR_WAITS = 1;
   int read_waits = -1;
   int write_waits = -1;
   int data_waits;
@@ -78,18 +82,23 @@ module woodlark_ahb_master (
 
   function automatic void check_waits(ahb_op op);
     int expected;
-    // Transfers taken in reset answer at once, so only those of a running register file count
-    if (op.error || op.taken_edge <= 2) return;
-    expected = op.write ? write_waits : read_waits;
-    // The first of each kind that did not wait behind the other slave sets the count
-    if (expected < 0 && op.held) return;
-    if (expected < 0) begin
+    string kind;
+    if (op.error) kind = "ERROR";
+    else if (op.write) kind = "write";
+    else kind = "read";
+    // Taken while the register file was in reset, so answered at once with no effect
+    if (op.taken_edge <= 2) begin
+      expected = 0;
+      kind = {kind, " in reset"};
+    end else if (op.error) begin
+      expected = ERROR_WAITS;
+    end else begin
+      expected = op.write ? WRITE_WAITS : READ_WAITS;
       if (op.write) write_waits = op.waits;
       else read_waits = op.waits;
-    end else if (op.waits != expected) begin
-      fail($sformatf("AHB %s of %h took %0d wait states, where earlier ones took %0d", op.write ? "write" : "read",
-                     op.address, op.waits, expected));
     end
+    if (op.waits != expected)
+      fail($sformatf("AHB %s of %h took %0d wait states, expected %0d", kind, op.address, op.waits, expected));
   endfunction
 
   always @(posedge hclk) begin
