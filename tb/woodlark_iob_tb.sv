@@ -898,6 +898,22 @@ module woodlark_iob_tb;
     end
     wait_cycles(300);
     full_refusals = int'(source.refused_posted - refused_start);
+
+    // Nothing can be freed while the Comps are held, and every line of these writes issues as soon
+    // as it has an entry, so after 300 cycles the writes open at the mesh are the ring entries in
+    // use. The receive port may stop only with all of them taken.
+    begin
+      int open_writes = 0;
+      foreach (mesh.by_txn[id]) if (!mesh.by_txn[id].is_read) open_writes++;
+      $display("np saturation: receive port stopped with %0d write ring entries in use, depth %0d", open_writes,
+               TRACKER_DEPTH);
+      if (!tlp_rx_valid || tlp_rx_ready)
+        fail($sformatf("np saturation: the receive port was not refusing a posted beat with %0d writes open and the Comps held",
+                       open_writes));
+      if (open_writes != TRACKER_DEPTH)
+        fail($sformatf("np saturation: the receive port stopped with %0d writes open at the mesh and the Comps held, expected exactly %0d",
+                       open_writes, TRACKER_DEPTH));
+    end
     mesh.hold_comp = 0;
     for (int i = 0; i < 120; i++) begin
       while (source.posted_queued() > 8) @(posedge clk);
