@@ -1480,79 +1480,6 @@ module woodlark_iob_tb;
     rebaseline();
   endtask
 
-  // Resets in traffic
-  task automatic test_reset_traffic();
-    bit [63:0] base = 64'h0000_0000_6000_0000;
-
-    mesh.latency_min = 6;
-    mesh.latency_max = 120;
-    power_on();
-    bring_up();
-
-    // rst_n alone, with a write and a read offered from the first cycle after release
-    background = 1;
-    fork
-      background_traffic(base);
-    join_none
-    wait_cycles(1500);
-    stop_background();
-    @(negedge clk);
-    rst_n = 0;
-    send(write_tlp(base + 64'h2000, 24));
-    send(read_tlp(base + 64'h2000, 24, 0));
-    #(RESET_NS + 4.0);
-    rst_n = 1;
-    if (!tlp_rx_valid) fail("rst_n: no TLP was offered for the first cycle after release");
-    settle("rst_n alone");
-
-    // hresetn alone in traffic: the bridge drains and takes its transmit link down, then is set up again
-    background = 1;
-    fork
-      background_traffic(base);
-    join_none
-    wait_cycles(1200);
-    @(negedge hclk);
-    hresetn = 0;
-    #(RESET_NS + 8.0);
-    @(negedge hclk);
-    hresetn = 1;
-    repeat (4) @(posedge hclk);
-    ahb.expect_read(REG_NODE_ID, 32'h0000_0001, "NODE_ID after hresetn");
-    ahb.expect_read(REG_CTRL, 32'h0, "CTRL after hresetn");
-    wait_cycles(400);
-    stop_background();
-    reprogram();
-    settle("hresetn alone");
-
-    // Both together in traffic
-    background = 1;
-    fork
-      background_traffic(base);
-    join_none
-    wait_cycles(1000);
-    stop_background();
-    @(negedge clk);
-    rst_n = 0;
-    hresetn = 0;
-    #(RESET_NS + 2.0);
-    @(negedge clk);
-    rst_n = 1;
-    hresetn = 1;
-    repeat (FIRST_LIVE_EDGE) @(posedge hclk);
-    reprogram();
-    settle("both resets");
-
-    background = 1;
-    fork
-      background_traffic(base);
-    join_none
-    wait_cycles(1000);
-    stop_background();
-    drain(20000, "after resets");
-    check_events("reset traffic");
-  endtask
-
-  // Resets at their minimum length, placed in each cycle of a configuration transfer
   // AHB transfers at the first three hclk edges after hresetn rises. The first two fall while the
   // register file is still in reset and must have no effect, and the third is the first it takes:
   // COMPLETER_ID, then MEM_ATTR written, then COMPLETER_ID written again or read back.
@@ -1606,6 +1533,82 @@ module woodlark_iob_tb;
       ahb.expect_read(REG_COMPLETER_ID, 32'h0000_3C3C, $sformatf("COMPLETER_ID written at the first edge out of reset (%s)", what));
   endtask
 
+  // Resets in traffic
+  task automatic test_reset_traffic();
+    bit [63:0] base = 64'h0000_0000_6000_0000;
+
+    mesh.latency_min = 6;
+    mesh.latency_max = 120;
+    power_on();
+    bring_up();
+
+    // rst_n alone, with a write and a read offered from the first cycle after release
+    background = 1;
+    fork
+      background_traffic(base);
+    join_none
+    wait_cycles(1500);
+    stop_background();
+    @(negedge clk);
+    rst_n = 0;
+    send(write_tlp(base + 64'h2000, 24));
+    send(read_tlp(base + 64'h2000, 24, 0));
+    #(RESET_NS + 4.0);
+    rst_n = 1;
+    if (!tlp_rx_valid) fail("rst_n: no TLP was offered for the first cycle after release");
+    settle("rst_n alone");
+
+    // hresetn alone in traffic: the bridge drains and takes its transmit link down, then is set up again
+    background = 1;
+    fork
+      background_traffic(base);
+    join_none
+    wait_cycles(1200);
+    @(negedge hclk);
+    hresetn = 0;
+    queue_release_probe(0);
+    #(RESET_NS + 8.0);
+    @(negedge hclk);
+    hresetn = 1;
+    check_release_probe("hresetn alone in traffic");
+    ahb.expect_read(REG_NODE_ID, 32'h0000_0001, "NODE_ID after hresetn");
+    ahb.expect_read(REG_CTRL, 32'h0, "CTRL after hresetn");
+    wait_cycles(400);
+    stop_background();
+    reprogram();
+    settle("hresetn alone");
+
+    // Both together in traffic
+    background = 1;
+    fork
+      background_traffic(base);
+    join_none
+    wait_cycles(1000);
+    stop_background();
+    @(negedge clk);
+    rst_n = 0;
+    hresetn = 0;
+    queue_release_probe(1);
+    #(RESET_NS + 2.0);
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge hclk);
+    hresetn = 1;
+    check_release_probe("both resets in traffic");
+    reprogram();
+    settle("both resets");
+
+    background = 1;
+    fork
+      background_traffic(base);
+    join_none
+    wait_cycles(1000);
+    stop_background();
+    drain(20000, "after resets");
+    check_events("reset traffic");
+  endtask
+
+  // Resets at their minimum length, placed in each cycle of a configuration transfer
   task automatic reset_pulse(bit clock_side, bit register_side, real offset_ns, bit [63:0] first_address = '0,
                              bit read_third = 0);
     #(offset_ns);
