@@ -63,18 +63,18 @@
     "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=ordering +seed=4",
-      "+test=np_saturation +seed=5",
-      "+test=np_descriptors +seed=12",
-      "+test=write_burst +seed=6",
-      "+test=errors +seed=7",
-      "+test=malformed +seed=8",
-      "+test=reset_traffic +seed=9",
-      "+test=reset_length +seed=10",
-      "+test=link_regs +seed=11"
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ordering +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=np_saturation +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=np_descriptors +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=write_burst +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=errors +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=malformed +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_traffic +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_length +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=link_regs +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/specification.rst",

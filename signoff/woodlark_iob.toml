@@ -320,7 +320,7 @@ model = ["tb/models/fakeram_256x64.v"]
 # Power and IR from the workload's power window, fed at the bumps
 [power]
 mode = "func"
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,verilator+rand+reset+2,verilator+seed+1"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 # The die size is not final. The feed points below are generated and must not be edited by hand.

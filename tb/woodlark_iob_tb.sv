@@ -32,8 +32,8 @@ module woodlark_iob_tb;
   logic clk = 0;
   logic hclk = 0;
   real hclk_next_rise = 0;
-  logic rst_n = 0;
-  logic hresetn = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
   real period_ns = 1.0;
 
   logic         tlp_rx_valid;
@@ -440,7 +440,10 @@ module woodlark_iob_tb;
     rebaseline();
   endtask
 
+  // The pins fall just after time 0, so that the asynchronous clear of each reset synchronizer
+  // sees an edge whatever its random start value
   task automatic power_on(real length_ns = 40.0);
+    #0.1;
     rst_n = 0;
     hresetn = 0;
     #(length_ns);
