@@ -680,6 +680,7 @@ module woodlark_iob_tb;
     bit [63:0] other = 64'h0000_0000_0900_0000;
     bit [63:0] shared = 64'h0000_0000_0A00_0000;
     bit [63:0] carry = 64'h0000_0000_0B00_0000;
+    bit [63:0] same_line = 64'h0000_0000_0C00_0000;
     int reads_before;
     longint release_cycle;
 
@@ -687,6 +688,34 @@ module woodlark_iob_tb;
     mesh.latency_max = 40;
     power_on();
     bring_up();
+
+    // Writes to one line back to back, at a home that answers a younger write first when it gets
+    // it before the older one's Comp and then holds the line for the younger CompAck. Only the
+    // same-line hold keeps this from a deadlock, since that CompAck waits for the older Comp.
+    mesh.same_line_reorder = 1;
+    mesh.latency_min = 150;
+    mesh.latency_max = 200;
+    for (int round = 0; round < 3; round++) begin
+      bit [63:0] line = same_line + 64'(64 * round);
+      longint requests_start = mesh.requests_seen;
+      longint completions_start = model.completions_checked;
+      string stuck;
+      send(write_tlp(line, 16));
+      send(write_tlp(line, 16));
+      if (round > 0) send(write_tlp(line + 64'h24, 5, 4'hE, 4'h3));
+      if (round == 2) send(write_tlp(line + 64'h1_0040, 16));
+      send(read_tlp(line, 16, 0));
+      drain(3000, $sformatf("same-line writes, round %0d", round));
+      stuck = mesh.same_line_deadlock();
+      if (stuck != "") fail($sformatf("same-line writes, round %0d: deadlock at the home, %s", round, stuck));
+      if (model.completions_checked - completions_start != 1 || mesh.requests_seen - requests_start != 3 + round)
+        fail($sformatf("same-line writes, round %0d: %0d requests and %0d completions", round,
+                       mesh.requests_seen - requests_start, model.completions_checked - completions_start));
+    end
+    $display("same-line writes: %0d writes served ahead of an older write to their line", mesh.writes_served_first);
+    mesh.same_line_reorder = 0;
+    mesh.latency_min = 6;
+    mesh.latency_max = 40;
 
     // A full write ring, then an ordered read: no write is observed until the read has been taken.
     // The Comps then go one at a time, first in ring order and then youngest first.
@@ -824,7 +853,8 @@ module woodlark_iob_tb;
     end
     $display("carry case: seven ordered reads taken in the cycle after the write's eop, checked against the held Comp");
 
-    // Ordered and relaxed reads mixed with writes to the same few lines
+    // Ordered and relaxed reads mixed with writes to the same few lines, at the same home
+    mesh.same_line_reorder = 1;
     mesh.latency_min = 2;
     mesh.latency_max = 300;
     mesh.interleave_lines = 8;
@@ -834,6 +864,7 @@ module woodlark_iob_tb;
       send(random_request(shared, 8, chance(500), 40, 400));
     end
     drain(40000, "same-line mix");
+    mesh.same_line_reorder = 0;
     check_events("ordering");
   endtask
 

@@ -128,6 +128,13 @@ module woodlark_mesh_model (
   bit [10:0] home_base = 11'h040;
   bit strict_sactive = 1;
 
+  // A home that serves writes to one line out of order, as CHI allows with Order 0. A write that
+  // arrives while an older write to its line has had no Comp is answered first, and the line is
+  // then held from each write's Comp until its CompAck and data are in.
+  bit same_line_reorder = 0;
+  mesh_txn line_owner[longint];
+  longint writes_served_first = 0;
+
   // Statistics
   longint cycle = 0;
   longint write_data_beats = 0;
@@ -177,6 +184,7 @@ module woodlark_mesh_model (
     by_dbid.delete();
     lines.delete();
     unobserved_by_tag.delete();
+    line_owner.delete();
     comp_permit.delete();
     rsp_queue.delete();
     read_wait.delete();
@@ -308,6 +316,7 @@ module woodlark_mesh_model (
       if (!txn.retried) model.write_freed(txn.write);
       by_txn.delete(int'(txn.txn_id));
       if (!txn.retried) by_dbid.delete(int'(txn.dbid));
+      if (same_line_reorder) release_line(txn);
     end
   endfunction
 
@@ -322,6 +331,7 @@ module woodlark_mesh_model (
     bit held;
     held = hold_comp || (hold_line_comp && txn.line == held_line);
     if (held && !comp_permit.exists(int'(txn.txn_id))) return 0;
+    if (same_line_reorder && !line_free_for(txn)) return 0;
     entry = line_of(txn.line);
     foreach (entry.writes[i]) begin
       if (entry.writes[i] == txn) return 1;
@@ -354,6 +364,38 @@ module woodlark_mesh_model (
   function automatic mesh_txn oldest_write(longint line);
     if (!lines.exists(line) || lines[line].writes.size() == 0) return null;
     return lines[line].writes[0];
+  endfunction
+
+  // Same-line order at the home
+  function automatic void serve_first(mesh_line entry, mesh_txn txn);
+    foreach (entry.writes[i])
+      if (!entry.writes[i].comp_sent) begin
+        note($sformatf("mesh: write TxnID %h to line %s served ahead of the older write TxnID %h", txn.txn_id,
+                       hex64(64'(txn.line) << 6), entry.writes[i].txn_id));
+        writes_served_first++;
+        entry.writes.insert(i, txn);
+        return;
+      end
+    entry.writes.push_back(txn);
+  endfunction
+
+  function automatic bit line_free_for(mesh_txn txn);
+    if (!line_owner.exists(txn.line)) return 1;
+    return line_owner[txn.line] == txn;
+  endfunction
+
+  function automatic void release_line(mesh_txn txn);
+    if (line_owner.exists(txn.line) && line_owner[txn.line] == txn) line_owner.delete(txn.line);
+  endfunction
+
+  // A line held for a CompAck while an older write to it still waits for its Comp
+  function automatic string same_line_deadlock();
+    foreach (line_owner[line])
+      foreach (lines[line].writes[i])
+        if (!lines[line].writes[i].comp_sent && lines[line].writes[i].arrived < line_owner[line].arrived)
+          return $sformatf("line %s held for the CompAck of TxnID %h while the older write TxnID %h waits for its Comp",
+                           hex64(64'(line) << 6), line_owner[line].txn_id, lines[line].writes[i].txn_id);
+    return "";
   endfunction
 
   // Requests
@@ -444,7 +486,8 @@ module woodlark_mesh_model (
       if (!same_line && unobserved_by_tag.exists(tag) && unobserved_by_tag[tag] != 0)
         fail($sformatf("%s: issued while an older write with 64 KB tag %h is issued and unobserved", what, tag));
       unobserved_by_tag[tag] = unobserved_by_tag.exists(tag) ? unobserved_by_tag[tag] + 1 : 1;
-      entry.writes.push_back(txn);
+      if (same_line_reorder) serve_first(entry, txn);
+      else entry.writes.push_back(txn);
     end
     if (txn.error == ERR_RETRY) begin
       schedule(txn, RSP_RETRY_ACK, cycle + latency);
@@ -744,6 +787,7 @@ module woodlark_mesh_model (
         end
         txn.comp_sent = 1;
         txn.comp_cycle = cycle;
+        if (same_line_reorder) line_owner[txn.line] = txn;
         comp_permit.delete(int'(txn.txn_id));
         write_answered(txn);
         answered(txn);
