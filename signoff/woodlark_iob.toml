@@ -317,6 +317,13 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Faults of this design. Without the same-line hold, the home of the ordering run answers the
+# younger of two writes to a line first, and that write's CompAck waits for the older one's Comp.
+[[fault]]
+name = "no_same_line_hold"
+patch = "tests/cases/faults/no_same_line_hold.patch"
+fails = "bench:run/test=ordering,seed=4,verilator+rand+reset+2,verilator+seed+4"
+
 # Power and IR from the workload's power window, fed at the bumps
 [power]
 mode = "func"
