@@ -325,10 +325,17 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Faults of this design. Without the same-line hold, the home of the ordering run answers the
+# younger of two writes to a line first, and that write's CompAck waits for the older one's Comp.
+[[fault]]
+name = "no_same_line_hold"
+patch = "tests/cases/faults/no_same_line_hold.patch"
+fails = "bench:run/test=ordering,seed=4,verilator+rand+reset+2,verilator+seed+4"
+
 # Power and IR from the workload's power window, fed at the bumps
 [power]
 mode = "func"
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,verilator+rand+reset+2,verilator+seed+1"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 # The die size is not final. The feed points below are generated and must not be edited by hand.

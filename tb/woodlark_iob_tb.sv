@@ -35,8 +35,8 @@ module woodlark_iob_tb;
   logic clk = 0;
   logic hclk = 0;
   real hclk_next_rise = 0;
-  logic rst_n = 0;
-  logic hresetn = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
   real period_ns = 1.0;
 
   logic         tlp_rx_valid;
@@ -443,7 +443,10 @@ module woodlark_iob_tb;
     rebaseline();
   endtask
 
+  // The pins fall just after time 0, so that the asynchronous clear of each reset synchronizer
+  // sees an edge whatever its random start value
   task automatic power_on(real length_ns = 40.0);
+    #0.1;
     rst_n = 0;
     hresetn = 0;
     #(length_ns);
@@ -749,6 +752,7 @@ module woodlark_iob_tb;
     bit [63:0] other = 64'h0000_0000_0900_0000;
     bit [63:0] shared = 64'h0000_0000_0A00_0000;
     bit [63:0] carry = 64'h0000_0000_0B00_0000;
+    bit [63:0] same_line = 64'h0000_0000_0C00_0000;
     int reads_before;
     longint release_cycle;
 
@@ -756,6 +760,34 @@ module woodlark_iob_tb;
     mesh.latency_max = 40;
     power_on();
     bring_up();
+
+    // Writes to one line back to back, at a home that answers a younger write first when it gets
+    // it before the older one's Comp and then holds the line for the younger CompAck. Only the
+    // same-line hold keeps this from a deadlock, since that CompAck waits for the older Comp.
+    mesh.same_line_reorder = 1;
+    mesh.latency_min = 150;
+    mesh.latency_max = 200;
+    for (int round = 0; round < 3; round++) begin
+      bit [63:0] line = same_line + 64'(64 * round);
+      longint requests_start = mesh.requests_seen;
+      longint completions_start = model.completions_checked;
+      string stuck;
+      send(write_tlp(line, 16));
+      send(write_tlp(line, 16));
+      if (round > 0) send(write_tlp(line + 64'h24, 5, 4'hE, 4'h3));
+      if (round == 2) send(write_tlp(line + 64'h1_0040, 16));
+      send(read_tlp(line, 16, 0));
+      drain(3000, $sformatf("same-line writes, round %0d", round));
+      stuck = mesh.same_line_deadlock();
+      if (stuck != "") fail($sformatf("same-line writes, round %0d: deadlock at the home, %s", round, stuck));
+      if (model.completions_checked - completions_start != 1 || mesh.requests_seen - requests_start != 3 + round)
+        fail($sformatf("same-line writes, round %0d: %0d requests and %0d completions", round,
+                       mesh.requests_seen - requests_start, model.completions_checked - completions_start));
+    end
+    $display("same-line writes: %0d writes served ahead of an older write to their line", mesh.writes_served_first);
+    mesh.same_line_reorder = 0;
+    mesh.latency_min = 6;
+    mesh.latency_max = 40;
 
     // A full write ring, then an ordered read: no write is observed until the read has been taken.
     // The Comps then go one at a time, first in ring order and then youngest first.
@@ -893,7 +925,8 @@ module woodlark_iob_tb;
     end
     $display("carry case: seven ordered reads taken in the cycle after the write's eop, checked against the held Comp");
 
-    // Ordered and relaxed reads mixed with writes to the same few lines
+    // Ordered and relaxed reads mixed with writes to the same few lines, at the same home
+    mesh.same_line_reorder = 1;
     mesh.latency_min = 2;
     mesh.latency_max = 300;
     mesh.interleave_lines = 8;
@@ -903,6 +936,7 @@ module woodlark_iob_tb;
       send(random_request(shared, 8, chance(500), 40, 400));
     end
     drain(40000, "same-line mix");
+    mesh.same_line_reorder = 0;
     check_events("ordering");
   endtask
 
@@ -970,6 +1004,22 @@ module woodlark_iob_tb;
     end
     wait_cycles(300);
     full_refusals = int'(source.refused_posted - refused_start);
+
+    // Nothing can be freed while the Comps are held, and every line of these writes issues as soon
+    // as it has an entry, so after 300 cycles the writes open at the mesh are the ring entries in
+    // use. The receive port may stop only with all of them taken.
+    begin
+      int open_writes = 0;
+      foreach (mesh.by_txn[id]) if (!mesh.by_txn[id].is_read) open_writes++;
+      $display("np saturation: receive port stopped with %0d write ring entries in use, depth %0d", open_writes,
+               TRACKER_DEPTH);
+      if (!tlp_rx_valid || tlp_rx_ready)
+        fail($sformatf("np saturation: the receive port was not refusing a posted beat with %0d writes open and the Comps held",
+                       open_writes));
+      if (open_writes != TRACKER_DEPTH)
+        fail($sformatf("np saturation: the receive port stopped with %0d writes open at the mesh and the Comps held, expected exactly %0d",
+                       open_writes, TRACKER_DEPTH));
+    end
     mesh.hold_comp = 0;
     for (int i = 0; i < 120; i++) begin
       while (source.posted_queued() > 8) @(posedge clk);
@@ -1647,79 +1697,6 @@ module woodlark_iob_tb;
     rebaseline();
   endtask
 
-  // Resets in traffic
-  task automatic test_reset_traffic();
-    bit [63:0] base = 64'h0000_0000_6000_0000;
-
-    mesh.latency_min = 6;
-    mesh.latency_max = 120;
-    power_on();
-    bring_up();
-
-    // rst_n alone, with a write and a read offered from the first cycle after release
-    background = 1;
-    fork
-      background_traffic(base);
-    join_none
-    wait_cycles(1500);
-    stop_background();
-    @(negedge clk);
-    rst_n = 0;
-    send(write_tlp(base + 64'h2000, 24));
-    send(read_tlp(base + 64'h2000, 24, 0));
-    #(RESET_NS + 4.0);
-    rst_n = 1;
-    if (!tlp_rx_valid) fail("rst_n: no TLP was offered for the first cycle after release");
-    settle("rst_n alone");
-
-    // hresetn alone in traffic: the bridge drains and takes its transmit link down, then is set up again
-    background = 1;
-    fork
-      background_traffic(base);
-    join_none
-    wait_cycles(1200);
-    @(negedge hclk);
-    hresetn = 0;
-    #(RESET_NS + 8.0);
-    @(negedge hclk);
-    hresetn = 1;
-    repeat (4) @(posedge hclk);
-    ahb.expect_read(REG_NODE_ID, 32'h0000_0001, "NODE_ID after hresetn");
-    ahb.expect_read(REG_CTRL, 32'h0, "CTRL after hresetn");
-    wait_cycles(400);
-    stop_background();
-    reprogram();
-    settle("hresetn alone");
-
-    // Both together in traffic
-    background = 1;
-    fork
-      background_traffic(base);
-    join_none
-    wait_cycles(1000);
-    stop_background();
-    @(negedge clk);
-    rst_n = 0;
-    hresetn = 0;
-    #(RESET_NS + 2.0);
-    @(negedge clk);
-    rst_n = 1;
-    hresetn = 1;
-    repeat (FIRST_LIVE_EDGE) @(posedge hclk);
-    reprogram();
-    settle("both resets");
-
-    background = 1;
-    fork
-      background_traffic(base);
-    join_none
-    wait_cycles(1000);
-    stop_background();
-    drain(20000, "after resets");
-    check_events("reset traffic");
-  endtask
-
-  // Resets at their minimum length, placed in each cycle of a configuration transfer
   // AHB transfers at the first three hclk edges after hresetn rises. The first two fall while the
   // register file is still in reset and must have no effect, and the third is the first it takes:
   // COMPLETER_ID, then MEM_ATTR written, then COMPLETER_ID written again or read back.
@@ -1773,6 +1750,82 @@ module woodlark_iob_tb;
       ahb.expect_read(REG_COMPLETER_ID, 32'h0000_3C3C, $sformatf("COMPLETER_ID written at the first edge out of reset (%s)", what));
   endtask
 
+  // Resets in traffic
+  task automatic test_reset_traffic();
+    bit [63:0] base = 64'h0000_0000_6000_0000;
+
+    mesh.latency_min = 6;
+    mesh.latency_max = 120;
+    power_on();
+    bring_up();
+
+    // rst_n alone, with a write and a read offered from the first cycle after release
+    background = 1;
+    fork
+      background_traffic(base);
+    join_none
+    wait_cycles(1500);
+    stop_background();
+    @(negedge clk);
+    rst_n = 0;
+    send(write_tlp(base + 64'h2000, 24));
+    send(read_tlp(base + 64'h2000, 24, 0));
+    #(RESET_NS + 4.0);
+    rst_n = 1;
+    if (!tlp_rx_valid) fail("rst_n: no TLP was offered for the first cycle after release");
+    settle("rst_n alone");
+
+    // hresetn alone in traffic: the bridge drains and takes its transmit link down, then is set up again
+    background = 1;
+    fork
+      background_traffic(base);
+    join_none
+    wait_cycles(1200);
+    @(negedge hclk);
+    hresetn = 0;
+    queue_release_probe(0);
+    #(RESET_NS + 8.0);
+    @(negedge hclk);
+    hresetn = 1;
+    check_release_probe("hresetn alone in traffic");
+    ahb.expect_read(REG_NODE_ID, 32'h0000_0001, "NODE_ID after hresetn");
+    ahb.expect_read(REG_CTRL, 32'h0, "CTRL after hresetn");
+    wait_cycles(400);
+    stop_background();
+    reprogram();
+    settle("hresetn alone");
+
+    // Both together in traffic
+    background = 1;
+    fork
+      background_traffic(base);
+    join_none
+    wait_cycles(1000);
+    stop_background();
+    @(negedge clk);
+    rst_n = 0;
+    hresetn = 0;
+    queue_release_probe(1);
+    #(RESET_NS + 2.0);
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge hclk);
+    hresetn = 1;
+    check_release_probe("both resets in traffic");
+    reprogram();
+    settle("both resets");
+
+    background = 1;
+    fork
+      background_traffic(base);
+    join_none
+    wait_cycles(1000);
+    stop_background();
+    drain(20000, "after resets");
+    check_events("reset traffic");
+  endtask
+
+  // Resets at their minimum length, placed in each cycle of a configuration transfer
   task automatic reset_pulse(bit clock_side, bit register_side, real offset_ns, bit [63:0] first_address = '0,
                              bit read_third = 0);
     #(offset_ns);
