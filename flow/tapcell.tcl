@@ -47,6 +47,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-create_blockage -region [list [ord::dbu_to_microns [$core xMin]] $bump_row $strip_east [ord::dbu_to_microns [$core yMax]]] \
-  -max_density 50
-utl::info FLW 913 [format "tapcell: north-west strip x < %.2f um, y > %.2f um held to half its sites" $strip_east $bump_row]
+#
+# Every other row of the strip is blocked outright. A partial blockage
+# (-max_density 50) spread the cells in global placement, but the detailed
+# placer took it as a full one and could not place 1,095 of the write path's
+# registers within its reach (DPL-0036, first try of pass7-160).
+set strip_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y [ord::dbu_to_microns [$box yMin]]
+  set row_x1 [ord::dbu_to_microns [$box xMin]]
+  set row_x2 [expr {min([ord::dbu_to_microns [$box xMax]], $strip_east)}]
+  if {$row_y < $bump_row || $row_x2 <= $row_x1} {
+    continue
+  }
+  if {round(($row_y - $bump_row) / 0.27) % 2 == 1} {
+    create_blockage -region [list $row_x1 $row_y $row_x2 [ord::dbu_to_microns [$box yMax]]]
+    incr strip_rows
+  }
+}
+utl::info FLW 913 [format "tapcell: north-west strip x < %.2f um, y > %.2f um, %d rows blocked to halve its sites" \
+  $strip_east $bump_row $strip_rows]
