@@ -83,7 +83,11 @@ the bridge acknowledges and grants the mesh 15 credits on RXRSP and RXDAT, one a
 
 For full rate, the mesh must grant 15 credits on each transmit channel and return each within
 8 cycles. The mesh must be configured never to retry this requester. The bridge does not replay
-requests, and a RetryAck is counted as an error.
+requests, and a RetryAck is counted as an error. The home must also grant a DBID (or the tracker
+entry behind it) to every write of this requester that it accepts, up to the write ring's depth
+(160), without waiting for the CompAck of another write. A CompAck needs its own write's DBID, so a
+home that gave its last DBIDs to younger writes while it held a line for an older one would stop
+both for good (the message model's ``messages_park_few_dbids`` case).
 
 Clearing LINK_EN stops new TLPs, drains everything outstanding and takes the transmit link down,
 returning held credits with link credit return flits. LINK_STATUS.IDLE and the transmit link state

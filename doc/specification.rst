@@ -457,7 +457,9 @@ No replay, and RetryAck
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge does not replay requests. Every request carries AllowRetry set, as CHI requires of a
-first request, and the mesh must be configured never to retry this requester. A RetryAck is
+first request, and the mesh must be configured never to retry this requester, which also means
+that the home grants a DBID to every write it accepts without waiting for another write's CompAck
+(the message model shows the deadlock otherwise). A RetryAck is
 therefore a protocol error. It is counted, sets STATUS.RETRY, and finishes its line as failed, so
 nothing waits for ever.
 
