@@ -48,23 +48,43 @@ foreach inst [$block getInsts] {
   }
 }
 #
-# Every other row of the strip is blocked outright. A partial blockage
-# (-max_density 50) spread the cells in global placement, but the detailed
-# placer took it as a full one and could not place 1,095 of the write path's
-# registers within its reach (DPL-0036, first try of pass7-160).
+# Every other row of the strip is blocked outright, between its taps and end
+# caps. A partial blockage (-max_density 50) spread the cells in global
+# placement, but the detailed placer took it as a full one and could not place
+# 1,095 of the write path's registers within its reach (DPL-0036, first try of
+# pass7-160), and a blockage over a whole row covers its taps (DPL-0033).
+set fixed_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set strip_rows 0
+set strip_x2 [ord::microns_to_dbu $strip_east]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_y [ord::dbu_to_microns [$box yMin]]
-  set row_x1 [ord::dbu_to_microns [$box xMin]]
-  set row_x2 [expr {min([ord::dbu_to_microns [$box xMax]], $strip_east)}]
-  if {$row_y < $bump_row || $row_x2 <= $row_x1} {
+  set x1 [$box xMin]
+  set x2 [expr {min([$box xMax], $strip_x2)}]
+  if {$row_y < $bump_row || $x2 <= $x1 || round(($row_y - $bump_row) / 0.27) % 2 == 0} {
     continue
   }
-  if {round(($row_y - $bump_row) / 0.27) % 2 == 1} {
-    create_blockage -region [list $row_x1 $row_y $row_x2 [ord::dbu_to_microns [$box yMax]]]
-    incr strip_rows
+  set spans {}
+  if {[dict exists $fixed_spans [$box yMin]]} {
+    set spans [lsort -integer -index 0 [dict get $fixed_spans [$box yMin]]]
   }
+  foreach span [concat $spans [list [list $x2 $x2]]] {
+    lassign $span span_x1 span_x2
+    set gap_x2 [expr {min($span_x1, $x2)}]
+    if {$gap_x2 > $x1} {
+      create_blockage -region [list [ord::dbu_to_microns $x1] $row_y [ord::dbu_to_microns $gap_x2] \
+        [ord::dbu_to_microns [$box yMax]]]
+    }
+    set x1 [expr {max($x1, $span_x2)}]
+  }
+  incr strip_rows
 }
 utl::info FLW 913 [format "tapcell: north-west strip x < %.2f um, y > %.2f um, %d rows blocked to halve its sites" \
   $strip_east $bump_row $strip_rows]
