@@ -824,9 +824,9 @@ np_saturation     5    With ``tlp_tx_ready`` low, twelve 4 KB reads and 28 short
                        and W1, 64 KB away, waits for it. Four pairs X, Y to lines of other
                        tags follow, Y waiting for X's Comp (10 to 20 cycles), then 60
                        256-byte writes. While W1 waits, each Y must reach ``chi_txreq``
-                       within 8 cycles of X's Comp on ``chi_rxrsp`` (3 to the observed flag,
-                       2 to the pick, 3 to the port), one more for each other Y ready no
-                       later that went first, and no posted beat may be refused. Then reads
+                       within 5 cycles of X's Comp on ``chi_rxrsp`` (see Park queue), one
+                       more for each other Y ready no later that went first, and no posted
+                       beat may be refused. Then reads
                        that overfill the read ring by eight lines while completions are held,
                        ending in short reads that start mid-line, so that one of them waits
                        in the splitter for its only entry.

@@ -1064,7 +1064,8 @@ module woodlark_iob_tb;
 
     // Sixteen lines wait, to the held line and to three more lines of its tag, each behind the one
     // before. They hold nothing, so the 24 lines of other tags behind them issue while the Comp is
-    // held, and posted beats keep flowing.
+    // held, and posted beats keep flowing. No single-beat write here spans both halves of its
+    // line, since the aligner needs two cycles for such a beat and may refuse the next one.
     held = base + 64'h2_0080;
     twin = held + 64'h1_0000;
     others = base + 64'h4_2000;
@@ -1075,7 +1076,7 @@ module woodlark_iob_tb;
     taken = model.tlps_taken + 41;
     send(write_tlp(held, 16));
     send(write_tlp(held, 16));
-    send(write_tlp(held + 64'h10, 8));
+    send(write_tlp(held + 64'h10, 4));
     send(write_tlp(twin, 16));
     send(write_tlp(held, 16));
     send(write_tlp(twin + 64'h1_0000, 16));
@@ -1124,10 +1125,10 @@ module woodlark_iob_tb;
   // which comes within 20 cycles. Each Y must issue once it is ready, while W1 still waits, and
   // posted beats must keep flowing behind them.
   //
-  // A Y is ready 3 cycles after X's Comp on chi_rxrsp (the observed flag). The ready bit and the
-  // pick take 2 more and the REQ 3 more to chi_txreq, as for a released read, which is 8 cycles.
-  // Every other Y ready no later and issued earlier can take one cycle of the REQ channel first.
-  localparam int PARKED_ISSUE_CYCLES = 8;
+  // From X's Comp on chi_rxrsp in cycle c, the Comp is decoded in c + 2, Y's ready bit is set for
+  // c + 3 and the choice for c + 4, and Y's REQ is valid in c + 5. Every other Y ready no later and
+  // issued earlier can take one cycle of the REQ channel first.
+  localparam int PARKED_ISSUE_CYCLES = 5;
 
   task automatic false_match_case(bit [63:0] base);
     bit [63:0] slow = base + 64'h40;
