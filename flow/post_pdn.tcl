@@ -339,7 +339,8 @@ foreach net_name {VDD VSS} {
         if {[$layer getName] eq "M2" && [$box getDY] < $snap} {
           lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         } elseif {[$layer getName] ni {M1 M2 M9} && [$box getDX] < $snap * 4 && [$box getDY] < $snap * 4} {
-          lappend stack_shapes [list wire $layer 0 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend stack_shapes [list wire $layer 0 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$box getWireShapeType]]
         }
       }
     }
@@ -415,11 +416,11 @@ foreach net_name {VDD VSS} {
         odb::dbSBox_create $swire $m2 $stack_x1 $rail_y1 $rail_x1 $rail_y2 FOLLOWPIN
       }
       foreach shape $template {
-        lassign $shape kind object x y x1 y1 x2 y2
+        lassign $shape kind object x y x1 y1 x2 y2 shape_type
         if {$kind eq "via"} {
           odb::dbSBox_create $swire $object $x [expr {$y + $shift}] STRIPE
         } else {
-          odb::dbSBox_create $swire $object $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}] STRIPE
+          odb::dbSBox_create $swire $object $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}] $shape_type
         }
       }
       incr rail_stacks
