@@ -764,8 +764,8 @@ workload          1    The workload above after 2,500 cycles of warm-up. The mes
                        figure is below the goal of 980. Then the power phase with its window
                        of 16 periods.
 random            2    Two rounds from reset, seeded 2 and 3 (``+rounds=2``), each of 2,400
-                       random requests in a low window, in a window with high
-                       address bits set, and in a region where the reference model returns
+                       random requests in a low window, in a window with high address bits
+                       set, and in a region where the reference model returns
                        DERR on some read lines and NDERR or DERR on some write lines, with an
                        occasional read of up to 4 KB. Lengths, offsets, byte enables,
                        attributes, TC and EP on reads are random. The mesh model mixes
@@ -826,10 +826,9 @@ np_saturation     5    With ``tlp_tx_ready`` low, twelve 4 KB reads and 28 short
                        256-byte writes. While W1 waits, each Y must reach ``chi_txreq``
                        within 5 cycles of X's Comp on ``chi_rxrsp`` (see Park queue), one
                        more for each other Y ready no later that went first, and no posted
-                       beat may be refused. Then reads
-                       that overfill the read ring by eight lines while completions are held,
-                       ending in short reads that start mid-line, so that one of them waits
-                       in the splitter for its only entry.
+                       beat may be refused. Then reads that overfill the read ring by eight
+                       lines while completions are held, ending in short reads that start
+                       mid-line, so that one of them waits in the splitter for its only entry.
 np_descriptors    12   A write whose Comp the mesh model holds and eight writes to other
                        lines, then 40 single-line ordered reads in pairs, with two posted
                        writes behind each pair and 30 more after them. The run fails if
