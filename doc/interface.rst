@@ -134,10 +134,16 @@ A write is cut at 64-byte line boundaries. A line whose 64 bytes are all written
 WriteUniqueFull, any other as WriteUniquePtl with the byte enables of the bytes received (First
 and Last DW BE apply to the first and last DW of the TLP). A WriteUniquePtl whose enabled bytes all
 lie in one 32-byte half of the line is a 32-byte write of that half, with one data beat, so a
-stream of writes that start or end in mid-line costs TXDAT only the beats that carry its bytes. A write with no enabled byte issues
-nothing. Each line's REQ goes out only after all its beats are in (for a write whose eop comes
-early, all the beats it delivered). The first line of a posted write reaches ``chi_txreq_flitv``
-at most 6 cycles after the cycle in which its sop beat was taken, when nothing else contends.
+stream of writes that start or end in mid-line costs TXDAT only the beats that carry its bytes. A
+write with no enabled byte issues nothing. Each line's REQ goes out only after all its beats are in
+(for a write whose eop comes early, all the beats it delivered). The first line of a posted write
+reaches ``chi_txreq_flitv`` at most 6 cycles after the cycle in which its sop beat was taken, when
+nothing else contends.
+
+The receive port takes one beat a cycle, with one exception. A payload beat whose bytes fall in
+both halves of a line after alignment (a single-beat write at offset 16, for example) is written
+to the buffer as two beats, so the aligner needs a second cycle for it and may refuse the next
+beat. A stream of such writes therefore runs at half a beat a cycle.
 
 CHI flits
 ---------
