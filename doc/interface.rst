@@ -140,10 +140,13 @@ write with no enabled byte issues nothing. Each line's REQ goes out only after a
 reaches ``chi_txreq_flitv`` at most 6 cycles after the cycle in which its sop beat was taken, when
 nothing else contends.
 
-The receive port takes one beat a cycle, with one exception. A payload beat whose bytes fall in
-both halves of a line after alignment (a single-beat write at offset 16, for example) is written
-to the buffer as two beats, so the aligner needs a second cycle for it and may refuse the next
-beat. A stream of such writes therefore runs at half a beat a cycle.
+The receive port takes one beat a cycle, with one exception. The aligner shifts a write's payload
+to its address, and a write whose shifted payload covers one more 32-byte beat than it arrived in
+(a single-beat write at offset 16 covers bytes 16 to 47 of its line, for example) needs one more
+cycle to write that beat, in which the receive port may refuse the next one. A stream of
+single-beat writes at offset 16 therefore runs at about half a beat a cycle. The bench measures
+only streams without this extra beat (the ``unaligned`` run starts its writes 32 bytes into a
+line).
 
 CHI flits
 ---------
