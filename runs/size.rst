@@ -39,3 +39,25 @@ measured 976 to 978 permille in a unit bench, below the 980 goal), and a narrowe
 
 The synthesized count stays under the ceiling of 1.5 times the locked ``cells`` value (144,000,
 buffers and ties aside).
+
+Corrected planned size
+----------------------
+
+The plan's 48,000 placed instances was an estimate made before the first synthesis, and every
+synthesis since has landed near three times that at depth 160, the value of the range nearest to
+it. The size that the block is planned and judged at is therefore the one measured at depth 160:
+
+========================== ============= ============= ================== ===================
+RTL                        Cells         Size check    Flip-flops         Placed standard
+                           (synthesis)   (no buffers                      cells after routing
+                                         or ties)
+========================== ============= ============= ================== ===================
+Park queue, 4 slots        147,200       133,431       26,300             153,264 (pass6-160)
+(pass6-160)
+Park queue, 16 slots, NS,  156,120       141,562       28,268             not yet routed
+32-byte writes (pass7-160)
+========================== ============= ============= ================== ===================
+
+The ceiling is 144,000 (1.5 times the locked ``cells`` value), so 2,438 cells remain. At depth 256
+the same RTL synthesizes to 194,917 cells (176,616 in the size check) and fails it; about 400
+cells go with each ring entry, so depths up to about 166 fit under the ceiling.

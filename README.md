@@ -60,10 +60,17 @@ synthesis through GDS and a whole sign-off run. From here an RTL change needs a 
 report, a review or a failing test, and coverage runs in CI with the rest of `make test`. At 52%
 utilization this RTL gives a die of 217.566 x 326.43 um (core 215.41 x 324.27 um).
 
-One RTL change has been made since (commit 1860af3). Its reason is a failing run: np_saturation
-(seed 5) refused posted beats with 19 of 160 write ring entries held, because lines waiting on the
-same-line rule stopped the in-order REQ queue behind them. A waiting line now steps into a park
-queue of four entries, so the lines behind it keep issuing (runs/function.rst, function6).
+Two RTL changes have been made since. The first (commit 1860af3) had a failing run as its reason:
+np_saturation (seed 5) refused posted beats with 19 of 160 write ring entries held, because lines
+waiting on the same-line rule stopped the in-order REQ queue behind them, so a waiting line
+stepped into a park queue of four entries (runs/function.rst, function6). The second (the merges
+f02b392 and 457494d) has the park queue's review (doc/design_review.rst, Q1 to Q3) and the
+structure check's pending row as its reasons: requests carry NS 1 (Non-secure); a write line whose
+bytes lie in one 32-byte half goes out as a 32-byte write with one data beat; the park queue holds
+16 waiting lines at depth 160 and issues the oldest ready one first, so a waiting line no longer
+holds ready lines behind it while a slot is free (runs/function.rst, function9). It raised the
+synthesized count to 156,120 cells (141,562 in the size check, ceiling 144,000). The outline stays
+as pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
