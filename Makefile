@@ -28,6 +28,8 @@ help:
 	@echo "make check-skew-bad, make check-routed-bad   both checks on scratch copies with faults, which they must catch"
 	@echo "make views      GDS, LEF, Liberty (SS, FF), netlist and chains, SPEF and SDC (func, shift) of VIEWS_ODB (default 6_final.odb) in build/views, checked"
 	@echo "make views-bad  the views' checker on damaged copies, which it must fail"
+	@echo "make mutant-proofs   equivalence proofs (sby) of the mutants that no bench run can reach"
+	@echo "make mutant-proofs-bad   the same proofs on non-equivalent twins, which must fail"
 
 # Testbench, coverage-free function checks and mutants
 bench:
@@ -35,6 +37,16 @@ bench:
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Mutants that survive the bench, each proved equivalent to the RTL under the interface's input
+# rules (tests/mutants, runs/function.rst); the twins are near misses that the proofs must reject
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs:
+	python3 tests/mutants/prove.py
+
+mutant-proofs-bad:
+	python3 tests/mutants/prove.py --bad
 
 # Constraints and taps on the globally placed database
 early: place-gp
