@@ -94,3 +94,109 @@ the ring still has room, and neither the specification nor the interface gives t
 depth, so the bench only requires that a write of another tag was taken behind the fifth line.
 The carry-register case is built from the aligner's description and is confirmed only at the
 ports.
+
+function9: the three surviving mutants
+--------------------------------------
+
+The mutant check of function9 (commit 68d1e2c) passed its bars with one survivor in the
+all-modules draw and two in the control draw. None of them can be caught at the ports by a bench
+that keeps to the interface, so each one gets an equivalence proof instead of a test. The proofs
+live in tests/mutants: ``prove.py`` copies the module, applies the mutant as checked line edits
+(as the draw's netlist has it, so 91 and 92 touch one register alone), and proves a miter of the
+original against the copy with sby and ``abc pdr``. Both copies start from all registers at zero,
+as in sign-off's own proof, and every reset input is left free. ``make mutant-proofs`` runs the
+three proofs and ``make mutant-proofs-bad`` runs near misses that must fail. Neither the draw nor
+the RTL was changed.
+
+Survivor 5, ``regs.v:77`` (``read_wait`` set after the wait state). The mutant reloads
+``ahb_hrdata`` in the last cycle of a read's data phase and in every idle cycle after it, always
+from the word that was read. The value in the sampled cycle is loaded at the end of the wait
+state in both designs, so the master sees the same data and the same wait states. Between
+transfers the mutant's ``ahb_hrdata`` follows STATUS and the counters, and the interface
+(AHB-Lite slave) leaves ``ahb_hrdata`` undefined there. Sign-off compares outputs in every
+cycle, which is why the mutant survives its proof and not ours. The miter compares
+``ahb_hreadyout``, ``ahb_hresp`` and every register output in every cycle, and ``ahb_hrdata`` in
+the cycle in which a master samples it. It assumes two rules:
+
+- The master samples ``ahb_hrdata`` only in the cycle of an OKAY read's data phase in which
+  ``ahb_hreadyout`` is high. The data phase is tracked from the address phase, sampled with
+  ``ahb_hready``, as a master does (interface, AHB-Lite slave).
+- In the register file's own data phase, ``ahb_hready`` equals ``ahb_hreadyout``, because the bus
+  multiplexor returns the selected slave's ready (AHB-Lite; the bench's master does the same).
+
+The proof holds, and both near misses fail. With ``ahb_hrdata`` compared in every cycle the same
+mutant fails at step 3, the idle reload, which is the difference that sign-off sees. With
+``read_wait`` never set in the address phase (line 85 at 0) the read data fails at step 3.
+
+============================================ ======== ==========================================
+Case (``python3 tests/mutants/prove.py``)    Expected sby result
+============================================ ======== ==========================================
+``regs_read_wait`` (survivor 5)              PASS     ``engine_0: Property proved.  Time = 0.22
+                                                      sec``, ``DONE (PASS, rc=0)``
+``regs_read_wait_every_cycle_bad``           FAIL     ``failed assertion ... regs_read_wait.sv:89
+                                                      ... step 3``, ``DONE (FAIL, rc=2)``
+``regs_read_wait_bad``                       FAIL     ``failed assertion ... regs_read_wait.sv:92
+                                                      ... step 3``, ``DONE (FAIL, rc=2)``
+``line_split_open_be`` (survivor 91)         PASS     undecided: ``abc pdr`` stopped open after
+                                                      30 minutes at frame 8, and a second run
+                                                      after 6 minutes at frame 21; not a proof
+``line_split_open_be_bad``                   FAIL     ``failed assertion ...
+                                                      line_split_open_be.sv:151 ... step 1``,
+                                                      ``DONE (FAIL, rc=2)``
+``order_sb_np_first`` (survivor 92)          PASS     undecided: ``abc pdr`` stopped at frame 2
+                                                      after ten minutes on 21,171 latches; not a
+                                                      proof
+``order_sb_np_first_bad``                    FAIL     undecided: ``abc bmc3`` took 311 s for
+                                                      frame 3 and was stopped without a
+                                                      counterexample
+============================================ ======== ==========================================
+
+Survivor 91, ``line_split.v:132`` (the enable of ``open_be`` stuck at 1). The mutant loads
+``open_be`` with ``al_be`` in every cycle. The register is read only on a line's second beat (or
+an empty end beat), so the extra loads matter only in cycles between a line's first beat and its
+second, when ``al_valid`` is low. In such a gap the decoder holds its beat, so the aligner shows the
+first beat's byte enables again, except in the DW lanes below the address offset. Those come from
+the carry register, which held the previous beat's spill at the first beat and holds this beat's
+spill in the gap. Both are fully enabled, because every TLP beat but the last has all ``dwen``
+bits set (interface, TLP formats). A middle beat with a ``dwen`` hole would expose the mutant, so
+the bench has no legal way to catch it. The miter feeds one header decoder and write aligner into
+both splitters and assumes:
+
+- ``scan_en`` is 0, as in function (interface, clocks, resets and test).
+- A beat offered with ``rx_valid`` and without ``rx_eop`` has ``rx_dwen`` all ones. The receive
+  port passes beats to the decoder unchanged and in order, so the rule of ``tlp_rx_dwen`` holds
+  there.
+- The table row ``tab_wr_data`` is compared only with ``tab_wr_valid``, because the write table
+  takes it into a register gated by that valid. Every other splitter output is compared in every
+  cycle.
+
+The clock gates inside the decoder and aligner use a proof model of the kit's ICG cell
+(``tests/mutants/icg_model.v``) that samples the enable while the clock is low, so sby runs with
+``multiclock on``. The near miss, the whole condition stuck at 1 so that ``open_idx`` follows the
+ring tail too, fails at once and is also caught by the random and malformed runs in a scratch
+build. The proof itself has not closed: ``abc pdr`` needs the link between the carry register,
+the decoder's held beat and ``open_be``, and did not find it in 30 minutes. The mutant stays a
+survivor with this reasoning.
+
+Survivor 92, ``order_sb.v:973`` (the push branch's ``np_first`` condition inverted, slot 3). On a
+push without an allocation in the same cycle the mutant writes ``np_first[3]``. That value is
+overwritten by the descriptor's first allocation before any walk reads it, since a descriptor is
+eligible only once it has an allocated line. On a push with an allocation in the same cycle the
+mutant skips the write, and that case never occurs: the splitter's ``rd_alloc`` is its registered
+``go``, which needs a request already taken from its header queue, so a line is never allocated in
+the push cycle of its own request. The miter of the scoreboard at depth 160 assumes that an
+allocation taken with ``rd_alloc`` and ``rd_alloc_ok`` finds the scoreboard's fill pointer short
+of its tail. The splitter allocates exactly ``np_lines`` lines per request (one for 0), in push
+order, so this pointer condition is the same as the rule above. The proof did not close in ten
+minutes on the full-size scoreboard, and the near miss (a later allocation of slot 3 also moving
+its first line) was not yet seen to fail either, so the harness stands unchecked and the mutant
+stays a survivor with this reasoning. A smaller harness that keeps only the descriptor logic is
+the next step.
+
+``signoff run signoff/woodlark_iob.toml -j 4 --only lock,design,bench,mutants`` on this branch
+(bench and RTL as in function9) gave the same result:
+
+============ =============================================================
+bench        pass, 16 of 16
+mutants      all: 29 of 30 caught (96.7%); control: 18 of 20 (90%); survivors 5, 91 and 92
+============ =============================================================
