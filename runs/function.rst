@@ -95,6 +95,47 @@ depth, so the bench only requires that a write of another tag was taken behind t
 The carry-register case is built from the aligner's description and is confirmed only at the
 ports.
 
+function9: closure RTL (NS, 32-byte writes, park queue for the round trip)
+---------------------------------------------------------------------------
+
+The RTL changed a second time after the freeze, in one set (branch merges of f02b392 and
+457494d), for the structure check's pending row and the park queue review (doc/design_review.rst,
+Q1 to Q3): requests carry NS 1; a write line whose bytes lie in one 32-byte half goes out as a
+32-byte WriteUniquePtl with one data beat; the park queue holds 16 waiting lines at depth 160,
+and the oldest ready one issues first, so a waiting line no longer holds ready lines behind it
+while a slot is free. The write data path takes one single-beat job a cycle. The scoreboard has
+simulation assertions (one-hot blocker, one issued unobserved write per tag, REQ queue bound,
+parked issue only when ready), which the bench now builds with ``WOODLARK_ASSERTIONS``.
+
+The bench gained the ``unaligned`` run (back-to-back 256-byte writes 32 bytes into a line, then
+consecutive 32-byte writes), the false tag match of review Q2 and sixteen waiting lines in
+np_saturation, the classification order in the errors run, NS and Size 5 checks in every run,
+exact register wait states, a full-ring count of exactly 160 writes, edge-exact ``hresetn``
+checks in reset_traffic, random start states in every RTL run, and a mesh setting that answers
+a younger write to a line first, with the fault ``no_same_line_hold`` that sign-off plants. Each
+new check was seen to fail once, on the previous RTL or on a scratch edit. The seeds 2 and 3 of
+the random run now run as two rounds of one run, since sign-off allows twelve runs.
+
+``signoff run signoff/woodlark_iob.toml -j 6 --only lock,design,bench,coverage,mutants,faults
+--out build/signoff/function9`` on the merged RTL and bench:
+
+============ =============================================================
+bench        pass, 16 of 16; ``unaligned_permille`` 1000 (goal 980), ``sequential32_permille``
+             400, ``sustained_permille`` 992, np saturation 999, write burst TXDAT 1000
+coverage     lines 99.67% (1,502 of 1,507), branches 99.61% (759 of 762)
+mutants      all: 29 of 30 caught (96.7%); control: 18 of 20 (90%)
+faults       ``no_same_line_hold`` caught by the ordering run (the scoreboard's one-write-per-tag
+             assertion fires first; without the assertions the mesh model reports the deadlock)
+============ =============================================================
+
+The first run of this set (function8) failed np_saturation: its sixteen-waiting-lines case used a
+single-beat write that spans both halves of its line, which the aligner writes in two cycles, so
+the receive port refused the next beat and the no-refusal check read it as a hold. The case now
+uses a write inside one half, and the interface states the aligner's extra cycle.
+
+The same three mutants survive as before, now at ``regs.v:77``, ``line_split.v:132`` and
+``order_sb.v:973``.
+
 function9: the three surviving mutants
 --------------------------------------
 

@@ -73,10 +73,32 @@ memory-160  ce18c54  detailed                                                   
                      route, 20%                                                  31.0 GB at 20% as
                      of first                                                    built, 20.3 GB with
                      iteration                                                   V1 at 0.54 um
+function8   457494d  bench,                                                      np_saturation
+                     coverage,                                                   failed (bench
+                     mutants                                                     stimulus), so
+                                                                                 coverage and
+                                                                                 mutants stopped
+function9   54179e5+ bench,                                                      closure RTL; 29 of
+                     mutants,                                                    30 and 18 of 20,
+                     coverage,                                                   99.67% / 99.61%,
+                     faults                                                      unaligned 1000
+pass7-160   733c6bf  placement                                                   DPL-0036, then
+                     (twice                                                      DPL-0033; third
+                     failed)                                                     try placed
+pass7-160   733c6bf  clock tree +0.38     0         +5.0                         8,578 hold buffers,
+                                                                                 156,120 cells synth
+pass7-160   733c6bf  global     -68.0     -14,640   -13.2      0                 before repair
+                     route
+pass7-160   733c6bf  global     +3.5      0         -16.8      0                 after repair and a
+                     route                                                       fresh global route
+pass7-160   733c6bf  detailed                                            38,010  first iteration,
+                     route                                                       36.1 GB peak;
+                     (stopped)                                                   stopped
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
-pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst, signoff.rst and memory-160.rst.
+pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst, signoff.rst, memory-160.rst,
+grid-pass7.rst and pass7-160.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a

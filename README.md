@@ -15,40 +15,50 @@ M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**. Pass6-160 took the RTL of commit 1860af3 (the frozen RTL with
-the park queue, see RTL freeze) from synthesis to a routed database and GDS with the flow of
-commit 73da9c1, and its whole sign-off run (runs/signoff.rst, runs/signoff.csv) ends SIGNOFF OPEN:
+The design is **not signed off**. The last pass with a whole sign-off run is pass6-160 (RTL of
+commit 1860af3, flow of commit 73da9c1; runs/signoff.rst, runs/signoff.csv). It ends SIGNOFF OPEN:
 24 checks pass, among them bench, coverage, mutants, gatesim, equivalence, routing, DRC, LVS,
-grid, power, clocks and the constraints, and setup is met at every corner. Four checks fail, each
-only on items listed in signoff/pending: hold by 8.0 ps at FF on 41 endpoints, 10 pins over the
-slew limit, static IR drop of 3.97% (VDD) and 3.45% (VSS) against 2.4%, and the undecided NS bit.
-The project's clk skew check also misses, at 84.1 ps against 80. runs/pass6-160.rst has the
-figures and causes.
+grid, power, clocks and the constraints, setup is met at every corner, and four checks fail only
+on items listed in signoff/pending (hold by 8.0 ps at FF, 10 slew pins, static IR drop of 3.97% and
+3.45% against 2.4%, and NS, since settled in the RTL). The project's clk skew check misses at
+84.1 ps against 80.
+
+Since then the RTL changed once more (NS 1, 32-byte writes, a park queue sized for the round trip;
+see RTL freeze), the outline was fixed, and the flow gained the closure changes for IR drop,
+hold, slew, skew and memory, with the ECO inside `make signoff`. Pass7-160 ran them from synthesis
+into detailed routing (runs/pass7-160.rst): 0 global-route overflow, setup +3.5 ps and hold
+-16.8 ps after the fresh global route, and a detailed-route first iteration at 36.1 GB instead
+of 47.3 GB. It has not reached the ECO, GDS or a sign-off run, so the closure figures for IR,
+skew, hold and slew are still estimates. `make signoff` has not yet run end to end from a clean
+checkout.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 16 of 16 items pass | function6 (1860af3), sign-off's bench check |
-| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85) | function-4 (3318652), workload run; again in the sign-off run's activity run |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | function6 (1860af3) |
-| Line and branch coverage | 90% | 99.65% / 99.59% | function6 (1860af3) |
-| Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77) |
-| Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run |
-| Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | function-4 (3318652), np_descriptors run |
-| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 147,200 in all; sign-off's size check passes | pass6-160 (1860af3 RTL) |
-| Placed instances | about 48,000 | 153,264 standard cells after routing, fill aside (missed, see Open items) | pass6-160 (73da9c1), `make check-routed` |
-| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the routed database | pass6-160 (73da9c1) |
-| Setup WNS at SS, func | 0 | met (sign-off, extracted); +18.9 ps in the flow's final report | pass6-160 (73da9c1) |
-| Hold at FF, func | 0 | -8.0 ps, 41 endpoints, 77 ps in all (sign-off, extracted); TT met | pass6-160 (73da9c1) |
-| Global route overflow | 0 | 0 (21.8% of M2 to M7 used) | pass6-160 (73da9c1) |
-| Detailed route violations | 0 | 0 after seven iterations | pass6-160 (73da9c1) |
+| Testbench, all runs | pass | 16 of 16 items pass | function9 (closure RTL), sign-off's bench check |
+| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85) | function9, workload run |
+| Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | function9, unaligned run |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); one survivor proved equivalent, two proofs undecided | function9, `make mutant-proofs` |
+| Line and branch coverage | 90% | 99.67% / 99.61% | function9 |
+| Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77); passes on the closure RTL |
+| Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run, checked in every run since |
+| Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | function9, np_descriptors run |
+| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 156,120 in all, 141,562 counted; sign-off's size check passes | pass7-160 (closure RTL) |
+| Planned size | about 48,000 placed instances, an estimate | corrected to the size measured at depth 160: 156,120 synthesized cells (pass7-160) and 153,264 placed standard cells after routing (pass6-160); runs/size.rst | pass6-160, pass7-160 |
+| Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk | pass7-160 |
+| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the routed database | pass6-160 (73da9c1); pass7-160 placement |
+| Setup WNS at SS, func | 0 | met (sign-off, extracted) | pass6-160 (73da9c1); +3.5 ps at pass7-160's global route |
+| Hold at FF, func | 0 | -8.0 ps, 41 endpoints (sign-off, extracted) | pass6-160 (73da9c1); -16.8 ps at pass7-160's global route, before the ECO |
+| Global route overflow | 0 | 0 (23.4% of M2 to M7 used) | pass7-160 |
+| Detailed route violations | 0 | 0 after seven iterations | pass6-160 (73da9c1); pass7-160 stopped after its first iteration |
 | DRC and LVS | stock block's classes only | both pass in sign-off | pass6-160 (73da9c1) |
-| clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/ |
+| clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/, pass7-160 placement |
 | SLVT share | at most 35% | 6.01% of 153,264 cells (`make check-routed`) | pass6-160 (73da9c1) |
-| Utilization, aspect | 52%, 1.5 | 50.26% of the core (`make check-routed`), die 218.646 x 328.05 um (1.5004) | pass6-160 (73da9c1) |
+| Utilization, aspect | 52%, 1.5 | 50.26% of the core (`make check-routed`, pass6-160); 53.2% estimated at pass7-160's placement; aspect 1.5004 | pass6-160, pass7-160 |
 | Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check passes | pass6-160 (73da9c1), layout picture |
-| Static IR drop at virus power | 2.4% | 3.97% VDD, 3.45% VSS, worst at clock buffers in the north corners (estimates, SRAM powers assumed) | pass6-160 sign-off, `make ir-map` (runs/ir_map.png) |
+| Static IR drop at virus power | 2.4% | 3.97% VDD, 3.45% VSS (sign-off, pass6-160); 2.29% VDD and 2.56% VSS estimated for pass7-160's grid on pass6-160's layout (estimates, SRAM powers assumed) | pass6-160 sign-off, runs/grid-pass7.rst, runs/ir_map.png |
 | clk skew | 80 ps | 84.1 ps slow and 66.5 ps fast, extracted (`make check-skew`) | pass6-160 (73da9c1) |
 | Scan shift through every chain | pass | 16 chains, 0 failed on the final netlist (`make scan-shift`) | pass6-160 (73da9c1) |
+| Detailed route memory | (machine: 47 GB) | 36.1 GB peak in the first iteration (48.6 GB in pass6-160) | pass7-160, runs/memory-160.rst |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
@@ -74,58 +84,51 @@ as pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
-Every miss of the sign-off run on pass6-160 is listed in signoff/pending with its cause, and
-runs/signoff.rst gives the figures. The main ones:
+Every miss of the last sign-off run (pass6-160) and of the project's checks is listed in
+signoff/pending with its figure and cause, and runs/signoff.rst gives the figures. The closure
+changes below went into pass7-160, which has not yet reached a sign-off run (runs/pass7-160.rst).
 
-- Static IR drop is 3.97% (VDD) and 3.45% (VSS) against 2.4% in pass6-160's sign-off run
-  (pass5-160: 3.94% and 3.04%, pass4-160: 13.9% and 14.5%). The grid was rebuilt for it in
-  pass5-160 (runs/pass5-160.rst). Every VDD node over the limit lies in the north-west corner
-  beyond the last bump row, whose nearest pad is a VSS pad, and the worst VSS nodes in the
-  north-east corner. The TLP receive capture logic and its clock buffers in the north-west draw
-  two to three times the average power density, and with M9 made ideal in an estimate the corner
-  fell to 13.7 mV, so the drop is mostly in the M9 run north from the pads. In pass6-160 only one
-  M8 joint at the SRAM row ends could be drawn, since core M8 stands within the spacing at the
-  new row ends. Sign-off counts each SRAM at its Liberty power plus the limits' SRAM load, about
-  twice the requirements' figure, though the worst nodes are standard cells.
-- Hold misses by 8.0 ps at FF on 41 endpoints (completion builder fetch index registers into the
-  completion table's address pins). Setup is met. The hold repair after global route now runs
-  to 0 ps, and the paths lose 5 to 9 ps in the fresh global route and detailed route. The ECO
-  stage (`make eco`, about 45 GB and most of an hour) has not run on pass6-160. It is now part of
-  `make signoff`, between detailed route and fill, and has not yet run there either.
-- 10 pins are over the slew limit at SS (up to 0.3704 ns against 0.32), one placement buffer and
-  its driver and the write buffer's held data registers.
-- clk skew is 84.1 ps slow (66.5 ps fast) against 80 ps (`make check-skew`, pass6-160). The SRAMs
-  are no longer the latest pins; the spread is now between the TLP receive capture registers
-  (407.3 ps at SS) and `line_split.open_be` (491.4 ps).
-- Structure: `chi_txreq_flit[124]` (NS) is tied to 0, so every request goes out as Secure; the
-  specification does not decide the security state. Device traffic through a root port is
-  normally Non-secure, which would need NS tied to 1 in the RTL and a new pass. TD
-  (`tlp_rx_hdr[15]`) is now specified as ignored (the controller removes any ECRC). AT is
-  ignored, so a translation request would be served as a plain read.
-- Size: the synthesized netlist (147,200 cells with the park queue) is about three times the
-  planned size. Sign-off's size check counts it without buffers and ties and passes. runs/size.rst
-  has the breakdown. Depth 160, the lowest that the specification allows, is used.
+- Static IR drop: 3.97% (VDD) and 3.45% (VSS) against 2.4% in pass6-160's sign-off run. Most of
+  it lies in M9 north of the last bump row, where the nearest pad of each corner is of the other
+  net. Two rounds of grid and placement changes (all five M8 joints at the SRAM row ends, M9 straps
+  in the M7 channels, stacks at rail ends beside the SRAMs, clock buffers 3.5 um off the channels,
+  half the rows of the north-west strip blocked) estimate 16.0 mV (2.29%) VDD and 17.9 mV (2.56%)
+  VSS on copies of pass6-160 with sign-off's set-up (runs/grid-pass7.rst). VSS still misses in the
+  north-east strip east of the last channel, where no full bump pad lies. Wider M9 straps read
+  worse in the solver, for a reason not found. Sign-off counts each SRAM at its Liberty power plus
+  the limits' SRAM load, about twice the requirements' figure, which we keep as a conservative
+  reading.
+- Hold: -8.0 ps at FF on 41 endpoints in pass6-160. Global-route parasitics overstate wire
+  capacitance by about 23%, so SRAM input paths repaired to 0 ps there lose 5 to 9 ps once
+  extracted; the repair now gives the SRAM clock pins 10 ps more hold uncertainty. In pass7-160
+  the fresh global route still left -16.8 ps on the write buffer's SRAM data pins. The ECO
+  (`make eco`) now runs inside `make signoff` between detailed route and fill; its repair fixed
+  every hold and slew miss on a copy of pass6-160, but its routing has not yet run.
+- Slew: 10 pins over 0.32 ns at SS in pass6-160. The repair after global route keeps a 25% margin
+  now, and the ECO repairs the rest.
+- clk skew: 84.1 ps at SS in pass6-160 against 80. flow/clock_balance.tcl now delays early gated
+  branches and feeds late branches higher; pass7-160's tree needed neither and spread 66 ps on
+  placement estimates. Not yet measured extracted.
+- Detailed routing peaked at 48.6 GB in pass6-160. The M1 to M2 rail vias, 93% of the router's
+  V1 shapes, are now one cut every 0.54 um (runs/memory-160.rst); pass7-160's detailed route
+  stayed far lower (runs/pass7-160.rst).
+- Size: the planned 48,000 placed instances was an estimate, and the size that the block is
+  planned and judged at is the one measured at depth 160 (runs/size.rst): 156,120 synthesized
+  cells (141,562 in sign-off's size check, ceiling 144,000). Depth 256 would not fit.
+- Mutants: three survive (`regs.v:77`, `line_split.v:132`, `order_sb.v:973`). The first is proved
+  equivalent at the ports by `make mutant-proofs` (sby, under the rule that `ahb_hrdata` is read
+  only in an OKAY read's last data-phase cycle). The other two are reasoned equivalent under the
+  interface's `dwen` rule and the splitter's allocation rule, but their proofs did not finish, so
+  `make mutant-proofs` fails on them and they stay listed as misses (runs/function.rst).
+- Bench: oldest-first order among ready waiting lines is checked only through the issue bound, a
+  17th waiting line is not sent, and too few write data beats are caught only through TxnID reuse
+  or the drain time-out. The `unaligned` run measures writes 32 bytes into a line; writes whose
+  shifted payload needs an extra beat run slower, as the interface states, and no run measures
+  them.
+- The mesh must grant a DBID to every write of this requester that it accepts (the extended
+  message model shows a deadlock otherwise); doc/integration.rst states it for the top.
 - The completion buffer's SRAM address has the same kind of deep path as the write buffer's had.
-- Mutants: one survivor in the all-modules draw (`regs.v:77`, an AHB read-wait value that only
-  reloads `hrdata` between data phases, which the interface now leaves undefined) and two in the
-  control draw (`line_split.v:125` and `order_sb.v:795`), which are equivalent under the
-  interface's input rules as far as was reasoned. The scoreboard's bypass at `order_sb.v:803` is
-  unreachable, since a read's first allocation comes at least three cycles after its push.
-- The classification table gives no precedence for a request that both crosses 4 KB and has an
-  address bit of 52 or above; the RTL counts it as malformed and the reference model as UR. No
-  bench run sends one.
-- Bench gaps still open: RTL runs start from zeroed registers (random starts only in sign-off's
-  netlist runs); `reset_traffic` still uses the older `hresetn` checks (the edge-exact ones are in
-  `reset_length`); the posted count includes lines still in the receive path, so a ring that
-  stops one or two entries short of full is not caught; the interface gives no wait-state count
-  for the register file, so the bench only checks that every OKAY read (and write) takes as many
-  as the first; the REQ queue's depth is not specified, so with five lines waiting on one tag the
-  bench only requires that a write of another tag is taken behind them. The full-ring release
-  (within 8 cycles in ring order, *D* + 8 youngest first) and the aligner's carry-register case
-  are now directed cases of the ordering run (runs/function.rst, function7).
-- The top-level bench's mesh model keeps requests to one line in order, so it cannot show the
-  same-line write deadlock that the ordering model found. The hold itself is checked at the
-  ports in every run, but the deadlock is shown only by the message model.
+- AT is ignored, so a translation request would be served as a plain read.
 - The Liberty views (`make views`) model the func mode only, without OCV or clock uncertainty.
   The SDC views carry both modes with their margins, and doc/integration.rst says what each view
   holds.
@@ -156,8 +159,10 @@ runs/signoff.rst gives the figures. The main ones:
 | `make layout-image`, `make congestion-image` | Pictures of the layout and of global route usage for runs/ |
 | `make views`, `make views-bad` | Hand-off views of the final database in build/views (GDS, LEF abstract, Liberty at SS and FF, netlist with its chain list, SPEF, and the SDC of each mode at each corner), checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
+| `make mutant-proofs`, `make mutant-proofs-bad` | Equivalence proofs (sby) of the surviving mutants under the interface's input rules, and near misses that must fail; two proofs are still undecided, so the first fails |
 | `make eco`, `make scan-out-names` | Repair and incremental route on the routed database; net names of the scan output buffers on a final database made before their fix |
-| `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks; wall time and peak memory of each stage in build/stage_times.rst |
+| `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks (check-floorplan on the placed database, check-chains, scan-shift, check-skew, check-routed, fourstate, ir-map, layout-image, views); wall time and peak memory of each stage in build/stage_times.rst |
+| `signoff run signoff/woodlark_iob.toml -D variant=NAME` | Sign-off of another flow variant's results (default `base`) |
 
 The four-state, scan chain, shift, skew, routed-design and IR map checks each have a `-bad` twin
 that runs the check on a broken input and passes only if the check fails there.
