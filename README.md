@@ -142,7 +142,8 @@ changes below went into pass7-160, which has not yet reached a sign-off run (run
 - OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`, default /opt/orfs/flow), Yosys,
   OpenROAD, Verilator, Icarus Verilog and KLayout, as installed on the build machine. The views'
   check reads the GDS through KLayout's Python module (`klayout.db`).
-- rumur (Debian package) for `make model`, which runs outside CI.
+- rumur (Debian package) for `make model`, and SymbiYosys (`sby`) with ABC for
+  `make mutant-proofs`, both outside CI.
 
 ## Commands
 
