@@ -13,6 +13,10 @@ routed database yet.
 Placement took three tries
 --------------------------
 
+Synthesis itself stopped once, 14 seconds in (``Command terminated by signal 11`` in Yosys's
+OPT_CLEAN pass), and the same command on the same RTL then ran through in 3 min 23 s, as it had
+in a check synthesis of that RTL before. We did not find the cause of the crash.
+
 The first placement failed in detailed placement::
 
     [INFO DPL-0034] Detailed placement failed on the following 1095 instances:
