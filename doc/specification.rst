@@ -614,8 +614,8 @@ SRAM power pins take more, so we plan for M6 at up to 70% over the rows. Both en
 are registered.
 
 Signal routing uses M1 to M7. A third of M7 is left to the top's mesh wiring as evenly spaced
-vertical channels of routing blockage, which the LEF abstract leaves open. The die is 217.6 um
-wide, so the channels take 8 x 142 tracks (9.088 um each) on the 25 um strap pitch. Each channel
+vertical channels of routing blockage, which the LEF abstract leaves open. The die is 218.646 um
+wide, so the channels take 8 x 143 tracks (9.152 um each) on the 25 um strap pitch. Each channel
 lies between two strap columns, and the last one keeps a whole pitch of die east of its centre, so
 the east edge gets a column with via stacks of its own.
 
@@ -655,8 +655,8 @@ drop is linear in current, so the limit is 2.4% at the virus power as measured. 
 3 mW for each 256x128 and 2 mW for the 256x64 at that load, 29 mW in all, and IR figures that rest
 on these are estimates.
 
-With the 217.6 x 326.4 um die, full pads lie over columns at 25, 75, 125 and 175 um and rows at 25
-to 275 um, so the eastmost strip of about 35 um and the north strip of about 43 um have no full
+With the 218.646 x 328.05 um die, full pads lie over columns at 25, 75, 125 and 175 um and rows at
+25 to 275 um, so the eastmost strip of about 36 um and the north strip of about 45 um have no full
 pad above them. The east strip was expected to be the first hot spot. In the estimates for the
 current grid it lies in the north-west corner instead, beyond the last pad row and next to the
 write table SRAM (see the run records). The TLP receive capture logic gathers there, so the
@@ -690,7 +690,7 @@ clock edge that resets it.
 
 Scan flops replace plain flops after synthesis, and the chains are stitched by placement. There
 are 16 chains. Chains never mix clocks. At depth 160, one carries the 363 hclk flops and fifteen
-carry the 24,707 clk flops, 1,647 or 1,648 each. ASAP7 scan flops have only QN, so every link
+carry the 27,901 clk flops, 1,860 or 1,861 each (pass7-160). ASAP7 scan flops have only QN, so every link
 inverts, and a chain's polarity is the parity of its flops and of any inverter that repair adds.
 Each ``scan_out`` is the output of its chain's last flop, which also keeps its functional loads,
 so in function ``scan_out`` toggles with that flop and is unknown in reset when the flop has none.
