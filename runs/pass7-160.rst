@@ -69,6 +69,8 @@ Detailed route, first iteration       35,553 violations, 26.5 min      38,010 vi
 Detailed route memory at 10 / 20 /    19.4 / 31.0 / 34.6 / 43.2 GB     13.3 / 21.1 / 23.8 / 32.2 GB
 30 / 80% of the first iteration
 Detailed route peak, first iteration  47.3 GB (48.6 GB whole stage)    36.1 GB
+Detailed route, second iteration      3,506 violations, 27.3 min,      3,552 violations, 28.1 min,
+                                      peak 47.4 GB                     peak 36.7 GB
 ===================================== ================================ ================================
 
 The hold left after the fresh global route sits on a few write buffer SRAM data pins
@@ -80,7 +82,8 @@ data nets by more than the margin. The ECO on the routed database is meant for t
 
 Stage times (wall, peak memory): synthesis 3 min 44 s (1.2 GB), floorplan 4 min 14 s (1.7 GB),
 placement 21 min 51 s (3.1 GB), clock tree 19 min 25 s (4.0 GB), global route 37 min 29 s
-(5.5 GB), detailed route pin access 6 min 27 s, first iteration 26 min (36.1 GB).
+(5.5 GB), detailed route pin access 6 min 27 s, first iteration 26 min (36.1 GB), second
+28 min (36.7 GB).
 
 Not done on this pass: the rest of detailed routing, the ECO, fill, the final report, GDS, the
 sign-off run, check-skew, check-routed, check-chains on the routed database, scan-shift, the IR
