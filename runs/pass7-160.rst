@@ -1,14 +1,14 @@
-Pass7-160: closure RTL with the new grid, clock and repair settings (stopped in detailed route)
-===============================================================================================
+Pass7-160: closure RTL with the new grid, clock and repair settings (stopped after detailed route)
+==================================================================================================
 
 The RTL of the closure set (NS 1, 32-byte writes, a park queue of 16 with oldest-ready issue;
 runs/function.rst, function9) with the flow of the same merges: the outline fixed at pass6-160's
 218.646 x 328.05 um, the grid changes of runs/grid-pass7.rst, M1 to M2 rail vias one cut every
 0.54 um (runs/memory-160.rst), clock buffers moved off the M7 channels, the clock balance steps,
 10 ps more hold uncertainty on the SRAM clock pins in the repair after global route, and a 25%
-slew margin there. FLOW_VARIANT pass7, 8 threads. The run was stopped in detailed routing when
-the working session ended, so it has no final report, ECO, sign-off run or project checks on a
-routed database yet.
+slew margin there. FLOW_VARIANT pass7, 8 threads. Detailed routing ended clean, and the run was
+stopped after it, when the working session ended, so it has no ECO, final report, sign-off run or
+project checks on the routed database yet.
 
 Placement took three tries
 --------------------------
@@ -71,6 +71,8 @@ Detailed route memory at 10 / 20 /    19.4 / 31.0 / 34.6 / 43.2 GB     13.3 / 21
 Detailed route peak, first iteration  47.3 GB (48.6 GB whole stage)    36.1 GB
 Detailed route, second iteration      3,506 violations, 27.3 min,      3,552 violations, 28.1 min,
                                       peak 47.4 GB                     peak 36.7 GB
+Detailed route by iteration           35,553 / 3,506 / 1,736 / 35 /    38,010 / 3,552 / 1,829 / 18 /
+                                      3 / 3 / 0 in 78 min, 48.6 GB     4 / 1 / 0 in 70 min, 36.7 GB
 ===================================== ================================ ================================
 
 The hold left after the fresh global route sits on a few write buffer SRAM data pins
@@ -82,10 +84,10 @@ data nets by more than the margin. The ECO on the routed database is meant for t
 
 Stage times (wall, peak memory): synthesis 3 min 44 s (1.2 GB), floorplan 4 min 14 s (1.7 GB),
 placement 21 min 51 s (3.1 GB), clock tree 19 min 25 s (4.0 GB), global route 37 min 29 s
-(5.5 GB), detailed route pin access 6 min 27 s, first iteration 26 min (36.1 GB), second
-28 min (36.7 GB).
+(5.5 GB), detailed route 69 min 36 s (36.7 GB; pin access 6 min 27 s, first iteration 26 min,
+second 28 min).
 
-Not done on this pass: the rest of detailed routing, the ECO, fill, the final report, GDS, the
+Not done on this pass: the ECO, fill, the final report, GDS, the
 sign-off run, check-skew, check-routed, check-chains on the routed database, scan-shift, the IR
 map and the layout picture. The IR, skew, slew and hold figures of the closure changes are
 therefore still estimates.

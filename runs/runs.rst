@@ -91,9 +91,10 @@ pass7-160   733c6bf  global     -68.0     -14,640   -13.2      0                
                      route
 pass7-160   733c6bf  global     +3.5      0         -16.8      0                 after repair and a
                      route                                                       fresh global route
-pass7-160   733c6bf  detailed                                            3,552   after the second
-                     route                                                       iteration, 36.7 GB
-                     (stopped)                                                   peak; stopped
+pass7-160   733c6bf  detailed                                            0       seven iterations,
+                     route                                                       70 min, 36.7 GB
+                                                                                 peak; stopped
+                                                                                 before the ECO
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,

@@ -26,9 +26,9 @@ on items listed in signoff/pending (hold by 8.0 ps at FF, 10 slew pins, static I
 Since then the RTL changed once more (NS 1, 32-byte writes, a park queue sized for the round trip;
 see RTL freeze), the outline was fixed, and the flow gained the closure changes for IR drop,
 hold, slew, skew and memory, with the ECO inside `make signoff`. Pass7-160 ran them from synthesis
-into detailed routing (runs/pass7-160.rst): 0 global-route overflow, setup +3.5 ps and hold
--16.8 ps after the fresh global route, and detailed-route iterations at 36.7 GB at most instead
-of 47.4 GB. It has not reached the ECO, GDS or a sign-off run, so the closure figures for IR,
+through detailed routing (runs/pass7-160.rst): 0 global-route overflow, setup +3.5 ps and hold
+-16.8 ps after the fresh global route, and a clean detailed route in seven iterations at 36.7 GB
+at most instead of 48.6 GB. It has not reached the ECO, GDS or a sign-off run, so the closure figures for IR,
 skew, hold and slew are still estimates. `make signoff` has not yet run end to end from a clean
 checkout.
 
@@ -49,7 +49,7 @@ checkout.
 | Setup WNS at SS, func | 0 | met (sign-off, extracted) | pass6-160 (73da9c1); +3.5 ps at pass7-160's global route |
 | Hold at FF, func | 0 | -8.0 ps, 41 endpoints (sign-off, extracted) | pass6-160 (73da9c1); -16.8 ps at pass7-160's global route, before the ECO |
 | Global route overflow | 0 | 0 (23.4% of M2 to M7 used) | pass7-160 |
-| Detailed route violations | 0 | 0 after seven iterations | pass6-160 (73da9c1); 3,552 after pass7-160's second iteration, when it was stopped |
+| Detailed route violations | 0 | 0 after seven iterations | pass7-160 (70 min); pass6-160 likewise |
 | DRC and LVS | stock block's classes only | both pass in sign-off | pass6-160 (73da9c1) |
 | clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/, pass7-160 placement |
 | SLVT share | at most 35% | 6.01% of 153,264 cells (`make check-routed`) | pass6-160 (73da9c1) |
@@ -58,7 +58,7 @@ checkout.
 | Static IR drop at virus power | 2.4% | 3.97% VDD, 3.45% VSS (sign-off, pass6-160); 2.29% VDD and 2.56% VSS estimated for pass7-160's grid on pass6-160's layout (estimates, SRAM powers assumed) | pass6-160 sign-off, runs/grid-pass7.rst, runs/ir_map.png |
 | clk skew | 80 ps | 84.1 ps slow and 66.5 ps fast, extracted (`make check-skew`) | pass6-160 (73da9c1) |
 | Scan shift through every chain | pass | 16 chains, 0 failed on the final netlist (`make scan-shift`) | pass6-160 (73da9c1) |
-| Detailed route memory | (machine: 47 GB) | 36.7 GB peak through the second iteration (48.6 GB in pass6-160) | pass7-160, runs/memory-160.rst |
+| Detailed route memory | (machine: 47 GB) | 36.7 GB peak over the whole stage (48.6 GB in pass6-160) | pass7-160, runs/memory-160.rst |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
@@ -111,7 +111,7 @@ changes below went into pass7-160, which has not yet reached a sign-off run (run
   placement estimates. Not yet measured extracted.
 - Detailed routing peaked at 48.6 GB in pass6-160. The M1 to M2 rail vias, 93% of the router's
   V1 shapes, are now one cut every 0.54 um (runs/memory-160.rst); pass7-160's detailed route
-  stayed far lower (runs/pass7-160.rst).
+  peaked at 36.7 GB (runs/pass7-160.rst). The ECO's routing has not yet run with it.
 - Size: the planned 48,000 placed instances was an estimate, and the size that the block is
   planned and judged at is the one measured at depth 160 (runs/size.rst): 156,120 synthesized
   cells (141,562 in sign-off's size check, ceiling 144,000). Depth 256 would not fit.
