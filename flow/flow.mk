@@ -8,6 +8,12 @@ FLOW_WORK    ?= $(WOODLARK_ROOT_DIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/woodlark_iob/$(FLOW_VARIANT)
 
+# Yosys 0.69 runs opt_clean and other passes on worker threads, and on this design it stopped
+# with signal 11 inside OPT_CLEAN in three of about a dozen syntheses (one of three in a row
+# with the default thread count), never with one thread. Every Yosys that make starts (synthesis,
+# the mutant proofs, sign-off's own) therefore runs on one thread.
+export YOSYS_MAX_THREADS := 1
+
 # Eight threads in every stage, so runs repeat exactly. DFFHQx4 has no scan
 # twin, and the platform resets DONT_USE_CELLS, so the list is given here.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
