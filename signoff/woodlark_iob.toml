@@ -163,10 +163,10 @@ names = [
 ]
 reason = "These bits are 0 in every request because TxnID is {3'b000, ring, index}, the opcodes are ReadOnce 0x03, WriteUniquePtl 0x18 and WriteUniqueFull 0x19, and the address is a line address, or a half-line address for a 32-byte write, so its bits 4:0 are 0 (Woodlark-IOB interface, \"CHI flits\")"
 
-[[allow]]
-what = "constant_output"
-names = ["chi_txreq_flit[124]"]
-reason = "NS is 1 in every request: all traffic through the root port comes from its devices and is Non-secure (Woodlark-IOB interface, \"CHI flits\")"
+# NS (chi_txreq_flit[124]) is 1 in every request, but the flit register resets to 0 and takes
+# the bit with the first request, so the port is not a constant output and needs no entry here
+# (sign-off's structure check on pass7-160 found no constant to match). The bench checks NS on
+# every request.
 
 [[allow]]
 what = "constant_output"
