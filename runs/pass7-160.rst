@@ -1,14 +1,15 @@
-Pass7-160: closure RTL with the new grid, clock and repair settings (stopped after detailed route)
-==================================================================================================
+Pass7-160: closure RTL with the new grid, clock and repair settings
+===================================================================
 
 The RTL of the closure set (NS 1, 32-byte writes, a park queue of 16 with oldest-ready issue;
 runs/function.rst, function9) with the flow of the same merges: the outline fixed at pass6-160's
 218.646 x 328.05 um, the grid changes of runs/grid-pass7.rst, M1 to M2 rail vias one cut every
 0.54 um (runs/memory-160.rst), clock buffers moved off the M7 channels, the clock balance steps,
 10 ps more hold uncertainty on the SRAM clock pins in the repair after global route, and a 25%
-slew margin there. FLOW_VARIANT pass7, 8 threads. Detailed routing ended clean, and the run was
-stopped after it, when the working session ended, so it has no ECO, final report, sign-off run or
-project checks on the routed database yet.
+slew margin there. FLOW_VARIANT pass7, 8 threads. Detailed routing ended clean. The ECO on the
+routed database failed in its routing (below), so pass7-160 went to fill, GDS and a whole
+sign-off run without it, and a copy of its routed database (FLOW_VARIANT pass7e) took the ECO
+with a whole new detailed route.
 
 Placement took three tries
 --------------------------
@@ -87,7 +88,113 @@ placement 21 min 51 s (3.1 GB), clock tree 19 min 25 s (4.0 GB), global route 37
 (5.5 GB), detailed route 69 min 36 s (36.7 GB; pin access 6 min 27 s, first iteration 26 min,
 second 28 min).
 
-Not done on this pass: the ECO, fill, the final report, GDS, the
-sign-off run, check-skew, check-routed, check-chains on the routed database, scan-shift, the IR
-map and the layout picture. The IR, skew, slew and hold figures of the closure changes are
-therefore still estimates.
+
+Fill, final report and GDS took 11 min (fill 39 s, final report 9 min 29 s), on the routed
+database without the ECO.
+
+The ECO's routing
+-----------------
+
+``make eco`` repaired the routed database on its extracted parasitics as intended::
+
+    eco: before repair
+    worst slack max -17.52
+    worst slack min -31.60
+    [INFO RSZ-0046] Found 892 endpoints with hold violations.
+    [INFO FLW-0990] eco: 888 instances new, resized or moved; 882 nets to route again
+
+(setup to +13.4 ps on the estimate, hold to +5.0 ps, 887 new buffers and one resized cell, no
+existing cell moved). Its incremental detailed route then failed three ways, each stopped by its
+process id:
+
+=============================================== =============================== ================
+Try                                             First batch of iteration 0      Memory
+=============================================== =============================== ================
+Changed nets' wires removed, every net's        1,763,292 violations; track     42.9 GB and rising
+guides kept (eco.tcl as committed)              assignment laid 1.33 million
+                                                wires, one for every guide
+Same, with the guides of the 163,002 nets that  1,763,279 violations; 10,462    45 GB
+keep their wires cleared                        track-assignment wires
+Same database, global_connect first             1,763,276                       about 45 GB
+=============================================== =============================== ================
+
+Two controls on the routed database without the repair, 60 nets' wires removed and the other
+nets' guides cleared, ended the same batch with 156 violations (31.5 GB), with and without the
+incremental global route around the removal. The ECO's database before routing differs from the
+routed one by the 887 new buffers and one resized cell only (instance dump of both), so the
+router's trouble comes with the new cells; the cause was not found. The last pass3-160 ECO log
+shows the same (1,601,973 violations at 30%). The routed database also has 18,580 supply pins
+without a net (9,290 cells, nearly all hold and repair buffers added after the grid was
+connected); the route stage runs with them, the fill stage connects them, and sign-off's LVS
+passes, but global_connect before the ECO's route did not change the count above.
+
+flow/eco.tcl now removes every signal wire after the repair and routes the whole design again
+from the guides, as the route stage does (the fallback that the kit's notes give), with 5 ps of
+setup margin in the repair as well as 5 ps of hold, and global_connect before routing. Its run on
+pass7e is recorded below.
+
+Sign-off of pass7-160 without the ECO
+-------------------------------------
+
+``signoff run -D variant=pass7 -j 10 --record`` (64 min): SIGNOFF FAIL, 24 checks pass, failed
+structure, slack, clocks and electrical, open ir. The sign-off's own lines:
+
+::
+
+    FAIL  structure    6 of 7 items passed
+            fail listed: 1 [[allow]] names that match no finding: constant_output chi_txreq_flit[124]
+    FAIL  electrical   13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row woodlark_iob:electrical:slew/*: remove the row
+    FAIL  slack        39 of 42 items passed
+            fail setup/func/SS: -0.017524 ns (at least 0), order_sb.rsp_comp$_DFFE_PP_/QN to order_sb.park_ready[2]$_SDFFCE_PN1P_/D; 10 of 57840 endpoints miss
+            fail hold/func/FF: -0.028032 ns (at least 0), wr_buffer.write_data[4]$_DFF_P_/QN to wr_buffer.banks[0].ram_low.ram/wd_in[4]; 109 of 57838 endpoints miss
+            fail hold/shift/FF: -0.028032 ns (at least 0), (same path); 109 of 86109 endpoints miss
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.5606 % (at most 2.4), 17.9 mV at hold33420 (217.323, 94.23)
+            fail drop/VSS: 2.6493 % (at most 2.4), 18.5 mV at clkload47 (189.918, 273.24)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 111.19 ps (at most 60), wr_table.write_data[95]$_DFF_P_/CLK; 63 of 28268 pins over
+            fail slew/shift/TT: (same)
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+
+- Structure: NS is 1 in every request, but the flit register resets to 0, so the port is not a
+  constant output, and the [[allow]] entry matched nothing. The entry is removed; structure then
+  passes 7 of 7 on the same netlist (``--only structure``).
+- Slew: the 25% repair margin after global route left no pin over 0.32 ns at SS (pass6-160: 10).
+- Setup and hold are the routed database's before the ECO, and equal the ECO's own extracted
+  figures above. Hold: 88 of the 109 endpoints are write buffer SRAM data pins (wd_in). Read with
+  the same FF Liberty and the func SDC on global-route parasitics (5_1_grt.odb) and on the routed
+  SPEF, their slack falls by 10.6 ps (median) and up to 22.1 ps between the two. On
+  ``wr_buffer.banks[1].ram_low.ram/wd_in[93]`` (+10.4 ps on global routes, -11.7 ps extracted)
+  8.6 ps of it is clock (the write buffer's gated clock branch, which launches, is 62.5 ps
+  earlier extracted and the SRAM clock 53.9 ps earlier) and 11.2 ps the data path's wires, so the
+  10 ps of extra SRAM hold uncertainty in the repair after global route covered half of it.
+- IR: 2.56% (VDD) and 2.65% (VSS) against 2.4%, from 3.97% and 3.45% in pass6-160; the estimate on
+  copies of pass6-160 was 2.29% and 2.56% (runs/grid-pass7.rst). Over the limit now: the east edge
+  beyond the last VSS strap (x = 215 to 218.6 um: hold and output buffers, VDD), a cluster of clock
+  leaf buffers at (28 to 48, 241) um just south of the north-west strip (both nets), and the
+  north-east channel column (VSS). runs/ir_map.png is this run's map (``make ir-map``
+  IR_DIR=build/signoff/pass7/ir).
+- Clock slew at TT (new): the leaf buffers of the write table's gated clock
+  (``clkbuf_3_4_0`` to ``clkbuf_3_7_0_wr_table.write_clk``) stand at (27 to 29, 241) um while their
+  9 to 23 registers lie at (29 to 50, 241 to 304) um, up to 64 um away; the four leaves of one
+  gated branch share one spot. The same cluster is the IR spot above. The buffers stand 34 um
+  south of the north-west strip's blocked rows (y > 275 um), so the blockages are not shown to be
+  the cause; the tree builder's placement of a gated branch's leaves is not yet traced.
+
+Project checks on pass7-160 (without the ECO): ``make check-routed`` pass (SLVT 6.00% of 163,248
+cells), ``make check-chains`` pass, ``make check-floorplan`` on 3_place.odb fails only
+supply_layers on the old pad marks (fixed in the flow since), ``make check-skew`` fails::
+
+    slow: 27913 pins, late latency min 427.8 ps, max 524.7 ps, skew 96.9 ps, mean 484.3 ps
+      earliest 427.8 ps wr_buffer.write_data[23]$_DFF_P_/CLK
+      latest   524.7 ps wr_buffer.wbuf_rdata[147]$_DFF_P_/CLK
+    FAIL skew_slow: 96.9 ps against 80 ps
+    fast: 27913 pins, late latency min 275.4 ps, max 360.4 ps, skew 84.9 ps, mean 325.5 ps
+    FAIL skew_fast: 84.9 ps against 80 ps
+
+The earliest pins are again the write buffer's gated branch, the one whose early launch costs
+the SRAM data pins their hold. The clock balance step judged the tree on placement estimates
+(499 to 565 ps, 66 ps) and changed nothing; extracted, the spread is 97 ps.
