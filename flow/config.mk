@@ -105,9 +105,11 @@ export POST_GLOBAL_ROUTE_TCL   = $(WOODLARK_FLOW)/post_global_route.tcl
 export GRT_SETUP_MARGIN        = 30
 export GRT_HOLD_MARGIN         = 0
 export GRT_SLEW_MARGIN         = 25
-# Hold uncertainty on the SRAM clock pins in that repair: the SDC's 10 ps and 10 ps for what the
-# SRAM input paths lost from global route to sign-off in pass6-160 (up to 9.4 ps)
-export GRT_SRAM_HOLD_UNCERTAINTY = 20
+# Hold uncertainty on the SRAM clock pins in that repair: the SDC's 10 ps and 25 ps for what the
+# SRAM input paths lose from global route to extraction. Pass6-160 lost up to 9.4 ps there; with
+# 10 ps, pass7-160's write buffer data pins still lost 10.6 ps (median) and up to 22.1 ps, and 88
+# of them missed hold at FF by up to 28 ps before the ECO.
+export GRT_SRAM_HOLD_UNCERTAINTY = 35
 
 # Detailed route: the first iteration takes about 25 minutes on 8 threads and the third under 4
 # (pass3-160, 71 violations left after three), so the router may go on to ten iterations; it

@@ -22,15 +22,11 @@ report_worst_slack -min
 report_tns
 report_tns -min
 
-# Instances and pin counts before the repair, to find the nets to route again
+# Instances before the repair, to count what it changed
 set before_insts [dict create]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-}
-set before_pins [dict create]
-foreach net [$block getNets] {
-  dict set before_pins [$net getName] [llength [$net getITerms]]
 }
 
 # The incremental router makes the resizer estimate changed nets from global routes, which a
@@ -40,6 +36,9 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef $eco_spef
 repair_design_helper
+# Every wire is routed again below, so each path's parasitics move a little: the repair keeps
+# 5 ps of setup as it keeps 5 ps of hold (HOLD_SLACK_MARGIN).
+set ::env(SETUP_SLACK_MARGIN) 5
 repair_timing_helper
 
 # Only new and resized cells move in legalization
@@ -58,49 +57,51 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed, moved or were added lose their wires and are routed again
+# Count what the repair changed, for the log
 set changed_insts 0
-set reroute [dict create]
+set kept_insts 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   lassign [$inst getLocation] x y
   set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq $now} {
-    continue
+  if {![dict exists $before_insts [$inst getName]] || [dict get $before_insts [$inst getName]] ne $now} {
+    incr changed_insts
   }
-  incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
-    }
+  if {[dict exists $before_insts [$inst getName]]} {
+    incr kept_insts
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
-    dict set reroute $name $net
-  }
-}
+# Removed cells count as changes too
+incr changed_insts [expr {[dict size $before_insts] - $kept_insts}]
+
+# Every signal net loses its wires and the detailed router routes the whole design again from
+# the guides, as the route stage does. An incremental route, with only the changed nets' wires
+# removed, was tried on pass7-160 three times: with the routed database's guides on every net,
+# and twice with the guides cleared on the nets that kept their wires (so that the router's
+# first iterations leave those nets alone), once with global_connect on the new cells. Each time
+# the first batch of the first iteration ended with 1.76 million violations and the router
+# passed 43 GB; the same router on the same database without the repair's 887 new cells ended
+# that batch with 156. The cause was not found. A whole route costs about 70 minutes at 8
+# threads (pass7-160's route stage).
 set destroyed 0
-dict for {name net} $reroute {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $changed_insts == 0} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-utl::info FLW 990 "eco: $changed_insts instances new, resized or moved; $destroyed nets to route again"
+utl::info FLW 990 "eco: $changed_insts instances new, resized or moved; wires removed from all $destroyed routed nets"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-}
+# Supply pins of the new cells
+global_connect
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 
 # Pin access can fail on a net that the ECO did not touch (DRT-1231), where a new or moved cell
 # now blocks the access points of a routed neighbour's pin. The nets of the pins named in the
@@ -129,8 +130,9 @@ proc eco_pin_net {block pin} {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
+# With nothing repaired, the routed wires stay as they are
 set route_rounds 0
-while {1} {
+while {$changed_insts > 0} {
   utl::teeStringBegin
   set route_failed [catch {detailed_route {*}$route_args} route_message]
   set route_log [utl::teeStringEnd]
