@@ -28,6 +28,7 @@ help:
 	@echo "make check-skew-bad, make check-routed-bad   both checks on scratch copies with faults, which they must catch"
 	@echo "make views      GDS, LEF, Liberty (SS, FF), netlist and chains, SPEF and SDC (func, shift) of VIEWS_ODB (default 6_final.odb) in build/views, checked"
 	@echo "make views-bad  the views' checker on damaged copies, which it must fail"
+	@echo "make netlist-compare, make netlist-compare-bad   connectivity of an ECO'd netlist (COMPARE_NEW) against the one before (COMPARE_REF)"
 	@echo "make mutant-proofs   equivalence proofs (sby) of the mutants that no bench run can reach"
 	@echo "make mutant-proofs-bad   the same proofs on non-equivalent twins, which must fail"
 
@@ -47,6 +48,19 @@ mutant-proofs:
 
 mutant-proofs-bad:
 	python3 tests/mutants/prove.py --bad
+
+# Connectivity of an ECO'd netlist against the netlist before the ECO: only new non-inverting
+# buffers and cells of the same function may differ. It stands in for sign-off's rtl check where
+# that check cannot pair the registers of the ECO'd netlist (signoff/pending).
+.PHONY: netlist-compare netlist-compare-bad
+COMPARE_REF ?= build/flow/results/asap7/woodlark_iob/pass7/6_final.v
+COMPARE_NEW ?= $(FLOW_RESULTS)/6_final.v
+
+netlist-compare:
+	python3 scripts/netlist_compare.py $(COMPARE_REF) $(COMPARE_NEW)
+
+netlist-compare-bad:
+	scripts/netlist_compare_bad.sh $(COMPARE_REF) $(COMPARE_NEW)
 
 # Constraints and taps on the globally placed database
 early: place-gp

@@ -93,8 +93,29 @@ pass7-160   733c6bf  global     +3.5      0         -16.8      0                
                      route                                                       fresh global route
 pass7-160   733c6bf  detailed                                            0       seven iterations,
                      route                                                       70 min, 36.7 GB
-                                                                                 peak; stopped
-                                                                                 before the ECO
+                                                                                 peak
+pass7-160   733c6bf  ECO,                                                        stopped three
+                     incremental                                                 times: 1.76
+                     route                                                       million violations
+                                                                                 in the first batch
+pass7-160   733c6bf  sign-off,  -17.5     -145      -28.0                        no ECO; SIGNOFF
+                     extracted                                                   FAIL, IR 2.56% /
+                                                                                 2.65%, skew 96.9 ps
+clean-1     0ca08c3  make                                                        clean clone;
+                     signoff,                                                    Yosys signal 11 in
+                     synthesis                                                   OPT_CLEAN after
+                                                                                 25 s
+clean-2     a86cdbb  make                                                        clean clone, Yosys
+                     signoff,                                                    on one thread;
+                     placement                                                   stopped by its id
+                                                                                 once the ECO's
+                                                                                 route was found
+                                                                                 broken
+pass7e-160  6aba914  ECO,       +15.7     0         -6.8                 0       887 buffers; whole
+                     whole new                                                   new route 62 min,
+                     route                                                       39.9 GB
+pass7e-160  6aba914  sign-off,  met       0         -2.6                         SIGNOFF FAIL (see
+                     extracted                                                   signoff.rst)
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
