@@ -198,3 +198,72 @@ supply_layers on the old pad marks (fixed in the flow since), ``make check-skew`
 The earliest pins are again the write buffer's gated branch, the one whose early launch costs
 the SRAM data pins their hold. The clock balance step judged the tree on placement estimates
 (499 to 565 ps, 66 ps) and changed nothing; extracted, the spread is 97 ps.
+
+Pass7e-160: the ECO with a whole new route
+------------------------------------------
+
+FLOW_VARIANT pass7e is a copy of pass7-160's results with the routed database as the route stage
+left it. ``make FLOW_VARIANT=pass7e eco`` (flow/eco.tcl of commit 6aba914) repaired it on its
+extracted parasitics (setup margin 5 ps, hold margin 5 ps: 887 buffers, one AND4 VT swap), removed
+every signal wire and routed the whole design again from the guides::
+
+    [INFO DRT-0199]   Number of violations = 38047.   (iteration 0, 27 min)
+    3536 / 1839 / 44 / 6 / 1 / 1 / 0                  (iterations 1 to 7)
+    [INFO DRT-0267] cpu time = 07:42:40, elapsed time = 01:02:07, memory = 34237.18 (MB), peak = 39907.97 (MB)
+    eco: after repair and routing
+    worst slack max 15.71
+    worst slack min -6.80
+
+The ECO's own run then stopped on ``invalid command name "ng"`` after ``eco: done``: eco.tcl was
+edited on disk while the run was in its detailed route, and OpenROAD reads its script as it goes.
+The database had been written before, so fill, the final report and GDS were run from it by hand
+(the ORFS targets do-5_3_fillcell, do-5_route and finish, 10 min).
+
+Sign-off of pass7e-160 (``signoff run -D variant=pass7e -j 12 --record``), figures as far as the
+run had reported them at the time of this record:
+
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  rtl          3 of 6 items passed
+            fail outputs: 10 of 1049 outputs differ from the RTL: chi_txdat_flitpend, chi_txrsp_flitpend, chi_txdat_flit[49], chi_txreq_flit[34], chi_txreq_flit[65] and 5 more
+            fail registers: 9197 of 28486 registers' next states differ from the RTL
+            fail macros: 562 of 1326 macro inputs differ from the RTL: wr_table.ram.ram/addr_in[0], ...
+            note: 65 registers of the RTL have no partner: tlp_tx_hdr[27], tlp_tx_hdr[25], tlp_tx.skid_hdr[27], tlp_tx.skid_hdr[25], cpl_build.desc_read_ptr[1] and 60 more
+            note: 69 registers of the final netlist have no partner: _279791_, _279792_, _279793_, _279794_, _279795_ and 64 more
+    FAIL  lvs          6 of 7 items passed
+            fail gds/wires: 40 wires, vias or pins of the database are missing from the GDS: on M2 at 190.374 29.817 um, ... and 35 more
+    FAIL  drc          2 of 7 items passed
+            fail gds/wires: (the same 40)
+            fail rule/M2.S.6: 369 ..., rule/M3.S.6: 2289 ..., rule/V1.M2.EN.2: 42367 ..., rule/V1.S.3: 13 ...; stock blocks have none
+    FAIL  electrical   13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row woodlark_iob:electrical:slew/*: remove the row
+    OPEN  slack        40 of 42 items passed
+            fail hold/func/FF: -0.002643 ns (at least 0), chi_issue.job_enables[6][50]$_SDFFCE_PN1P_/QN to chi_issue.job_enables[2][43]$_SDFFCE_PN1P_/SI; 11 of 57838 endpoints miss
+            fail hold/shift/FF: (same); 11 of 86109 endpoints miss
+    PASS  power, parasitics, macros, corners, placement, grid, size, design, coverage, mutants
+
+Setup is met at every corner, and hold is 2.6 ps short on 11 scan inputs (28.0 ps on 109
+endpoints before the ECO). The rtl result repeated in a second run of that check alone. The final
+netlists of pass7-160 (rtl pass) and pass7e-160 were compared pin by pin (``make
+netlist-compare``, scripts/netlist_compare.py): every input pin of every instance in both has the
+same driver once the 887 new buffers are looked through, and the one resized cell keeps its
+function; ``make netlist-compare-bad`` shows the comparison failing on a moved pin and on a gate of
+another function. With equiv passing on both netlists against the same synthesized netlist, the
+rtl failure is the check's own pairing of merged registers, and it is listed as a 'tool:' row.
+
+The GDS of the new route lost 40 M2 wires in KLayout's DEF reader (41 warnings "Joining path (or
+parts of it) because of short-edged begin or end segments" in 6_1_merge.log; pass7-160's merge had
+none), and ``make views`` fails on the same GDS ("views: gds failed, the merge warned as above").
+The drc rules above were found on the same GDS; whether they come from the route itself or from
+the read is not yet traced.
+
+Project checks on pass7e-160: ``make check-routed`` pass (52.56% of the core, aspect 1.5004, SLVT
+5.97% of 164,135 cells, 0 of 164,771 nets unrouted), ``make check-chains`` pass, ``make
+scan-shift`` pass (16 chains, 1,925 shift cycles, 0 failed, 568 s), ``make check-skew`` fails
+(96.6 ps slow, 86.7 ps fast, earliest wr_buffer.write_data[23] at 427.4 ps, latest
+chi_issue.data_queue[3][227] at 524.0 ps), ``make views`` fails (GDS, above), ``make
+layout-image`` drew runs/layout.png.

@@ -1,3 +1,23 @@
+Sign-off of pass7-160 and pass7e-160
+====================================
+
+``signoff run signoff/woodlark_iob.toml -D variant=pass7 -j 10 --record`` on pass7-160 (closure RTL
+and flow of commit 733c6bf, without the ECO) ran every check in 64 minutes and ends SIGNOFF FAIL:
+24 checks pass; failed structure (a stale [[allow]] entry, since removed), slack (setup -17.5 ps at
+SS on 10 endpoints, hold -28.0 ps at FF on 109), clocks (clock slew 111.2 ps at TT on 63 pins) and
+electrical (the slew row had nothing left to hold: no pin over 0.32 ns); open ir (2.56% VDD,
+2.65% VSS). rtl, lvs, drc, routing, gatesim, equiv, bench, coverage and mutants pass.
+runs/signoff.csv holds this run's figures.
+
+``signoff run -D variant=pass7e -j 12 --record`` on pass7e-160 (the same routed database after the
+ECO of commit 6aba914): structure, bench, equiv, gatesim, coverage, mutants, placement, grid, size,
+power, parasitics, macros and corners pass; setup is met at every corner and hold is -2.6 ps at FF
+on 11 endpoints (open); rtl fails ('tool:' row), lvs and drc fail on the GDS of the ECO's new
+route, and electrical fails only on the slew row, now removed. Its ir, clocks, routing and the
+remaining checks had not reported after 75 minutes, when the working session had to end; the run
+was ended with the session, so runs/signoff.csv still holds pass7-160's figures. runs/pass7-160.rst
+gives both runs' lines.
+
 Sign-off of pass6-160
 =====================
 

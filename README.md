@@ -6,59 +6,78 @@ them into the mesh as CHI WriteUnique and ReadOnce requests with ordered write o
 returns read completions in request order. It is one flat block, `woodlark_iob`, in ASAP7 at
 1.0 GHz, with ten SRAMs (write buffer, write table, completion buffer and completion table).
 
-![Routed design, run pass6-160](runs/layout.png)
+![Routed design, run pass7e-160](runs/layout.png)
 
-The picture is the routed design of run pass6-160: write buffer and table in the north row,
-completion buffer and table in the south row, SRAM pins facing west, TLP pins on the west edge
-and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns are the
-M7 channels left to the top level.
+The picture is the routed design of run pass7e-160 (pass7-160 after the ECO): write buffer and
+table in the north row, completion buffer and table in the south row, SRAM pins facing west, TLP
+pins on the west edge and CHI pins on the east edge, with the clock tree's buffers marked. The
+hatched columns are the M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**. The last pass with a whole sign-off run is pass6-160 (RTL of
-commit 1860af3, flow of commit 73da9c1; runs/signoff.rst, runs/signoff.csv). It ends SIGNOFF OPEN:
-24 checks pass, among them bench, coverage, mutants, gatesim, equivalence, routing, DRC, LVS,
-grid, power, clocks and the constraints, setup is met at every corner, and four checks fail only
-on items listed in signoff/pending (hold by 8.0 ps at FF, 10 slew pins, static IR drop of 3.97% and
-3.45% against 2.4%, and NS, since settled in the RTL). The project's clk skew check misses at
-84.1 ps against 80.
+The design is **not signed off**, and no release has been tagged. The last whole sign-off run is
+on pass7e-160: pass7-160 (closure RTL and flow of commit 733c6bf) taken through the
+ECO of commit 6aba914 on its routed database (runs/pass7-160.rst, runs/signoff.rst,
+runs/signoff.csv). It ends SIGNOFF FAIL:
 
-Since then the RTL changed once more (NS 1, 32-byte writes, a park queue sized for the round trip;
-see RTL freeze), the outline was fixed, and the flow gained the closure changes for IR drop,
-hold, slew, skew and memory, with the ECO inside `make signoff`. Pass7-160 ran them from synthesis
-through detailed routing (runs/pass7-160.rst): 0 global-route overflow, setup +3.5 ps and hold
--16.8 ps after the fresh global route, and a clean detailed route in seven iterations at 36.7 GB
-at most instead of 48.6 GB. It has not reached the ECO, GDS or a sign-off run, so the closure figures for IR,
-skew, hold and slew are still estimates. `make signoff` has not yet run end to end from a clean
-checkout.
+- pass: lock, size, structure, design, bench (16 of 16), equiv, coverage, placement, grid,
+  gatesim (24 of 24), mutants, power, parasitics, macros, corners and the rest listed in
+  runs/signoff.rst; setup is met at every corner (+15.7 ps at SS on the ECO's extraction).
+- hold: -2.6 ps at FF on 11 scan-input endpoints (pending; -28.0 ps on 109 before the ECO).
+- IR: 2.56% VDD and 2.65% VSS against 2.4% on pass7-160's sign-off (pending); pass7e-160's ir and
+  clocks checks had not reported when this README was written.
+- clocks: clock slew at TT 111.2 ps against 60 ps on 63 register clock pins of the write table's
+  gated branch (pass7-160; pending).
+- lvs and drc: the GDS of the ECO's new route lost 40 M2 wires when KLayout read its DEF (41
+  "Joining path ... short-edged" warnings in the merge, none on pass7-160's own route), and drc
+  finds four rules that stock blocks do not break (V1 enclosure by M2 42,367 times in the
+  windows drawn). Pass7-160's route, without the ECO, passed both. Listed as pending, cause not
+  yet traced.
+- rtl: the RTL-to-netlist comparison fails (10 outputs, 9,197 registers) on pass7e-160's netlist,
+  while it passed on pass7-160's netlist, and equiv (final netlist against the same synthesized
+  netlist) passes on pass7e-160. The two final netlists differ only by the ECO's 887
+  non-inverting buffers and one threshold-voltage swap (a driver-by-driver comparison of the two
+  netlists, runs/pass7-160.rst). A second rtl run gave the same result. Listed as a 'tool:'
+  row; the equiv check and that comparison stand in for it.
+- The project's clk skew check misses: 96.6 ps (SS) and 86.7 ps (FF) against 80 ps.
+
+`make signoff` has not yet run end to end from a clean checkout. The first try this cycle stopped
+in synthesis (a Yosys crash in its threaded OPT_CLEAN, since avoided by running Yosys on one
+thread), and the second was stopped when the ECO's incremental route was found not to work
+(runs/pass7-160.rst). With the ECO now routing the whole design again, such a run needs about
+2 h 40 min to detailed route, 1 h 45 min for the ECO, 11 min for fill and GDS and about an hour
+of sign-off and project checks.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 16 of 16 items pass | function9 (closure RTL), sign-off's bench check |
-| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85) | function9, workload run |
-| Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | function9, unaligned run |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); one survivor proved equivalent, two proofs undecided | function9, `make mutant-proofs` |
-| Line and branch coverage | 90% | 99.67% / 99.61% | function9 |
+| Testbench, all runs | pass | 16 of 16 items pass | pass7e-160 sign-off (closure RTL); function9 |
+| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85) | pass7e-160 sign-off, workload run |
+| Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | pass7e-160 sign-off, unaligned run |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); one survivor proved equivalent, two proofs undecided | function9, pass7e-160 sign-off, `make mutant-proofs` |
+| Line and branch coverage | 90% | 99.67% / 99.61% | function9; coverage passes in pass7e-160's sign-off |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77); passes on the closure RTL |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run, checked in every run since |
-| Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | function9, np_descriptors run |
-| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 156,120 in all, 141,562 counted; sign-off's size check passes | pass7-160 (closure RTL) |
-| Planned size | about 48,000 placed instances, an estimate | corrected to the size measured at depth 160: 156,120 synthesized cells (pass7-160) and 153,264 placed standard cells after routing (pass6-160); runs/size.rst | pass6-160, pass7-160 |
-| Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk | pass7-160 |
-| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the routed database | pass6-160 (73da9c1); pass7-160 placement |
-| Setup WNS at SS, func | 0 | met (sign-off, extracted) | pass6-160 (73da9c1); +3.5 ps at pass7-160's global route |
-| Hold at FF, func | 0 | -8.0 ps, 41 endpoints (sign-off, extracted) | pass6-160 (73da9c1); -16.8 ps at pass7-160's global route, before the ECO |
+| Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; one-line reads taken at 400 per 1000 cycles | pass7e-160 sign-off, np_descriptors run |
+| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 156,110 in all, 141,562 counted; sign-off's size check passes | pass7e-160 sign-off (closure RTL) |
+| Planned size | about 48,000 placed instances, an estimate | corrected to the size measured at depth 160: 156,110 synthesized cells and 164,135 placed standard cells after the ECO (pass7e-160); runs/size.rst | pass7e-160 |
+| Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk; sign-off's goal passes | pass7-160, pass7e-160 |
+| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the final database | pass7e-160 |
+| Setup WNS at SS, func | 0 | met at every corner (sign-off, extracted) | pass7e-160 (ECO 6aba914); -17.5 ps on pass7-160 before the ECO |
+| Hold at FF, func and shift | 0 | **-2.6 ps, 11 endpoints** (scan inputs of chi_issue registers); -28.0 ps on 109 before the ECO | pass7e-160 sign-off; pass7-160 sign-off |
 | Global route overflow | 0 | 0 (23.4% of M2 to M7 used) | pass7-160 |
-| Detailed route violations | 0 | 0 after seven iterations | pass7-160 (70 min); pass6-160 likewise |
-| DRC and LVS | stock block's classes only | both pass in sign-off | pass6-160 (73da9c1) |
-| clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; early sign-off passes | constraints/, pass7-160 placement |
-| SLVT share | at most 35% | 6.01% of 153,264 cells (`make check-routed`) | pass6-160 (73da9c1) |
-| Utilization, aspect | 52%, 1.5 | 50.26% of the core (`make check-routed`, pass6-160); 53.2% estimated at pass7-160's placement; aspect 1.5004 | pass6-160, pass7-160 |
-| Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check passes | pass6-160 (73da9c1), layout picture |
-| Static IR drop at virus power | 2.4% | 3.97% VDD, 3.45% VSS (sign-off, pass6-160); 2.29% VDD and 2.56% VSS estimated for pass7-160's grid on pass6-160's layout (estimates, SRAM powers assumed) | pass6-160 sign-off, runs/grid-pass7.rst, runs/ir_map.png |
-| clk skew | 80 ps | 84.1 ps slow and 66.5 ps fast, extracted (`make check-skew`) | pass6-160 (73da9c1) |
-| Scan shift through every chain | pass | 16 chains, 0 failed on the final netlist (`make scan-shift`) | pass6-160 (73da9c1) |
-| Detailed route memory | (machine: 47 GB) | 36.7 GB peak over the whole stage (48.6 GB in pass6-160) | pass7-160, runs/memory-160.rst |
+| Detailed route violations | 0 | 0 after seven iterations, in the route stage (70 min) and in the ECO's whole new route (62 min) | pass7-160, pass7e-160 |
+| DRC and LVS | stock block's classes only | **both fail on pass7e-160's GDS** (40 M2 wires lost in the DEF read; four M1/M2/M3/V1 rules); both pass on pass7-160's | pass7e-160, pass7-160 sign-off |
+| RTL against the final netlist | pass | **fails on pass7e-160** ('tool:' row, see Status); passes on pass7-160 | pass7e-160, pass7-160 sign-off |
+| clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; sign-off's sdc, constrained and exceptions checks pass | constraints/, pass7e-160 |
+| Clock slew at TT | 60 ps (limits) | **111.2 ps on 63 pins** (write table's gated branch); passed in pass6-160 | pass7-160 sign-off |
+| Data slew at SS | 0.32 ns | no pin over (10 in pass6-160) | pass7-160 and pass7e-160 sign-off |
+| SLVT share | at most 35% | 5.97% of 164,135 cells (`make check-routed`) | pass7e-160 |
+| Utilization, aspect | 52%, 1.5 | 52.56% of the core (`make check-routed`); aspect 1.5004 | pass7e-160 |
+| Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid and routing checks pass | pass7e-160, layout picture |
+| Static IR drop at virus power | 2.4% | **2.56% VDD, 2.65% VSS** (sign-off; SRAM powers assumed); 3.97% and 3.45% in pass6-160 | pass7-160 sign-off, runs/ir_map.png |
+| clk skew | 80 ps | **96.6 ps slow and 86.7 ps fast**, extracted (`make check-skew`); 84.1 and 66.5 ps in pass6-160 | pass7e-160 |
+| Scan shift through every chain | pass | 16 chains, 1,925 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass7e-160 |
+| Detailed route memory | under 40 GB (machine: 47 GB) | 36.7 GB peak in the route stage, 39.9 GB in the ECO's route (48.6 GB in pass6-160) | pass7-160, pass7e-160 |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
@@ -84,37 +103,36 @@ as pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
-Every miss of the last sign-off run (pass6-160) and of the project's checks is listed in
-signoff/pending with its figure and cause, and runs/signoff.rst gives the figures. The closure
-changes below went into pass7-160, which has not yet reached a sign-off run (runs/pass7-160.rst).
+Every miss of the last sign-off run (pass7e-160) and of the project's checks is listed in
+signoff/pending with its figure and cause; runs/pass7-160.rst and runs/signoff.rst give the
+figures and the sign-off's own lines.
 
-- Static IR drop: 3.97% (VDD) and 3.45% (VSS) against 2.4% in pass6-160's sign-off run. Most of
-  it lies in M9 north of the last bump row, where the nearest pad of each corner is of the other
-  net. Two rounds of grid and placement changes (all five M8 joints at the SRAM row ends, M9 straps
-  in the M7 channels, stacks at rail ends beside the SRAMs, clock buffers 3.5 um off the channels,
-  half the rows of the north-west strip blocked) estimate 16.0 mV (2.29%) VDD and 17.9 mV (2.56%)
-  VSS on copies of pass6-160 with sign-off's set-up (runs/grid-pass7.rst). VSS still misses in the
-  north-east strip east of the last channel, where no full bump pad lies. Wider M9 straps read
-  worse in the solver, for a reason not found. Sign-off counts each SRAM at its Liberty power plus
-  the limits' SRAM load, about twice the requirements' figure, which we keep as a conservative
-  reading.
-- Hold: -8.0 ps at FF on 41 endpoints in pass6-160. Global-route parasitics overstate wire
-  capacitance by about 23%, so SRAM input paths repaired to 0 ps there lose 5 to 9 ps once
-  extracted; the repair now gives the SRAM clock pins 10 ps more hold uncertainty. In pass7-160
-  the fresh global route still left -16.8 ps on the write buffer's SRAM data pins. The ECO
-  (`make eco`) now runs inside `make signoff` between detailed route and fill; its repair fixed
-  every hold and slew miss on a copy of pass6-160, but its routing has not yet run.
-- Slew: 10 pins over 0.32 ns at SS in pass6-160. The repair after global route keeps a 25% margin
-  now, and the ECO repairs the rest.
-- clk skew: 84.1 ps at SS in pass6-160 against 80. flow/clock_balance.tcl now delays early gated
-  branches and feeds late branches higher; pass7-160's tree needed neither and spread 66 ps on
-  placement estimates. Not yet measured extracted.
-- Detailed routing peaked at 48.6 GB in pass6-160. The M1 to M2 rail vias, 93% of the router's
-  V1 shapes, are now one cut every 0.54 um (runs/memory-160.rst); pass7-160's detailed route
-  peaked at 36.7 GB (runs/pass7-160.rst). The ECO's routing has not yet run with it.
-- Size: the planned 48,000 placed instances was an estimate, and the size that the block is
-  planned and judged at is the one measured at depth 160 (runs/size.rst): 156,120 synthesized
-  cells (141,562 in sign-off's size check, ceiling 144,000). Depth 256 would not fit.
+- Static IR drop: 2.56% (VDD) and 2.65% (VSS) in pass7-160's sign-off against 2.4%, from 3.97% and 3.45% in pass6-160 (runs/grid-pass7.rst
+  for the grid changes). Over the limit now: the east edge beyond the last VSS strap (hold and
+  output buffers, VDD), a cluster of clock leaf buffers at (28 to 48, 241) um south of the
+  north-west strip, and the north-east channel column (VSS). Sign-off counts each SRAM at its
+  Liberty power plus the limits' SRAM load, about twice the requirements' figure, which we keep
+  as a conservative reading.
+- Hold: -2.6 ps at FF on 11 endpoints after the ECO (repair to +5 ps on the old route, then a
+  whole new route). Before the ECO, 88 of pass7-160's 109 misses were write buffer SRAM data pins,
+  which lose 10.6 ps (median) and up to 22.1 ps between global route and extraction; the repair
+  after global route now gives the SRAM clock pins 35 ps of hold uncertainty (20 in pass7-160),
+  not yet run.
+- The ECO: its incremental detailed route failed on pass7-160 in three forms (1.76 million
+  violations in the first batch, cause not found), so it now routes the whole design again (62
+  min, 39.9 GB). The GDS of that new route lost 40 M2 wires in KLayout's DEF reader, so lvs and
+  drc fail on pass7e-160 and `make views` fails its GDS check; not yet traced.
+- rtl: fails on pass7e-160's netlist while the netlist differs from pass7-160's, which passes,
+  only by buffers and one threshold-voltage swap, and equiv passes ('tool:' row).
+- Clock slew at TT: 111.2 ps against 60 ps on 63 pins in pass7-160 (passed in pass6-160). The leaf
+  buffers of the write table's gated clock stand at (27 to 29, 241) um, up to 64 um from their
+  registers; why the tree builder put them there is not yet traced. The same cluster is one of
+  the IR spots.
+- clk skew: 96.6 ps at SS against 80; the earliest pins are the write buffer's gated clock
+  branch (427 ps), which also launches the SRAM data paths whose hold is short. The clock
+  balance step works on placement estimates, which saw a 66 ps spread and changed nothing.
+- `make signoff` from a clean checkout has not run end to end (see Status), so no release is
+  tagged.
 - Mutants: three survive (`regs.v:77`, `line_split.v:132`, `order_sb.v:973`). The first is proved
   equivalent at the ports by `make mutant-proofs` (sby, under the rule that `ahb_hrdata` is read
   only in an OKAY read's last data-phase cycle). The other two are reasoned equivalent under the
@@ -134,6 +152,8 @@ changes below went into pass7-160, which has not yet reached a sign-off run (run
   holds.
 - Flat timing across a hierarchy does not apply: the block is one flat level, so its sign-off
   timing is the whole of it.
+- Size: the planned 48,000 placed instances was an estimate, and the size that the block is
+  planned and judged at is the one measured at depth 160 (runs/size.rst). Depth 256 would not fit.
 
 ## Required tools
 
@@ -161,7 +181,8 @@ changes below went into pass7-160, which has not yet reached a sign-off run (run
 | `make views`, `make views-bad` | Hand-off views of the final database in build/views (GDS, LEF abstract, Liberty at SS and FF, netlist with its chain list, SPEF, and the SDC of each mode at each corner), checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
 | `make mutant-proofs`, `make mutant-proofs-bad` | Equivalence proofs (sby) of the surviving mutants under the interface's input rules, and near misses that must fail; two proofs are still undecided, so the first fails |
-| `make eco`, `make scan-out-names` | Repair and incremental route on the routed database; net names of the scan output buffers on a final database made before their fix |
+| `make eco`, `make scan-out-names` | Repair on the routed database's extracted parasitics, then a whole new detailed route from the guides (skipped when the repair changes nothing); net names of the scan output buffers on a final database made before their fix |
+| `make netlist-compare`, `make netlist-compare-bad` | Connectivity of an ECO'd netlist against the one before it (only new buffers and like-function resizes may differ); it stands in for sign-off's rtl check on pass7e-160 (signoff/pending). The second runs it on two damaged copies, which it must fail |
 | `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks (check-floorplan on the placed database, check-chains, scan-shift, check-skew, check-routed, fourstate, ir-map, layout-image, views); wall time and peak memory of each stage in build/stage_times.rst |
 | `signoff run signoff/woodlark_iob.toml -D variant=NAME` | Sign-off of another flow variant's results (default `base`) |
 
