@@ -139,13 +139,17 @@ check-bumps-bad:
 	  echo "check-bumps-bad: the moved feed point was not caught"; exit 1; \
 	else echo "check-bumps-bad: pass, the moved feed point was caught"; fi
 
-# The whole sign-off, then the project's own checks on the same layout. The ECO runs on the
-# routed database before fill, so the final database and GDS are the repaired ones. Each step
-# after the flow runs even when an earlier one failed, so that every miss shows, and the target
-# fails if any did. Wall time and peak memory of every stage and of the sign-off run go to
-# STAGE_TABLE.
-SIGNOFF_CHECKS = check-floorplan check-chains scan-shift check-skew check-routed fourstate ir-map layout-image views
+# The whole sign-off and the project's own checks on the same layout. The ECO runs on the
+# routed database before fill, so the final database and GDS are the repaired ones. The
+# project's checks run while the sign-off run does (its routing check alone takes about an
+# hour), one after another; ir-map draws the sign-off run's ir results and so follows it. The
+# sign-off run's output is shown once it ends. Each step after the flow runs even when an
+# earlier one failed, so that every miss shows, and the target fails if any did. Wall time and
+# peak memory of every stage and of the sign-off run go to STAGE_TABLE.
+SIGNOFF_CHECKS = check-floorplan check-chains scan-shift check-skew check-routed fourstate layout-image views
+SIGNOFF_AFTER = ir-map
 SIGNOFF_TIME_LOG = build/signoff/signoff_run.log
+SIGNOFF_OUT = build/signoff/signoff_run.out
 STAGE_TABLE = build/stage_times.rst
 FLOW_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
   2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
@@ -155,9 +159,13 @@ FLOW_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorpl
 signoff:
 	$(MAKE) synth floorplan place cts grt route eco finish
 	status=0; mkdir -p $(dir $(SIGNOFF_TIME_LOG)); \
-	$(STAGE_TIME) -o $(SIGNOFF_TIME_LOG) signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
-	python3 scripts/stage_times.py $(STAGE_TABLE) $(FLOW_LOGS) $(FLOW_STAGES) -- $(SIGNOFF_TIME_LOG) || status=1; \
+	$(STAGE_TIME) -o $(SIGNOFF_TIME_LOG) signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record > $(SIGNOFF_OUT) 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; done; \
+	wait $$signoff_pid || { echo "signoff run: not passed"; status=1; }; \
+	cat $(SIGNOFF_OUT); \
+	python3 scripts/stage_times.py $(STAGE_TABLE) $(FLOW_LOGS) $(FLOW_STAGES) -- $(SIGNOFF_TIME_LOG) || status=1; \
+	for check in $(SIGNOFF_AFTER); do $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; done; \
 	exit $$status
 
 # Scan chains: their structure on a database, and a shift simulation of its netlist.

@@ -10,7 +10,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set block [ord::get_db_block]
 set eco_spef $::env(RESULTS_DIR)/5_eco.spef
 
-# Parasitics from the routed wires
+# Parasitics from the routed wires. extract_parasitics rewrites every wire that it reads and drops
+# the router's patches: on pass7-160's routed database 283,807 patch rectangles fell to 2,227.
+# No wire that has been extracted in this session may therefore reach the database written
+# below: the repair is followed by a route of every net, and with nothing to repair the
+# routed database on disk stays as it is.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_spef
@@ -75,13 +79,11 @@ incr changed_insts [expr {[dict size $before_insts] - $kept_insts}]
 
 # Every signal net loses its wires and the detailed router routes the whole design again from
 # the guides, as the route stage does. An incremental route, with only the changed nets' wires
-# removed, was tried on pass7-160 three times: with the routed database's guides on every net,
-# and twice with the guides cleared on the nets that kept their wires (so that the router's
-# first iterations leave those nets alone), once with global_connect on the new cells. Each time
-# the first batch of the first iteration ended with 1.76 million violations and the router
-# passed 43 GB; the same router on the same database without the repair's 887 new cells ended
-# that batch with 156. The cause was not found. A whole route costs about 70 minutes at 8
-# threads (pass7-160's route stage).
+# removed, was tried on pass7-160 three times, each after the extraction above had dropped
+# the patches of every kept wire: the first batch of the first iteration ended with 1.76
+# million violations and the router passed 43 GB; the same router on the database read from
+# disk, without extraction or repair, ended that batch with 156. A whole route costs about
+# 65 minutes at 8 threads (pass7e-160's ECO) and leaves no extracted wire behind.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || $changed_insts == 0} {
@@ -165,15 +167,22 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# Timing again on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
-read_spef $eco_spef
-puts "eco: after repair and routing"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+if {$changed_insts == 0} {
+  # 5_2_route.odb on disk is the routed database, untouched; the wires in this session have
+  # been extracted and are not written.
+  puts "eco: nothing to repair, routed database kept"
+} else {
+  # The database is written before the new wires are extracted (see above)
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  # Timing again on the new wires, for the log only
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_spef
+  read_spef $eco_spef
+  puts "eco: after repair and routing"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_tns -min
+}
 puts "eco: done"
