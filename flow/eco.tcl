@@ -40,9 +40,12 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef $eco_spef
 repair_design_helper
-# Every wire is routed again below, so each path's parasitics move a little: the repair keeps
-# 5 ps of setup as it keeps 5 ps of hold (HOLD_SLACK_MARGIN).
+# Every wire is routed again below, so each path's parasitics move: the repair keeps 5 ps of
+# setup and 15 ps of hold. On pass7e-160 the repair left hold at +5.0 ps with a 5 ps margin, and
+# the new route's extraction read -6.8 ps (sign-off -2.6 ps at FF); setup rose from +13.4 to
+# +15.7 ps over the same route.
 set ::env(SETUP_SLACK_MARGIN) 5
+set ::env(HOLD_SLACK_MARGIN) 15
 repair_timing_helper
 
 # Only new and resized cells move in legalization
