@@ -267,3 +267,25 @@ scan-shift`` pass (16 chains, 1,925 shift cycles, 0 failed, 568 s), ``make check
 (96.6 ps slow, 86.7 ps fast, earliest wr_buffer.write_data[23] at 427.4 ps, latest
 chi_issue.data_queue[3][227] at 524.0 ps), ``make views`` fails (GDS, above), ``make
 layout-image`` drew runs/layout.png.
+
+Later findings on pass7e-160
+----------------------------
+
+The rtl check alone was run again on pass7e-160 with the machine's signoff 1.6d (``signoff run
+-D variant=pass7e --only rtl``, 900 s)::
+
+    PASS  rtl          6 of 6 items passed, 900 s
+            note: nothing fails under the pending row woodlark_iob:rtl:* in signoff 1.6d: remove the row if its fault is mended
+
+The 'tool:' row is removed from signoff/pending.
+
+The GDS faults have one cause in flow/eco.tcl: ``extract_parasitics`` rewrites every wire that it
+reads and drops the detailed router's patch rectangles, and the ECO wrote its database after
+extracting the new route for its log. On pass7-160's routed database, read alone, a DEF written
+before extraction holds 283,807 patch rectangles (``RECT`` in the routed nets) and one written
+after it 2,227; pass7e-160's 6_final.def has none, pass7-160's 281,580. Without its patches a via
+lacks the M2 end enclosure (V1.M2.EN.2) and short M2 pieces remain, which KLayout joined and
+dropped. The same extraction had run ahead of each of the three incremental routes that failed
+with 1.76 million violations, while the control route on the database read from disk, without
+extraction, had 156. flow/eco.tcl (commit a3d4cef) now writes the database before that
+extraction, and with nothing to repair writes nothing. Not yet run through a GDS.
