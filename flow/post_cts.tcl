@@ -152,6 +152,13 @@ foreach inst [$post_cts_block getInsts] {
 }
 utl::info FLW 976 "post_cts: $post_cts_moved clock buffers moved off the M7 channels"
 
+# The north-west strip's row blockages back (taken off in flow/pre_cts.tcl), before the
+# legalization below
+foreach box $::woodlark_strip_blockages {
+  odb::dbBlockage_create $post_cts_block {*}$box
+}
+utl::info FLW 978 "post_cts: [llength $::woodlark_strip_blockages] row blockages of the north-west strip restored"
+
 # Constraints again, with the tree built
 set ::clock_tree_built 1
 source $::env(WOODLARK_SDC)
