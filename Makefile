@@ -50,8 +50,8 @@ mutant-proofs-bad:
 	python3 tests/mutants/prove.py --bad
 
 # Connectivity of an ECO'd netlist against the netlist before the ECO: only new non-inverting
-# buffers and cells of the same function may differ. It stands in for sign-off's rtl check where
-# that check cannot pair the registers of the ECO'd netlist (signoff/pending).
+# buffers and cells of the same function may differ. It stood in for sign-off's rtl check while
+# that check failed on pass7e-160's netlist; signoff 1.6d passes it there.
 .PHONY: netlist-compare netlist-compare-bad
 COMPARE_REF ?= build/flow/results/asap7/woodlark_iob/pass7/6_final.v
 COMPARE_NEW ?= $(FLOW_RESULTS)/6_final.v
