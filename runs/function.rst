@@ -241,3 +241,49 @@ the next step.
 bench        pass, 16 of 16
 mutants      all: 29 of 30 caught (96.7%); control: 18 of 20 (90%); survivors 5, 91 and 92
 ============ =============================================================
+
+Survivors 91 and 92 proved
+--------------------------
+
+Both open proofs now close at full size, with no change to the RTL, the draw or the input rules.
+Each engine line runs abc's signal correspondence (``scorr``) ahead of ``pdr``. It proves by
+induction which registers of the two copies stay equal and merges them, so ``pdr`` works only on
+the state that the mutant can make differ. For survivor 91 that leaves 674 of 3,531 latches, and
+``pdr`` finds the link between the carry register, the decoder's held beat and ``open_be`` on its
+own. For survivor 92 at depth 160 (21,171 latches) the miter asserts lemmas together with the
+outputs: slot 3's ``np_first`` may differ only while the slot has no allocated and no issued
+line, and ``walk_first``, the read queue's entries, the read ring's flags and the dropped-flit
+state are equal in both copies. Without the lemmas ``pdr`` was still open at frame 11. The lemmas
+are asserted, not assumed, so they add nothing to the input rules.
+
+Each proof also gained a near miss that drops its input rule. With a ``dwen`` hole allowed in a
+middle beat, survivor 91 fails at step 7 on the output compare. With a line allocated in its own
+push cycle, survivor 92 fails at step 5 on the lemma assertion. The bad twin of 92 now compares the
+outputs alone, since its lemma fails first, and fails at step 7; under ``abc bmc3`` it had been
+stopped at frame 3. ``make mutant-proofs`` (3 of 3 as expected, 26 s for 91 and 262 s for 92) and
+``make mutant-proofs-bad`` now both pass, and CI runs them beside the bench.
+
+============================================ ======== ==========================================
+Case (``python3 tests/mutants/prove.py``)    Expected sby result
+============================================ ======== ==========================================
+``line_split_open_be`` (survivor 91)         PASS     ``engine_0: Property proved.  Time = 20.14
+                                                      sec``, ``DONE (PASS, rc=0)``
+``line_split_open_be_holes_bad``             FAIL     ``failed assertion ...
+                                                      line_split_open_be.sv:155 ... step 7``,
+                                                      ``DONE (FAIL, rc=2)``
+``line_split_open_be_bad``                   FAIL     ``failed assertion ...
+                                                      line_split_open_be.sv:155 ... step 1``,
+                                                      ``DONE (FAIL, rc=2)``
+``order_sb_np_first`` (survivor 92)          PASS     ``engine_0: Property proved.  Time = 55.11
+                                                      sec``, ``DONE (PASS, rc=0)``
+``order_sb_np_first_on_push_bad``            FAIL     ``failed assertion ...
+                                                      order_sb_np_first.sv:221 ... step 5``,
+                                                      ``DONE (FAIL, rc=2)``
+``order_sb_np_first_bad``                    FAIL     ``failed assertion ...
+                                                      order_sb_np_first.sv:219 ... step 7``,
+                                                      ``DONE (FAIL, rc=2)``
+============================================ ======== ==========================================
+
+The three survivors of the draw are now each proved equivalent at the ports under the interface's
+input rules. They remain survivors of sign-off's mutant check, which compares outputs without
+those rules; its bars pass.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks run on every landing: bench and mutants beside the four-state
+# Checks run on every landing: bench, mutants and the mutant proofs beside the four-state
 # simulation and the flow through global placement, then the early sign-off
 # and the floorplan check.
 set -uo pipefail
@@ -9,6 +9,9 @@ status=0
 
 make function > build/ci/function.log 2>&1 &
 function_pid=$!
+
+( make mutant-proofs && make mutant-proofs-bad ) > build/ci/mutant_proofs.log 2>&1 &
+proofs_pid=$!
 
 for step in fourstate fourstate-bad ir-map-bad; do
   if make $step > build/ci/$step.log 2>&1; then
@@ -47,5 +50,13 @@ else
   status=1
 fi
 tail -30 build/ci/function.log
+
+if wait $proofs_pid; then
+  echo "mutant proofs and their near misses: pass"
+else
+  echo "mutant proofs and their near misses: FAIL (build/ci/mutant_proofs.log)"
+  status=1
+fi
+grep -E '^[a-z_]+: (PASS|FAIL), expected|^mutant proofs' build/ci/mutant_proofs.log
 
 exit $status

@@ -142,9 +142,11 @@ module line_split_open_be_miter (
     // receive port passes beats on unchanged and in order, so the rule holds at the decoder.
     always @* begin
         assume (!scan_en);
+`ifndef MIDDLE_BEAT_HOLES
         if (rx_valid && !rx_eop) begin
             assume (rx_dwen == 8'hff);
         end
+`endif
     end
 
     // Every output in every cycle, except the table row, which the write table takes only with

@@ -171,14 +171,55 @@ module order_sb_np_first_miter (
     // push of its own request. The splitter allocates exactly np_lines lines for each request (one
     // for np_lines 0) and in push order, so this is the scoreboard's own fill pointer still short of
     // its tail whenever an allocation is taken.
+`ifndef ALLOCATION_ON_PUSH
     always @* begin
         if (rd_alloc && original.rd_alloc_ok) begin
             assume (original.np_fill != original.np_tail);
         end
     end
+`endif
+
+    // Lemmas over the state that the mutant can reach. Slot 3's first line differs only between a
+    // push and the slot's first allocation, when no walk can read it, and everything that np_first
+    // feeds is equal. The other registers of the two copies are matched by scorr before pdr runs.
+    reg lemmas_hold;
+    integer slot;
 
     always @* begin
+        lemmas_hold = 1'b1;
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+            if (slot != 3 && mutant.np_first[slot] != original.np_first[slot]) begin
+                lemmas_hold = 1'b0;
+            end
+        end
+        if (mutant.np_first[3] != original.np_first[3] &&
+            (original.np_allocated[3] != 7'd0 || original.np_issued[3] != 7'd0)) begin
+            lemmas_hold = 1'b0;
+        end
+        if (mutant.walk_first != original.walk_first) begin
+            lemmas_hold = 1'b0;
+        end
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            if (mutant.read_queue_index[slot] != original.read_queue_index[slot]) begin
+                lemmas_hold = 1'b0;
+            end
+        end
+        if (mutant.read_issued != original.read_issued || mutant.read_beat0 != original.read_beat0 ||
+            mutant.read_beat1 != original.read_beat1 || mutant.read_failed != original.read_failed) begin
+            lemmas_hold = 1'b0;
+        end
+        if (mutant.rsp_dropped != original.rsp_dropped || mutant.dat_dropped != original.dat_dropped ||
+            mutant.unexpected_pending != original.unexpected_pending) begin
+            lemmas_hold = 1'b0;
+        end
+    end
+
+    // Outputs, and outputs with the lemmas
+    always @* begin
         assert (mutant_out == original_out);
+`ifndef OUTPUTS_ONLY
+        assert (mutant_out == original_out && lemmas_hold);
+`endif
     end
 
 endmodule

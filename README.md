@@ -53,7 +53,7 @@ of sign-off and project checks.
 | Testbench, all runs | pass | 16 of 16 items pass | pass7e-160 sign-off (closure RTL); function9 |
 | Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85) | pass7e-160 sign-off, workload run |
 | Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | pass7e-160 sign-off, unaligned run |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); one survivor proved equivalent, two proofs undecided | function9, pass7e-160 sign-off, `make mutant-proofs` |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors each proved equivalent under the interface's input rules | function9, pass7e-160 sign-off, `make mutant-proofs` (runs/function.rst) |
 | Line and branch coverage | 90% | 99.67% / 99.61% | function9; coverage passes in pass7e-160's sign-off |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77); passes on the closure RTL |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run, checked in every run since |
@@ -133,11 +133,10 @@ figures and the sign-off's own lines.
   balance step works on placement estimates, which saw a 66 ps spread and changed nothing.
 - `make signoff` from a clean checkout has not run end to end (see Status), so no release is
   tagged.
-- Mutants: three survive (`regs.v:77`, `line_split.v:132`, `order_sb.v:973`). The first is proved
-  equivalent at the ports by `make mutant-proofs` (sby, under the rule that `ahb_hrdata` is read
-  only in an OKAY read's last data-phase cycle). The other two are reasoned equivalent under the
-  interface's `dwen` rule and the splitter's allocation rule, but their proofs did not finish, so
-  `make mutant-proofs` fails on them and they stay listed as misses (runs/function.rst).
+- Mutants: three survive sign-off's draw (`regs.v:77`, `line_split.v:132`, `order_sb.v:973`),
+  which compares outputs without the interface's input rules. Each is proved equivalent at the
+  ports under those rules by `make mutant-proofs`, and each proof has near misses that
+  `make mutant-proofs-bad` shows failing (runs/function.rst).
 - Bench: oldest-first order among ready waiting lines is checked only through the issue bound, a
   17th waiting line is not sent, and too few write data beats are caught only through TxnID reuse
   or the drain time-out. The `unaligned` run measures writes 32 bytes into a line; writes whose
