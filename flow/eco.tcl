@@ -41,11 +41,12 @@ estimate_parasitics -placement
 read_spef $eco_spef
 repair_design_helper
 # Every wire is routed again below, so each path's parasitics move: the repair keeps 5 ps of
-# setup and 15 ps of hold. On pass7e-160 the repair left hold at +5.0 ps with a 5 ps margin, and
-# the new route's extraction read -6.8 ps (sign-off -2.6 ps at FF); setup rose from +13.4 to
-# +15.7 ps over the same route.
+# setup and 8 ps of hold. The new route took 11.8 ps of hold from pass7e-160's repair (5 ps
+# margin, mostly SRAM data paths, which now get their margin after global route) and 2.2 ps from
+# pass8-160's. On pass8-160's routed database a margin of 5, 8 and 15 ps added 773, 2,292 and
+# about 15,800 buffers; the last left the core at 54.2%.
 set ::env(SETUP_SLACK_MARGIN) 5
-set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(HOLD_SLACK_MARGIN) 8
 repair_timing_helper
 
 # Only new and resized cells move in legalization

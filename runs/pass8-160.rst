@@ -1,5 +1,63 @@
-Pass8-160: `make signoff` from a clean checkout, and the clock tree in the north-west strip
-==========================================================================================
+Pass8-160: a clean-checkout ``make signoff``, and the clock tree in the north-west strip
+========================================================================================
+
+Pass8-160 is the first run of ``make signoff`` from a clean checkout, end to end: a fresh clone of
+commit 469f021 with an empty build folder, all stages at 8 threads, the ECO, the sign-off run with
+``--record`` and the project's checks, in one command. Its RTL is the closure RTL of pass7-160; the
+flow differs from pass7-160's by the SRAM hold uncertainty of 35 ps after global route (20 ps),
+the ECO that routes the whole design again and writes its database before extracting (commit
+a3d4cef), and the ECO's hold margin of 15 ps (5 ps). It was run in /var/cache, beside the working
+checkout, where the repository's parent folder holds no specification lock, so sign-off's lock
+check reported N/A ("there is no ../shared/lock, so nothing was compared").
+
+Flow
+----
+
+Wall time and peak memory of each stage (the stage logs' own time lines):
+
+====================== ========== ============ =============================================
+Stage                  Wall time  Peak memory  Result
+====================== ========== ============ =============================================
+synthesis (3 steps)    3 min 47 s 1.2 GB
+floorplan (4 steps)    3 min 35 s 1.7 GB
+placement (5 steps)    18 min 49 s 3.1 GB
+clock tree             16 min 30 s 4.0 GB      8,578 + 52 hold buffers (to 5 ps on placement
+                                               parasitics)
+global route           51 min 7 s  5.7 GB      hold repaired to +0.009 ps with 35 ps on the
+                                               SRAM clock pins (1,409 buffers); 0 overflow
+detailed route         1 h 12 min  37.5 GB     0 violations
+ECO                    1 h 28 min  42.4 GB     before: setup -17.4 ps, hold -20.2 ps
+                                               (extracted, both corners); repair: about
+                                               16,100 hold buffers, 1 VT swap; whole new
+                                               route 0 violations in 66 min; after: setup
+                                               +13.2 ps, hold +3.5 ps
+fill, final report,    10 min 28 s 5.8 GB      295,986 patch rectangles in the final DEF
+GDS                                            (none in pass7e-160's); no "short-edged"
+                                               warning in the merge
+====================== ========== ============ =============================================
+
+The flow took 4 h 26 min of stage time, from 23:25 to 03:53. The ECO's route peaked at 42.4 GB, over
+the 40 GB that the closure asks of every stage; the route stage stayed at 37.5 GB. The hold repair
+stopped at +5.6 ps against its 15 ps margin (RSZ-0064). Its closing line counts only its last pass
+(``Inserted 327 hold buffers``); the ECO's own count was 16,067 instances new or changed, and the
+final netlist holds 26,104 hold buffers against pass7e-160's 9,960. The 17,282 endpoints under
+15 ps took them, and they raised the core's utilization to 54.22% (``make check-routed``, target
+52% +/- 2).
+
+The repair alone was run again on a copy of pass8-160's routed database with other hold margins
+(scratch script with the ECO's first steps, 2 threads):
+
+=========== ================= ============ ===============
+Hold margin Instances added   Area         Hold after
+=========== ================= ============ ===============
+5 ps        773               +0.2%        +5.00 ps
+8 ps        2,292             +0.5%        +8.00 ps
+15 ps       about 16,100      +3.2%        +5.63 ps (ECO)
+=========== ================= ============ ===============
+
+The new route took 2.2 ps from the repaired hold here (+5.6 to +3.5 ps) and 11.8 ps in pass7e-160,
+where SRAM data paths made most of it; those now get their margin after global route. The ECO now
+keeps 8 ps (commit after 059e05a).
 
 Clock tree buffers pushed out of the north-west strip
 -----------------------------------------------------

@@ -116,11 +116,22 @@ pass7e-160  6aba914  ECO,       +15.7     0         -6.8                 0      
                      route                                                       39.9 GB
 pass7e-160  6aba914  sign-off,  met       0         -2.6                         SIGNOFF FAIL (see
                      extracted                                                   signoff.rst)
+pass8-160   469f021  global     +2.5      0         -5.2       0                 clean clone; 1,409
+                     route                                                       hold buffers, 51
+                                                                                 min
+pass8-160   469f021  detailed                                            0       72 min, 37.5 GB
+                     route
+pass8-160   469f021  ECO,       +13.2     0         +3.5                 0       ~16,100 hold
+                     whole new                                                   buffers (15 ps);
+                     route                                                       88 min, 42.4 GB
+ctsy        059e05a  clock tree                                                  pass7-160 placed;
+                     (rerun)                                                     clock pins over
+                                                                                 60 ps: 92 -> 0
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
 pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst, signoff.rst, memory-160.rst,
-grid-pass7.rst and pass7-160.rst.
+grid-pass7.rst, pass7-160.rst and pass8-160.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a
