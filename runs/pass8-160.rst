@@ -59,6 +59,51 @@ The new route took 2.2 ps from the repaired hold here (+5.6 to +3.5 ps) and 11.8
 where SRAM data paths made most of it; those now get their margin after global route. The ECO now
 keeps 8 ps (commit after 059e05a).
 
+Sign-off and project checks
+---------------------------
+
+The sign-off run started at 03:52 with the project's checks beside it. It had reported these
+after 80 minutes (its own lines, shortened)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  size, structure, design, equiv, placement, bench (16 of 16), coverage, gatesim (24 of 24)
+    FAIL  drc          3 of 5 items passed
+            fail pending/gds/wires: nothing fails under the pending row woodlark_iob:drc:gds/wires: remove the row
+            fail pending/rule/*: nothing fails under the pending row woodlark_iob:drc:rule/*: remove the row
+    PASS  mutants, rtl (note: nothing fails under the pending row woodlark_iob:rtl:*)
+    FAIL  lvs          7 of 8 items passed
+            fail pending/gds/wires: nothing fails under the pending row woodlark_iob:lvs:gds/wires: remove the row
+    PASS  power, parasitics, electrical (13 of 13)
+    FAIL  slack        42 of 43 items passed
+            fail pending/hold/*: nothing fails under the pending row woodlark_iob:slack:hold/*: remove the row
+    PASS  corners, grid, crossings
+
+So drc, lvs and slack fail only on rows of signoff/pending that the fixes emptied; those rows and
+the rtl row are removed since. The ir check's VDD solve had finished (``Worstcase IR drop:
+1.81e-02 V``, ``Percentage drop: 2.59 %``, worst node at 217.5, 94.2 um, the east edge as in
+pass7-160); its VSS solve, clocks, routing, macros, sdc, constrained, exceptions, goals and faults
+had not reported when the working session had to end. The shift-mode timing audit had run alone
+for a few minutes after the func-mode one (33 minutes). The run was ended by its process id, so
+nothing was recorded and runs/signoff.csv keeps pass7-160's figures.
+
+Project checks, from the same make run: check-floorplan pass, check-chains pass, scan-shift pass
+(16 chains, 1,925 shift cycles, 0 failed), fourstate pass, layout-image drew runs/layout.png, views
+pass (check_views 0 failed), check-skew fails::
+
+    FAIL skew_slow: 97.7 ps against 80 ps
+    FAIL skew_fast: 87.1 ps against 80 ps
+
+check-routed fails on utilization::
+
+    FAIL utilization: 54.22% of a 216.49 x 325.89 um core, target 52% +/- 2
+    PASS slvt_share: 5.43% of 180271 standard cells (4.11% of their area), limit 35%
+
+Views of pass8-160 (build/views): woodlark_iob.gds 226,101,972 bytes, woodlark_iob.lef 334,908,
+woodlark_iob_slow.lib 1,432,644, woodlark_iob_fast.lib 1,429,231, woodlark_iob.v 21,230,102,
+woodlark_iob.spef 271,645,445, woodlark_iob_chains.txt 1,213,392, and the four SDC files of 8.05
+to 8.09 MB. ir-map was not drawn (it follows the sign-off run), so runs/ir_map.png is still
+pass7-160's.
+
 Clock tree buffers pushed out of the north-west strip
 -----------------------------------------------------
 

@@ -1,3 +1,14 @@
+Sign-off of pass8-160 (clean checkout, not finished)
+====================================================
+
+``make signoff`` on a fresh clone of commit 469f021 ran the flow, the ECO and the project's checks
+to the end; its ``signoff run --record`` had reported 19 checks after 80 minutes when the working
+session had to end, and was ended by its process id, so nothing was recorded. Size, structure,
+design, equiv, placement, bench, coverage, gatesim, mutants, rtl, power, parasitics, electrical,
+corners, grid and crossings pass; drc, lvs and slack fail only on pending rows left with nothing
+to hold (removed since); the ir check's VDD solve read 2.59%. Lock was N/A, since the clone lay
+where no specification lock sits beside it. runs/pass8-160.rst gives the lines.
+
 Sign-off of pass7-160 and pass7e-160
 ====================================
 

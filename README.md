@@ -6,54 +6,52 @@ them into the mesh as CHI WriteUnique and ReadOnce requests with ordered write o
 returns read completions in request order. It is one flat block, `woodlark_iob`, in ASAP7 at
 1.0 GHz, with ten SRAMs (write buffer, write table, completion buffer and completion table).
 
-![Routed design, run pass7e-160](runs/layout.png)
+![Routed design, run pass8-160](runs/layout.png)
 
-The picture is the routed design of run pass7e-160 (pass7-160 after the ECO): write buffer and
-table in the north row, completion buffer and table in the south row, SRAM pins facing west, TLP
-pins on the west edge and CHI pins on the east edge, with the clock tree's buffers marked. The
-hatched columns are the M7 channels left to the top level.
+The picture is the routed design of run pass8-160 after its ECO: write buffer and table in the
+north row, completion buffer and table in the south row, SRAM pins facing west, TLP pins on the
+west edge and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns
+are the M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**, and no release has been tagged. The last whole sign-off run is
-on pass7e-160: pass7-160 (closure RTL and flow of commit 733c6bf) taken through the
-ECO of commit 6aba914 on its routed database (runs/pass7-160.rst, runs/signoff.rst,
-runs/signoff.csv). It ends SIGNOFF FAIL:
+The design is **not signed off**, and no release has been tagged. Commit 469f021 ran `make
+signoff` from a clean checkout (run pass8-160: every stage at 8 threads, the ECO, then the
+sign-off run with `--record` and the project's checks beside it). The flow and the project's
+checks finished; the sign-off run had reported 19 of its checks after 80 minutes, with its shift-mode
+timing audit running alone (the func-mode one had taken 33 minutes), when the working session had to end, and it was ended
+by its process id. So runs/signoff.csv still holds pass7-160's figures, and the checks that had
+not reported (ir for VSS, clocks, routing, macros, sdc, constrained, exceptions, goals, faults)
+are not judged on pass8-160 (runs/pass8-160.rst, runs/signoff.rst):
 
-- pass: lock, size, structure, design, bench (16 of 16), equiv, coverage, placement, grid,
-  gatesim (24 of 24), mutants, power, parasitics, macros, corners and the rest listed in
-  runs/signoff.rst; setup is met at every corner (+15.7 ps at SS on the ECO's extraction).
-- hold: -2.6 ps at FF on 11 scan-input endpoints (pending; -28.0 ps on 109 before the ECO).
-- IR: 2.56% VDD and 2.65% VSS against 2.4% on pass7-160's sign-off (pending); pass7e-160's ir and
-  clocks checks had not reported when this README was written.
-- clocks: clock slew at TT 111.2 ps against 60 ps on 63 register clock pins of the write table's
-  gated branch (pass7-160; pending).
-- lvs and drc: the GDS of the ECO's new route lost 40 M2 wires when KLayout read its DEF (41
-  "Joining path ... short-edged" warnings in the merge, none on pass7-160's own route), and drc
-  finds four rules that stock blocks do not break (V1 enclosure by M2 42,367 times in the
-  windows drawn). Pass7-160's route, without the ECO, passed both. Listed as pending, cause not
-  yet traced.
-- rtl: the RTL-to-netlist comparison fails (10 outputs, 9,197 registers) on pass7e-160's netlist,
-  while it passed on pass7-160's netlist, and equiv (final netlist against the same synthesized
-  netlist) passes on pass7e-160. The two final netlists differ only by the ECO's 887
-  non-inverting buffers and one threshold-voltage swap (a driver-by-driver comparison of the two
-  netlists, runs/pass7-160.rst). A second rtl run gave the same result. Listed as a 'tool:'
-  row; the equiv check and that comparison stand in for it.
-- The project's clk skew check misses: 96.6 ps (SS) and 86.7 ps (FF) against 80 ps.
+- pass: size, structure, design, equiv, placement, bench (16 of 16), coverage, gatesim (24 of
+  24), mutants, rtl, power, parasitics, electrical, corners, grid and crossings; setup and hold
+  are met at every corner in both modes.
+- lvs and drc pass on their own rules (no M2 wire lost, no rule that stock blocks do not break);
+  each reports only that its pending row from pass7e-160, still in that commit's signoff/pending,
+  has nothing left to hold. The same holds for the hold and rtl rows. Those rows are removed since.
+- ir: VDD 2.59% (18.1 mV at the east edge, 217.5, 94.2 um) against 2.4%, from the solver's own
+  log; VSS had not been solved.
+- lock reported N/A: the run's checkout lay where no specification lock sits beside it, so the
+  limits were not compared with the lock in that run.
 
-`make signoff` has not yet run end to end from a clean checkout. The first try this cycle stopped
-in synthesis (a Yosys crash in its threaded OPT_CLEAN, since avoided by running Yosys on one
-thread), and the second was stopped when the ECO's incremental route was found not to work
-(runs/pass7-160.rst). With the ECO now routing the whole design again, such a run needs about
-2 h 40 min to detailed route, 1 h 45 min for the ECO, 11 min for fill and GDS and about an hour
-of sign-off and project checks.
+Project checks on pass8-160: check-floorplan, check-chains, scan-shift (16 chains, 0 failed),
+fourstate, layout-image and views pass; check-skew fails (97.7 ps slow, 87.1 ps fast, against 80)
+and check-routed fails on utilization (54.22% against 52% +/- 2, from the ECO's 15 ps hold margin,
+about 16,100 buffers).
+
+Found in this run and fixed since, not yet run through a routed pass: the ECO's hold margin is now
+8 ps (2,292 buffers on the same database), and the tree builder no longer sees the north-west
+strip's row blockages, which had pushed the gated branches' leaf buffers 20 to 64 um from their
+registers (clock slew, skew and one IR spot; on pass7-160's placement 92 register clock pins over
+60 ps fell to 0).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 16 of 16 items pass | pass7e-160 sign-off (closure RTL); function9 |
+| Testbench, all runs | pass | 16 of 16 items pass | pass8-160 sign-off (469f021) |
 | Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85) | pass7e-160 sign-off, workload run |
 | Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | pass7e-160 sign-off, unaligned run |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors each proved equivalent under the interface's input rules | function9, pass7e-160 sign-off, `make mutant-proofs` (runs/function.rst) |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors each proved equivalent under the interface's input rules | pass8-160 sign-off; `make mutant-proofs` (runs/function.rst) |
 | Line and branch coverage | 90% | 99.67% / 99.61% | function9; coverage passes in pass7e-160's sign-off |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77); passes on the closure RTL |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run, checked in every run since |
@@ -61,23 +59,23 @@ of sign-off and project checks.
 | Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 156,110 in all, 141,562 counted; sign-off's size check passes | pass7e-160 sign-off (closure RTL) |
 | Planned size | about 48,000 placed instances, an estimate | corrected to the size measured at depth 160: 156,110 synthesized cells and 164,135 placed standard cells after the ECO (pass7e-160); runs/size.rst | pass7e-160 |
 | Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk; sign-off's goal passes | pass7-160, pass7e-160 |
-| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the final database | pass7e-160 |
-| Setup WNS at SS, func | 0 | met at every corner (sign-off, extracted) | pass7e-160 (ECO 6aba914); -17.5 ps on pass7-160 before the ECO |
-| Hold at FF, func and shift | 0 | **-2.6 ps, 11 endpoints** (scan inputs of chi_issue registers); -28.0 ps on 109 before the ECO | pass7e-160 sign-off; pass7-160 sign-off |
+| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the final database | pass8-160 |
+| Setup WNS at SS, func | 0 | met at every corner in both modes (sign-off, extracted); +13.2 ps on the ECO's own extraction | pass8-160 sign-off |
+| Hold at FF, func and shift | 0 | met at every corner in both modes (sign-off); +3.5 ps on the ECO's own extraction | pass8-160 sign-off |
 | Global route overflow | 0 | 0 (23.4% of M2 to M7 used) | pass7-160 |
-| Detailed route violations | 0 | 0 after seven iterations, in the route stage (70 min) and in the ECO's whole new route (62 min) | pass7-160, pass7e-160 |
-| DRC and LVS | stock block's classes only | **both fail on pass7e-160's GDS** (40 M2 wires lost in the DEF read; four M1/M2/M3/V1 rules); both pass on pass7-160's | pass7e-160, pass7-160 sign-off |
-| RTL against the final netlist | pass | **fails on pass7e-160** ('tool:' row, see Status); passes on pass7-160 | pass7e-160, pass7-160 sign-off |
+| Detailed route violations | 0 | 0 in the route stage (72 min) and in the ECO's whole new route (66 min) | pass8-160 |
+| DRC and LVS | stock block's classes only | both pass on their rules (each fails only on its stale pending row, since removed); 295,986 router patches kept in the ECO's GDS | pass8-160 sign-off |
+| RTL against the final netlist | pass | pass (fails only on its stale pending row, since removed) | pass8-160 sign-off |
 | clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; sign-off's sdc, constrained and exceptions checks pass | constraints/, pass7e-160 |
-| Clock slew at TT | 60 ps (limits) | **111.2 ps on 63 pins** (write table's gated branch); passed in pass6-160 | pass7-160 sign-off |
-| Data slew at SS | 0.32 ns | no pin over (10 in pass6-160) | pass7-160 and pass7e-160 sign-off |
-| SLVT share | at most 35% | 5.97% of 164,135 cells (`make check-routed`) | pass7e-160 |
-| Utilization, aspect | 52%, 1.5 | 52.56% of the core (`make check-routed`); aspect 1.5004 | pass7e-160 |
+| Clock slew at TT | 60 ps (limits) | **111.2 ps on 63 pins** in pass7-160 (write table's gated branch); not reported in pass8-160; cause fixed in the flow since | pass7-160 sign-off |
+| Data slew at SS | 0.32 ns | no pin over (electrical passes) | pass8-160 sign-off |
+| SLVT share | at most 35% | 5.43% of 180,271 cells (`make check-routed`) | pass8-160 |
+| Utilization, aspect | 52%, 1.5 | **54.22%** of the core (ECO's hold buffers, see Status); aspect 1.5004 | pass8-160 |
 | Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid and routing checks pass | pass7e-160, layout picture |
-| Static IR drop at virus power | 2.4% | **2.56% VDD, 2.65% VSS** (sign-off; SRAM powers assumed); 3.97% and 3.45% in pass6-160 | pass7-160 sign-off, runs/ir_map.png |
-| clk skew | 80 ps | **96.6 ps slow and 86.7 ps fast**, extracted (`make check-skew`); 84.1 and 66.5 ps in pass6-160 | pass7e-160 |
-| Scan shift through every chain | pass | 16 chains, 1,925 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass7e-160 |
-| Detailed route memory | under 40 GB (machine: 47 GB) | 36.7 GB peak in the route stage, 39.9 GB in the ECO's route (48.6 GB in pass6-160) | pass7-160, pass7e-160 |
+| Static IR drop at virus power | 2.4% | **2.59% VDD** (pass8-160, VSS not solved there); **2.56% VDD, 2.65% VSS** in pass7-160's whole sign-off (SRAM powers assumed) | pass8-160 solver log; pass7-160 sign-off, runs/ir_map.png |
+| clk skew | 80 ps | **97.7 ps slow and 87.1 ps fast**, extracted (`make check-skew`) | pass8-160 |
+| Scan shift through every chain | pass | 16 chains, 1,925 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass8-160 |
+| Detailed route memory | under 40 GB (machine: 47 GB) | 37.5 GB peak in the route stage, **42.4 GB** in the ECO | pass8-160 |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
@@ -103,36 +101,32 @@ as pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
-Every miss of the last sign-off run (pass7e-160) and of the project's checks is listed in
-signoff/pending with its figure and cause; runs/pass7-160.rst and runs/signoff.rst give the
+Every miss of the last sign-off run (pass8-160) and of the project's checks is listed in
+signoff/pending with its figure and cause; runs/pass8-160.rst and runs/signoff.rst give the
 figures and the sign-off's own lines.
 
-- Static IR drop: 2.56% (VDD) and 2.65% (VSS) in pass7-160's sign-off against 2.4%, from 3.97% and 3.45% in pass6-160 (runs/grid-pass7.rst
-  for the grid changes). Over the limit now: the east edge beyond the last VSS strap (hold and
-  output buffers, VDD), a cluster of clock leaf buffers at (28 to 48, 241) um south of the
-  north-west strip, and the north-east channel column (VSS). Sign-off counts each SRAM at its
+- Static IR drop: 2.59% (VDD) in pass8-160 (VSS not solved in that run), 2.56% VDD and 2.65% VSS in pass7-160's sign-off, against 2.4%. The worst VDD node is at the east edge beyond the last
+  VSS strap (217.5, 94.2 um, hold and output buffers), as in pass7-160. The other spots of
+  pass7-160 were a cluster of clock leaf buffers at (28 to 48, 241) um, which the tree fix below
+  should spread, and the north-east channel column (VSS). Sign-off counts each SRAM at its
   Liberty power plus the limits' SRAM load, about twice the requirements' figure, which we keep
   as a conservative reading.
-- Hold: -2.6 ps at FF on 11 endpoints after the ECO (repair to +5 ps on the old route, then a
-  whole new route). Before the ECO, 88 of pass7-160's 109 misses were write buffer SRAM data pins,
-  which lose 10.6 ps (median) and up to 22.1 ps between global route and extraction; the repair
-  after global route now gives the SRAM clock pins 35 ps of hold uncertainty (20 in pass7-160),
-  not yet run.
-- The ECO: its incremental detailed route failed on pass7-160 in three forms (1.76 million
-  violations in the first batch, cause not found), so it now routes the whole design again (62
-  min, 39.9 GB). The GDS of that new route lost 40 M2 wires in KLayout's DEF reader, so lvs and
-  drc fail on pass7e-160 and `make views` fails its GDS check; not yet traced.
-- rtl: fails on pass7e-160's netlist while the netlist differs from pass7-160's, which passes,
-  only by buffers and one threshold-voltage swap, and equiv passes ('tool:' row).
-- Clock slew at TT: 111.2 ps against 60 ps on 63 pins in pass7-160 (passed in pass6-160). The leaf
-  buffers of the write table's gated clock stand at (27 to 29, 241) um, up to 64 um from their
-  registers; why the tree builder put them there is not yet traced. The same cluster is one of
-  the IR spots.
-- clk skew: 96.6 ps at SS against 80; the earliest pins are the write buffer's gated clock
-  branch (427 ps), which also launches the SRAM data paths whose hold is short. The clock
-  balance step works on placement estimates, which saw a 66 ps spread and changed nothing.
-- `make signoff` from a clean checkout has not run end to end (see Status), so no release is
-  tagged.
+- Clock tree: the tree builder took the north-west strip's every-other-row blockages as two
+  solid areas and moved the gated branches' buffers out of them, 20 to 64 um from their
+  registers (clock slew at TT 111.2 ps against 60 in pass7-160; not reported in pass8-160, and the earliest pins of the
+  skew). flow/pre_cts.tcl now takes the blockages off while the tree is built; on pass7-160's
+  placement the register clock pins over 60 ps fell from 92 to 0 (slow corner, placement
+  estimate). Not yet run through a routed pass.
+- clk skew: 97.7 ps at SS against 80 (pass8-160), between those gated branches (430.7 ps) and
+  the latest registers (528.4 ps).
+- Utilization: 54.22% against 52% +/- 2 in pass8-160, from the ECO's 15 ps hold margin (about
+  16,100 buffers). The ECO now keeps 8 ps, which added 2,292 on the same database.
+- Memory: the ECO's whole new route peaked at 42.4 GB (route stage 37.5 GB), over the 40 GB
+  aim.
+- `make signoff` from a clean checkout takes about five and a half hours (4 h 26 min of flow
+  stages, about 70 min of sign-off with the project's checks beside it), so it has to start at
+  the beginning of a working session. It must run from a checkout whose parent folder holds the
+  specification's lock, or the lock check reports N/A.
 - Mutants: three survive sign-off's draw (`regs.v:77`, `line_split.v:132`, `order_sb.v:973`),
   which compares outputs without the interface's input rules. Each is proved equivalent at the
   ports under those rules by `make mutant-proofs`, and each proof has near misses that
