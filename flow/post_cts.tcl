@@ -130,8 +130,18 @@ set post_cts_row_x [lindex [$post_cts_row getOrigin] 0]
 set post_cts_moved 0
 foreach inst [$post_cts_block getInsts] {
   set out [$inst findITerm Y]
-  if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"
-      || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+  set in [$inst findITerm A]
+  if {$out eq "NULL" || $in eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  # A buffer that drives a clock net, or one of the tree's dummy loads (clkload*): a clock net
+  # on its input and nothing on its output. Pass8-160's worst VSS node was the dummy load
+  # clkload47, a BUFx24 left in the north-east channel column (189.9, 273.2 um).
+  if {[$out getNet] ne "NULL"} {
+    if {[[$out getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+  } elseif {[$in getNet] eq "NULL" || [[$in getNet] getSigType] ne "CLOCK"} {
     continue
   }
   set box [$inst getBBox]

@@ -1,4 +1,4 @@
-# M8 along the SRAM rows, then the bump feed points
+# M8 along the SRAM rows, M9 straps in the channels and at the east edge, then the bump feed points
 
 # Over the macros the M4 supply pins alternate VSS and VDD every 0.384 um. An
 # M8 strap runs along each pin row, on its own net, from the west end of the
@@ -74,6 +74,39 @@ foreach net_name {VDD VSS} {
   }
   dict set swires $net_name [odb::dbSWire_create $net ROUTED]
 }
+
+# The core's M8 straps run on over their own rail
+#
+# pdn.tcl draws each M8 strap 0.15 um wide in the gap above a rail of its net,
+# clear of the stack pads on the rails on either side. Every stack on a rail
+# is of the rail's net, so the strap may run down over its own rail and take in
+# those pads, to 0.04 um from the other net's strap below (M8.S.1). That makes
+# each strap 0.23 um wide. With M8 made ideal in the solver, the north-east
+# VSS drop fell from 15.8 to 10.9 mV (estimate on the clock tree of
+# flow/pre_cts.tcl, with the east strap and the stacks beside the channels).
+set strap_height [ord::microns_to_dbu [expr {0.27 - 0.04 - 2 * 0.04}]]
+set widen [ord::microns_to_dbu 0.08]
+set widened 0
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] == $strap_height
+          && [$box getDX] > [ord::microns_to_dbu 2.0]} {
+        lappend straps $box
+      }
+    }
+  }
+  # One box a strap, so that later steps cut and extend it whole
+  foreach box $straps {
+    set swire [$box getSWire]
+    set shape [list [$box xMin] [expr {[$box yMin] - $widen}] [$box xMax] [$box yMax] [$box getWireShapeType]]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $m8 {*}$shape
+    incr widened
+  }
+}
+utl::info FLW 935 "post_pdn: $widened M8 straps run on over their rails"
 
 # M8 of the core straps that reaches into the macro rows' ends
 set row_bottom [tcl::mathfunc::min {*}[lmap macro $macros {lindex $macro 0}]]
@@ -428,5 +461,294 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 927 "post_pdn: $rail_stacks rail ends beside the SRAMs carried to a stack in the halo"
+
+# A strap at the core's east edge
+#
+# The last M9 strap from the west is of one net and the core runs on beyond
+# it, so the other net's rails reach past their last stack column to the core
+# edge (VDD: 6.5 um east of the stacks at 211.1 um in this floorplan). The hold
+# and output buffers there read the worst VDD drop of pass7-160 and pass8-160
+# (18.1 mV at 217.3, 94.2 um), 5 mV above the cells 6 um west. That net gets one
+# more M9 strap at the edge, 1.0 um from the last strap (M9.S.8) and as wide as
+# the others, with a copy of the column of stacks and M8 to M9 vias of its own
+# last strap. A stack is copied only where its rail and its M8 reach the new
+# column. The strap lies east of the last bump column, so it adds no feed point.
+set east_last {}
+foreach net_name {VDD VSS} {
+  dict set east_last $net_name [lindex [lsort -integer -index 1 [dict get $m9_straps $net_name]] end]
+}
+set east_net [expr {[lindex [dict get $east_last VDD] 1] < [lindex [dict get $east_last VSS] 1] ? "VDD" : "VSS"}]
+set east_other [expr {$east_net eq "VDD" ? "VSS" : "VDD"}]
+set east_x1 [expr {[lindex [dict get $east_last $east_other] 1] + $m9_spacing}]
+set east_x2 [expr {$east_x1 + [ord::microns_to_dbu $::env(STRAP_WIDTH_UM)]}]
+set east_die [$block getDieArea]
+set east_copied 0
+if {$east_x2 <= [$east_die xMax] - [ord::microns_to_dbu 0.5]} {
+  lassign [dict get $east_last $east_net] template_x1 template_x2
+  set template_x [expr {($template_x1 + $template_x2) / 2}]
+  set east_x [expr {($east_x1 + $east_x2) / 2}]
+  set shift [expr {$east_x - $template_x}]
+  set net [$block findNet $east_net]
+  # Metal of the net on M2 and M8 that covers the new column, by layer
+  set cover {M2 {} M8 {}}
+  set column {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] x y
+        if {$x == $template_x && [[$via getBottomLayer] getName] ne "M1"} {
+          lappend column [list via $via $x $y [$box yMin] [$box yMax] [[$via getBottomLayer] getName]]
+        }
+      } else {
+        set layer [$box getTechLayer]
+        set name [$layer getName]
+        if {$name in {M2 M8} && [$box xMin] <= $east_x - $snap && [$box xMax] >= $east_x + $snap} {
+          dict lappend cover $name [list [$box yMin] [$box yMax]]
+        }
+        if {$name ni {M1 M2 M9} && [$box xMin] <= $template_x && [$box xMax] >= $template_x
+            && [$box getDX] < $snap * 20 && [$box getDY] < $snap * 4} {
+          lappend column [list wire $layer [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] [$box yMin] [$box yMax] $name \
+            [$box xMin] [$box xMax] [$box getWireShapeType]]
+        }
+      }
+    }
+  }
+  # The net's M8 straps end at its last M9 strap; they run on to the new one.
+  # They lie between the rails, clear of the other net's stacks.
+  set swire [dict get $swires $east_net]
+  set extended 0
+  foreach other_swire [$net getSWires] {
+    foreach box [$other_swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box xMax] == $template_x2
+          && [$box getDX] > [ord::microns_to_dbu 2.0]} {
+        odb::dbSBox_create $swire $m8 [$box xMax] [$box yMin] $east_x2 [$box yMax] STRIPE
+        dict lappend cover M8 [list [$box yMin] [$box yMax]]
+        incr extended
+      }
+    }
+  }
+  # A stack (the shapes at the height of an M2-bottom via) is copied where its
+  # rail reaches the new column, an M8 to M9 via where its M8 strap does
+  set stacks {}
+  foreach shape $column {
+    lassign $shape kind object x y y1 y2 bottom
+    if {$kind eq "via" && $bottom eq "M2"} {
+      lappend stacks $y
+    }
+  }
+  set missing {}
+  foreach shape $column {
+    lassign $shape kind object x y y1 y2 bottom
+    if {$kind ne "via" || $bottom ni {M2 M8}} {
+      continue
+    }
+    if {$bottom eq "M8"} {
+      set in_stack 0
+      foreach stack_y $stacks {
+        if {abs($y - $stack_y) <= $snap / 2} {
+          set in_stack 1
+          break
+        }
+      }
+      if {$in_stack} {
+        continue
+      }
+    }
+    set found 0
+    foreach span [dict get $cover $bottom] {
+      if {[lindex $span 0] <= $y && [lindex $span 1] >= $y} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend missing $y
+    }
+  }
+  odb::dbSBox_create $swire $m9 $east_x1 [$core yMin] $east_x2 [$core yMax] STRIPE
+  set east_skipped 0
+  foreach shape $column {
+    lassign $shape kind object x y y1 y2 bottom wire_x1 wire_x2 shape_type
+    set skip 0
+    foreach gap $missing {
+      if {abs($y - $gap) <= $snap / 2} {
+        set skip 1
+        break
+      }
+    }
+    if {$skip} {
+      incr east_skipped
+      continue
+    }
+    if {$kind eq "via"} {
+      odb::dbSBox_create $swire $object [expr {$x + $shift}] $y STRIPE
+    } else {
+      odb::dbSBox_create $swire $object [expr {$wire_x1 + $shift}] $y1 [expr {$wire_x2 + $shift}] $y2 $shape_type
+    }
+    incr east_copied
+  }
+  utl::info FLW 929 [format "post_pdn: %s strap at the east edge, %.3f to %.3f um, %d M8 straps carried to it, %d shapes copied from the strap at %.3f um, %d left out where its rail or M8 does not reach" \
+    $east_net [ord::dbu_to_microns $east_x1] [ord::dbu_to_microns $east_x2] $extended $east_copied [ord::dbu_to_microns $template_x] $east_skipped]
+} else {
+  utl::info FLW 929 "post_pdn: no room for a strap at the east edge"
+}
+
+# Stacks to M8 beside the M7 channels
+#
+# No stack may pass an M7 channel, and in each 25 um period the channel lies
+# between a VSS stack column on its west side and a VDD column on its east
+# side, so the VDD rails across a channel column run 17 um between stacks, and
+# so do the VSS rails. The cells in the channel columns of the north strips
+# read the worst drop of each net (pass8-160 on the east-strap grid: VSS 19 mV
+# at 189.8, 273.2 um; VDD 16.6 mV at 35.4, 298.4 um). In the 1.0 um left
+# between each channel edge and the M9 strap beside it, the other net gets a
+# column of stacks from its rails to M8, a copy of the stacks of its nearest
+# M9 strap up to M7, where an M7 pad runs on north to the centre line of the M8
+# strap of its net above the rail and an M7 to M8 via joins that strap. (An M8
+# patch from the stack's own M8 pad to the strap left an 80 nm edge 40 nm from
+# the other net's strap, a spacing class, M8.S.5, that the grid had nowhere
+# else; the M7 pad keeps M8 as it is.) That cuts the
+# rail run across a channel column from 17 um to 11.6 um for both nets. A
+# stack is placed only where its rail and its M8 strap reach the column.
+set m7 [$tech findLayer M7]
+set side_stacks 0
+set side_columns 0
+set side_gap [ord::microns_to_dbu 0.8]
+set pdngen_straps {}
+foreach net_name {VDD VSS} {
+  foreach strap [dict get $m9_straps $net_name] {
+    lappend pdngen_straps [list $net_name {*}$strap]
+  }
+}
+set pdngen_straps [lsort -unique $pdngen_straps]
+foreach channel $channels {
+  lassign $channel channel_x1 channel_x2
+  foreach side {west east} {
+    # The strap beside the channel edge on this side
+    set beside ""
+    foreach strap $pdngen_straps {
+      lassign $strap net_name x1 x2
+      if {$side eq "west" && $x2 <= $channel_x1 && ($beside eq "" || $x2 > [lindex $beside 2])} {
+        set beside $strap
+      }
+      if {$side eq "east" && $x1 >= $channel_x2 && ($beside eq "" || $x1 < [lindex $beside 1])} {
+        set beside $strap
+      }
+    }
+    if {$beside eq ""} {
+      continue
+    }
+    lassign $beside beside_net beside_x1 beside_x2
+    set room [expr {$side eq "west" ? $channel_x1 - $beside_x2 : $beside_x1 - $channel_x2}]
+    if {$room < $side_gap} {
+      continue
+    }
+    set stack_net [expr {$beside_net eq "VDD" ? "VSS" : "VDD"}]
+    set stack_x [expr {$side eq "west" ? ($beside_x2 + $channel_x1) / 2 : ($channel_x2 + $beside_x1) / 2}]
+    # Template: the stacks of the net's nearest M9 strap with stacks
+    set template_x ""
+    foreach strap [dict get $m9_straps $stack_net] {
+      set center [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+      if {[in_channel $center $channels]} {
+        continue
+      }
+      if {$template_x eq "" || abs($center - $stack_x) < abs($template_x - $stack_x)} {
+        set template_x $center
+      }
+    }
+    set shift [expr {$stack_x - $template_x}]
+    set net [$block findNet $stack_net]
+    set rails {}
+    set m8_spans {}
+    set shapes {}
+    foreach net_swire [$net getSWires] {
+      foreach box [$net_swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          lassign [$box getViaXY] x y
+          set bottom [[$via getBottomLayer] getName]
+          if {$x == $template_x && $bottom ni {M1 M8}} {
+            lappend shapes [list via $via $x $y $bottom]
+          }
+          continue
+        }
+        set name [[$box getTechLayer] getName]
+        if {$name eq "M2" && [$box getDY] < $snap && [$box xMin] <= $stack_x - $snap && [$box xMax] >= $stack_x + $snap} {
+          lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {$name eq "M8" && [$box getDX] > [ord::microns_to_dbu 2.0] && [$box xMin] <= $stack_x - $snap
+                  && [$box xMax] >= $stack_x + $snap} {
+          lappend m8_spans [list [$box yMin] [$box yMax]]
+        } elseif {$name in {M3 M4 M5 M6 M7 M8} && [$box getWireShapeType] eq "DRCFILL"
+                  && [$box xMin] <= $template_x && [$box xMax] >= $template_x} {
+          lappend shapes [list wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+        }
+      }
+    }
+    set swire [dict get $swires $stack_net]
+    set placed 0
+    foreach rail_y [lsort -unique -integer $rails] {
+      # The M8 strap of the net above the rail (from 0.06 um above it, or over it where widened)
+      set strap ""
+      foreach span $m8_spans {
+        if {[lindex $span 0] > $rail_y - [ord::microns_to_dbu 0.1] && [lindex $span 0] <= $rail_y + [ord::microns_to_dbu 0.06]
+            && [lindex $span 1] >= $rail_y + [ord::microns_to_dbu 0.1]} {
+          set strap $span
+          break
+        }
+      }
+      set stack {}
+      set via67 ""
+      set via78 ""
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+          if {abs([lindex $shape 3] - $rail_y) <= $snap / 2} {
+            switch [lindex $shape 4] {
+              M6 { set via67 [lindex $shape 1]; lappend stack $shape }
+              M7 { set via78 [lindex $shape 1] }
+              default { lappend stack $shape }
+            }
+          }
+        } elseif {[lindex $shape 3] <= $rail_y && [lindex $shape 5] >= $rail_y && [lindex $shape 6] ne "M8"} {
+          lappend stack $shape
+        }
+      }
+      if {$strap eq "" || $via67 eq "" || $via78 eq ""} {
+        continue
+      }
+      foreach shape $stack {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via x y
+          odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
+        } else {
+          lassign $shape kind layer x1 y1 x2 y2
+          odb::dbSBox_create $swire $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2 DRCFILL
+        }
+      }
+      # M7 pad from the stack north to the strap's centre line, and the M7 to M8 via there
+      set params [$via67 getViaParams]
+      set cols [$params getNumCutCols]
+      set half_x [expr {($cols * [$params getXCutSize] + ($cols - 1) * [$params getXCutSpacing]) / 2 + [$params getXTopEnclosure]}]
+      set half_y [expr {[$params getYCutSize] / 2 + [$params getYTopEnclosure]}]
+      set strap_y [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+      odb::dbSBox_create $swire $m7 [expr {$stack_x - $half_x}] [expr {$rail_y - $half_y}] \
+        [expr {$stack_x + $half_x}] [expr {$strap_y + $half_y}] DRCFILL
+      odb::dbSBox_create $swire $via78 $stack_x $strap_y STRIPE
+      incr placed
+    }
+    if {$placed} {
+      incr side_columns
+      incr side_stacks $placed
+    }
+  }
+}
+utl::info FLW 934 "post_pdn: $side_stacks stacks to M7 and M8 in $side_columns columns beside the M7 channels"
 
 source $::env(WOODLARK_FLOW)/bumps.tcl

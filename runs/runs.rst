@@ -127,11 +127,16 @@ pass8-160   469f021  ECO,       +13.2     0         +3.5                 0      
 ctsy        059e05a  clock tree                                                  pass7-160 placed;
                      (rerun)                                                     clock pins over
                                                                                  60 ps: 92 -> 0
+grid9       (after   clock tree                                                  new grid
+            211666c) and global -16.3     -16.3     -1.6       0                 (grid-pass9.rst) on
+                     route                                                       pass8-160's
+                                                                                 placement; 1,352
+                                                                                 hold buffers
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
 pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst, signoff.rst, memory-160.rst,
-grid-pass7.rst, pass7-160.rst and pass8-160.rst.
+grid-pass7.rst, pass7-160.rst, pass8-160.rst and grid-pass9.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a

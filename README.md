@@ -110,7 +110,11 @@ figures and the sign-off's own lines.
   pass7-160 were a cluster of clock leaf buffers at (28 to 48, 241) um, which the tree fix below
   should spread, and the north-east channel column (VSS). Sign-off counts each SRAM at its
   Liberty power plus the limits' SRAM load, about twice the requirements' figure, which we keep
-  as a conservative reading.
+  as a conservative reading. Third attempt, in the flow since and not yet in a routed pass
+  (runs/grid-pass9.rst): a VDD strap at the east edge, stacks to M7 and M8 beside each M7 channel
+  (the rails ran 17 um between stacks across every channel column), M8 straps widened over their
+  own rails, and the tree's dummy loads moved off the channels. Estimated with sign-off's set-up
+  on the clock tree of flow/pre_cts.tcl: 12.6 mV (1.80%) VDD and 14.9 mV (2.12%) VSS.
 - Clock tree: the tree builder took the north-west strip's every-other-row blockages as two
   solid areas and moved the gated branches' buffers out of them, 20 to 64 um from their
   registers (clock slew at TT 111.2 ps against 60 in pass7-160; not reported in pass8-160, and the earliest pins of the
