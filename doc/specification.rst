@@ -641,12 +641,19 @@ M9 over the strap columns    Two VDD/VSS pairs, 1.8 um wide, each strap joined t
 M9 over each M7 channel      One VDD/VSS pair, 1.8 um wide, 1.0 um apart, and a VDD strap
                              west and a VSS strap east of it that fill the room to the next
                              strap less 1.0 um, kept out of the pad columns, all without stacks
-M8 in the core               A 0.15 um strap between each pair of rails, joined to M9 only
+Beside each M7 channel       In the 1.0 um between the channel edge and the M9 strap beside it,
+                             a column of stacks of the other net from its rails to M7, joined
+                             to that net's M8 straps by an M7 pad and an M7 to M8 via
+M8 in the core               A 0.23 um strap over each rail, of the rail's net, joined to M9
 M8 over the SRAM rows        A 0.3 um strap along each M4 supply pin row, joined to M9
+East edge                    One more VDD strap (215.8 to 217.6 um), east of the last VSS strap,
+                             with stacks as the strap columns have them
 ============================ ================================================================
 
-The M9 width stays below 1.805 um, where the technology asks for two cuts in every via. The M8
-straps between the rails keep 0.04 um from the stack pads on both sides. Rows stop at the SRAM
+The M9 width stays below 1.805 um, where the technology asks for two cuts in every via. Each M8
+strap runs from 0.02 um below its rail to 0.04 um short of the next rail's strap; the stacks on a
+rail are all of the rail's net, so the strap takes in their pads. The stacks beside the channels
+cut the rail run across a channel column from 17 um to 11.6 um for both nets. Rows stop at the SRAM
 halos, so a rail that ends at a halo crossed by an M9 strap of its net is carried on in M2 to that
 strap and gets a stack there, as long as the stack stays 1 um clear of the macro's pin edge.
 
@@ -661,7 +668,10 @@ pad above them. The east strip was expected to be the first hot spot. In the est
 current grid it lies in the north-west corner instead, beyond the last pad row and next to the
 write table SRAM (see the run records). The TLP receive capture logic gathers there, so the
 floorplan holds that strip (north of the last pad row, west of the north SRAM row's halo) to half
-its placement sites, which spreads the logic south towards the pads.
+its placement sites, which spreads the logic south towards the pads. The sign-off runs of
+pass7-160 and pass8-160 then found the worst nodes at the east edge (VDD, beyond the last stack
+column) and in the channel columns of the north strips (both nets, where no stack may pass), which
+the east edge strap, the stacks beside the channels and the wider M8 straps above address.
 
 Clock tree and scan
 -------------------
