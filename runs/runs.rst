@@ -8,6 +8,11 @@ where the run stopped before global and detailed routing. Pass3-160 is the first
 routed database and GDS; its final figures come from the flow's final report on extracted
 parasitics.
 
+Memory figures are the peak resident size that GNU time gives in KiB. Up to pass8-160 the records
+divide it by 10^6 and write GB; from pass9-160 on they give GiB (divided by 1024^2), the unit in
+which ``free -g`` gives the machine's 47. A figure of the older kind is 4.9% above its GiB value
+(pass8-160's ECO: 42,407,120 KiB, written 42.4 GB, is 40.4 GiB).
+
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 Run         Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area
 =========== ======== ========== ========= ========= ========== ========= ======= =================

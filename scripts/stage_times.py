@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Wall time and peak memory of each stage of a run, from the 'Elapsed time' lines of its logs."""
+"""Wall time and peak memory of each stage of a run, from the 'Elapsed time' lines of its logs.
+
+The logs give the peak resident size in KiB (GNU time's %M); the table gives it in GiB."""
 
 import re
 import sys
@@ -49,9 +51,9 @@ def main():
               f"{memory:.1f}" if memory != "missing" else memory) for name, wall, memory in rows]
     lines.append(("total" if not missing else "total of the timed stages", clock(total), f"{peak:.1f}"))
 
-    widths = [max(len(line[i]) for line in lines + [("Stage", "Wall time", "Peak memory (GB)")]) for i in range(3)]
+    widths = [max(len(line[i]) for line in lines + [("Stage", "Wall time", "Peak memory (GiB)")]) for i in range(3)]
     rule = " ".join("=" * width for width in widths)
-    out = [rule, " ".join(text.ljust(width) for text, width in zip(("Stage", "Wall time", "Peak memory (GB)"), widths)), rule]
+    out = [rule, " ".join(text.ljust(width) for text, width in zip(("Stage", "Wall time", "Peak memory (GiB)"), widths)), rule]
     out += [" ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() for line in lines]
     out.append(rule)
     table.parent.mkdir(parents=True, exist_ok=True)

@@ -177,9 +177,9 @@ figures and the sign-off's own lines.
 | `make layout-image`, `make congestion-image` | Pictures of the layout and of global route usage for runs/ |
 | `make views`, `make views-bad` | Hand-off views of the final database in build/views (GDS, LEF abstract, Liberty at SS and FF, netlist with its chain list, SPEF, and the SDC of each mode at each corner), checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
-| `make mutant-proofs`, `make mutant-proofs-bad` | Equivalence proofs (sby) of the surviving mutants under the interface's input rules, and near misses that must fail; two proofs are still undecided, so the first fails |
+| `make mutant-proofs`, `make mutant-proofs-bad` | Equivalence proofs (sby) of the surviving mutants under the interface's input rules, and near misses that must fail; all three proofs close and all six near misses fail (runs/function.rst) |
 | `make eco`, `make scan-out-names` | Repair on the routed database's extracted parasitics, then a whole new detailed route from the guides (skipped when the repair changes nothing); net names of the scan output buffers on a final database made before their fix |
-| `make netlist-compare`, `make netlist-compare-bad` | Connectivity of an ECO'd netlist against the one before it (only new buffers and like-function resizes may differ); it stands in for sign-off's rtl check on pass7e-160 (signoff/pending). The second runs it on two damaged copies, which it must fail |
+| `make netlist-compare`, `make netlist-compare-bad` | Connectivity of an ECO'd netlist against the one before it (only new buffers and like-function resizes may differ); it stood in for sign-off's rtl check on pass7e-160 until signoff 1.6d passed rtl there. The second runs it on two damaged copies, which it must fail |
 | `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks (check-floorplan on the placed database, check-chains, scan-shift, check-skew, check-routed, fourstate, ir-map, layout-image, views); wall time and peak memory of each stage in build/stage_times.rst |
 | `signoff run signoff/woodlark_iob.toml -D variant=NAME` | Sign-off of another flow variant's results (default `base`) |
 
