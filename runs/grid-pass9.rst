@@ -109,9 +109,22 @@ draw their current from one spot. The last line of each table has no moved buffe
 made ideal on the ctsy estimate with the channel stacks, VSS fell from 15.8 to 11.4 and 10.9 mV,
 which is what led to the wider M8 straps.
 
-Against the limit of 16.8 mV (2.4% of 0.7 V) and the 15.4 mV (2.2%) aimed at, the last line on the
-tree of flow/pre_cts.tcl meets both for both nets; on pass8-160's tree VDD stays above the aim at
-the north-west cluster, which that tree no longer has.
+Pass9-160 (runs/pass9-160.rst) then ran the tree of flow/pre_cts.tcl through the ECO on pass8-160's
+grid, and its sign-off run gave the power of every instance. With that power, the same set-up on
+pass9-160's final database gave sign-off's own figures (17.0 mV VDD at the east edge, 217.1, 99.6
+um; 19.2 mV VSS at (192.1, 273.2) um, the north-east channel column's edge), and the new grid on a
+copy of it:
+
+=========================================== ==================================== ====================================
+Grid, on pass9-160's final database         VDD worst                            VSS worst
+=========================================== ==================================== ====================================
+Pass8-160 grid (as pass9-160 ran)           17.0 mV (2.43%) at (217.1, 99.6)     19.2 mV (2.75%) at (192.1, 273.2)
+All four changes but the dummy-load move    14.2 mV (2.03%) at (47.4, 290.8)     14.9 mV (2.12%) at (178.6, 318.6)
+=========================================== ==================================== ====================================
+
+Against the limit of 16.8 mV (2.4% of 0.7 V) and the 15.4 mV (2.2%) aimed at, the grid estimate on
+pass9-160 meets both for both nets, by 1.2 and 0.5 mV on the aim. Pass9-160's dummy loads were
+not moved in this estimate; the worst VSS node is the SRAM clock buffer ``sram_clkbuf_6``.
 
 Checks on the built grids
 -------------------------

@@ -132,6 +132,19 @@ pass8-160   469f021  ECO,       +13.2     0         +3.5                 0      
 ctsy        059e05a  clock tree                                                  pass7-160 placed;
                      (rerun)                                                     clock pins over
                                                                                  60 ps: 92 -> 0
+pass9-160   211666c  global     +11.1     0         -2.1       0                 clean clone; 1,398
+                     route                                                       hold buffers, 45
+                                                                                 min
+pass9-160   211666c  detailed                                            0       72 min, 35.8 GiB
+                     route
+pass9-160   211666c  ECO,       +7.4      0         +1.6                 0       2,437 instances
+                     whole new                                                   changed (8 ps);
+                     route                                                       79 min, 39.3 GiB
+pass9-160   211666c  sign-off,  met                 -5.1                         slack FAIL (16 hold
+                     extracted                                                   endpoints), ir
+                     (ended)                                                     2.43% / 2.75%;
+                                                                                 skew 67.7 ps,
+                                                                                 52.80%
 grid9       (after   clock tree                                                  new grid
             211666c) and global -16.3     -16.3     -1.6       0                 (grid-pass9.rst) on
                      route                                                       pass8-160's
@@ -141,7 +154,7 @@ grid9       (after   clock tree                                                 
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
 pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst, signoff.rst, memory-160.rst,
-grid-pass7.rst, pass7-160.rst, pass8-160.rst and grid-pass9.rst.
+grid-pass7.rst, pass7-160.rst, pass8-160.rst, grid-pass9.rst and pass9-160.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a
