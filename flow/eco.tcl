@@ -10,6 +10,16 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set block [ord::get_db_block]
 set eco_spef $::env(RESULTS_DIR)/5_eco.spef
 
+# The SPEF goes to every corner by name. With both corners defined, read_spef without -corner
+# annotated the slow corner only, and the fast corner was timed without wires: on pass9-160's
+# worst hold path the flow's timer read +10.9 ps that way and -5.08 ps with -corner, as sign-off
+# did, and the ECO had repaired hold on the first figure (16 endpoints missed in sign-off).
+proc eco_read_spef {file} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $file
+  }
+}
+
 # Parasitics from the routed wires. extract_parasitics rewrites every wire that it reads and drops
 # the router's patches: on pass7-160's routed database 283,807 patch rectangles fell to 2,227.
 # No wire that has been extracted in this session may therefore reach the database written
@@ -18,7 +28,7 @@ set eco_spef $::env(RESULTS_DIR)/5_eco.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_spef
-read_spef $eco_spef
+eco_read_spef $eco_spef
 
 puts "eco: before repair"
 report_worst_slack -max
@@ -38,7 +48,7 @@ foreach inst [$block getInsts] {
 # nets are therefore estimated from placement, and every other net keeps its extracted values.
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef $eco_spef
+eco_read_spef $eco_spef
 repair_design_helper
 # Every wire is routed again below, so each path's parasitics move: the repair keeps 5 ps of
 # setup and 8 ps of hold. The new route took 11.8 ps of hold from pass7e-160's repair (5 ps
@@ -182,7 +192,7 @@ if {$changed_insts == 0} {
   # Timing again on the new wires, for the log only
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $eco_spef
-  read_spef $eco_spef
+  eco_read_spef $eco_spef
   puts "eco: after repair and routing"
   report_worst_slack -max
   report_worst_slack -min

@@ -164,15 +164,21 @@ neighbouring slot's QN, at about (42 to 49, 55 to 70) um. In sign-off's report t
 reaches its pin 57 ps after the launch clock at FF (late and early derates included), of which
 36.2 ps come back as reconvergence pessimism. The ECO ended at +1.6 ps
 of hold on its own extraction with its margin of 8 ps (pass8-160: +3.5 ps with 15 ps, met in
-sign-off). The flow's own timer, run by hand on pass9-160's final database with sign-off's FF SPEF
-and the flow's SDC, gives this path +10.9 ps, where sign-off gives -5.1 ps: the capture leaf
-buffer ``clkbuf_leaf_1290_clk_regs`` takes 20.9 ps there and 41.2 ps in sign-off's report, and
-sign-off's loads are about 5 fF larger on the tree nets of this path. Setting the analysis type to
-on-chip variation in the flow's timer did not change its figure. The cause of the difference was
-not found in this session, so the ECO repairs hold on a view about 16 ps kinder than sign-off's on
-these paths. Candidates for the next attempt: find the difference (the two timers read the same
-Liberty files, cut resistances and SPEF), or raise the ECO's hold margin to a figure between 8 and
-15 ps on scan-in pins.
+sign-off). The flow's own timer, run by hand on pass9-160's final database with sign-off's FF SPEF and the
+flow's SDC, first gave this path +10.9 ps, where sign-off gives -5.1 ps: the capture leaf buffer
+``clkbuf_leaf_1290_clk_regs`` took 20.9 ps there and 41.2 ps in sign-off's report, and every net
+of the path was lighter by its wire (the clk port's net: 2.44 fF against 2.99 fF). Setting the
+analysis type to on-chip variation changed nothing. Reading the SPEF with ``-corner fast`` and
+``-corner slow`` gave -5.0787 ps, sign-off's figure to the digit: with both corners defined,
+``read_spef`` without ``-corner`` annotates the slow corner only, and the fast corner is timed
+without wires. The ECO read its SPEF that way, so its hold repair and its "+1.6 ps" were taken
+on the fast corner without wire parasitics; only the new and changed nets had placement
+estimates there. flow/eco.tcl now reads the SPEF into each corner by name (commit after
+cf53196). check-skew and the views already read per corner or in one-corner sessions. The ECO's
+hold figures in the records of pass7e-160 and pass8-160 were taken the same way. The ECO's first
+steps with the new reading, run by hand on pass9-160's routed database (a copy of flow/eco.tcl cut
+after its first report), read hold -8.02 ps (TNS -82.5 ps) before the repair, against -5.09 ps
+(TNS -60.1 ps) in the run; setup read +8.39 ps in both.
 
 Power grid
 ----------

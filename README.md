@@ -29,9 +29,9 @@ have been better than SIGNOFF FAIL, since slack had failed:
   (24 of 24), grid, drc, mutants, crossings, rtl, power and corners; setup is met at every corner
   in both modes.
 - **slack fails on hold**: -5.1 ps at FF on 16 scan-in endpoints of the completion buffer, in both
-  modes (the ECO, with its margin lowered from 15 to 8 ps, left +1.6 ps on its own extraction;
-  the flow's timer gives the worst of these paths +10.9 ps on sign-off's own SPEF, and the cause
-  of that difference is not found).
+  modes. The ECO repaired hold with the fast corner unannotated (its SPEF went to the slow corner
+  only); flow/eco.tcl reads it into both corners since, with which the flow's timer gives
+  sign-off's -5.08 ps on the worst path.
 - **ir is open on its pending row**: 2.43% VDD (17.0 mV at the east edge, 217.05, 99.63 um) and
   2.75% VSS (19.2 mV at 192.05, 273.24 um, beside the north-east channel column) against 2.4%.
 - not reported: parasitics, clocks, electrical, routing, macros, sdc, constrained, exceptions,
@@ -61,7 +61,7 @@ with its sign-off power at 14.2 mV (2.03%) VDD and 14.9 mV (2.12%) VSS.
 | Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk; sign-off's goal passes | pass7-160, pass7e-160 |
 | Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the final database | pass9-160 |
 | Setup WNS at SS, func | 0 | met at every corner in both modes (sign-off, extracted); +7.4 ps on the ECO's own extraction | pass9-160 sign-off |
-| Hold at FF, func and shift | 0 | **-5.1 ps at FF on 16 endpoints** in both modes (sign-off); +1.6 ps on the ECO's own extraction; met in pass8-160 (ECO margin 15 ps) | pass9-160 sign-off |
+| Hold at FF, func and shift | 0 | **-5.1 ps at FF on 16 endpoints** in both modes (sign-off); the ECO's +1.6 ps was taken with the fast corner unannotated (fixed since); met in pass8-160 (ECO margin 15 ps) | pass9-160 sign-off |
 | Global route overflow | 0 | 0 (23.4% of M2 to M7 used) | pass7-160 |
 | Detailed route violations | 0 | 0 in the route stage (72 min) and in the ECO's whole new route | pass9-160 |
 | DRC and LVS | stock block's classes only | both pass | pass9-160 sign-off |
@@ -106,10 +106,11 @@ signoff/pending with its figure and cause; runs/pass9-160.rst and runs/signoff.r
 figures and the sign-off's own lines.
 
 - Hold: -5.1 ps at FF on 16 scan-in endpoints of the completion buffer's slot registers in
-  pass9-160, both modes. The ECO's margin went from 15 ps (pass8-160: hold met, but about 16,100
-  buffers and 54.22% utilization) to 8 ps (2,437 instances changed, 52.80%). On the worst path
-  the flow's timer with sign-off's SPEF gives +10.9 ps against sign-off's -5.1 ps; the capture
-  leaf buffer is 20 ps slower in sign-off's report. The cause is not found (runs/pass9-160.rst).
+  pass9-160, both modes. Cause found after the run: the ECO read its SPEF without `-corner`, which
+  with two corners defined annotates the slow corner only, so its hold repair saw the fast corner
+  without wires (the worst path: +10.9 ps so, -5.08 ps with the SPEF in both corners, as
+  sign-off). flow/eco.tcl now reads it into each corner; not yet in a routed pass. The ECO's
+  margin is 8 ps (15 ps in pass8-160, which met hold with about 16,100 buffers and 54.22%).
 - Static IR drop: 2.43% VDD and 2.75% VSS in pass9-160's sign-off, against 2.4%: the east edge
   beyond the last stack column (VDD) and the north-east channel column (VSS), where no stack may
   pass. Sign-off counts each SRAM at its Liberty power plus the limits' SRAM load, about twice the
