@@ -66,9 +66,10 @@ Sign-off
 
 ``signoff run signoff/woodlark_iob.toml -j 8 --record`` started at 09:44, with the project's checks
 beside it. Its func-mode audit at SS (``timing/func/SS/audit.tcl``, one thread) started at 10:24,
-after slack, corners and ir had reported, and the shift-mode audit follows it, as in pass8-160
-(33 minutes each there). The working session had to land by 11:36, so the run was ended by its
-process id before it finished (see the end of this record), and no record was written:
+after slack, corners and ir had reported, and ran to 11:00 (36 minutes) without a new line in
+the output; the shift-mode audit then started, as in pass8-160. It would have ended after 11:36,
+when the working session had to land, so the run was ended by its process id at 11:01, and no
+record was written:
 runs/signoff.csv still holds pass7-160's figures. What it had reported, in its own words:
 
 ============ ======== ==========================================================================

@@ -3,8 +3,8 @@ Sign-off of pass9-160 (clean checkout, not finished)
 
 ``make signoff`` on a fresh clone of commit 211666c, beside the specification's lock, ran the flow,
 the ECO and all the project's checks to the end (all pass); its ``signoff run --record`` had
-reported 19 checks when the working session had to end, during its func-mode timing audit, and
-was ended by its process id, so nothing was recorded. Lock, size, structure, design, placement,
+reported 19 checks, and had finished its func-mode timing audit and begun the shift-mode one, when
+it was ended by its process id so that the working session could land; nothing was recorded. Lock, size, structure, design, placement,
 equiv, bench, coverage, lvs, gatesim, grid, drc, mutants, crossings, rtl, power and corners pass;
 slack fails on hold (-5.1 ps at FF on 16 scan-in endpoints, both modes); ir is open on its
 pending row (2.43% VDD, 2.75% VSS). runs/pass9-160.rst gives the lines.

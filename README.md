@@ -20,8 +20,9 @@ whose whole sign-off run has finished. The latest run is pass9-160, `make signof
 checkout of commit 211666c (every stage at 8 threads, the ECO, then the sign-off run with
 `--record` and the project's checks beside it; runs/pass9-160.rst). The flow and all the project's
 checks finished (the IR map, which `make signoff` draws after the sign-off run, was drawn by hand
-from the ir check's files); the sign-off run had reported 19 of its checks, with its func-mode
-timing audit running, when the working session had to end, and it was ended by its process id, so
+from the ir check's files); the sign-off run had reported 19 of its checks, and had run its func-mode
+timing audit (36 minutes) and begun the shift-mode one, when it was ended by its process id so that
+the working session could land, so
 no record was written and runs/signoff.csv still holds pass7-160's figures. Its verdict could not
 have been better than SIGNOFF FAIL, since slack had failed:
 
