@@ -22,9 +22,9 @@ checkout of commit 211666c (every stage at 8 threads, the ECO, then the sign-off
 checks finished (the IR map, which `make signoff` draws after the sign-off run, was drawn by hand
 from the ir check's files); the sign-off run had reported 19 of its checks, and had run its func-mode
 timing audit (36 minutes) and begun the shift-mode one, when it was ended by its process id so that
-the working session could land, so
-no record was written and runs/signoff.csv still holds pass7-160's figures. Its verdict could not
-have been better than SIGNOFF FAIL, since slack had failed:
+the working session could land, so no record was written and runs/signoff.csv still holds
+pass7-160's figures. Its verdict could not have been better than SIGNOFF FAIL, since slack had
+failed:
 
 - pass: lock, size, structure, design, placement, equiv, bench (16 of 16), coverage, lvs, gatesim
   (24 of 24), grid, drc, mutants, crossings, rtl, power and corners; setup is met at every corner
@@ -42,10 +42,11 @@ Project checks on pass9-160, all passing: check-floorplan, check-chains, scan-sh
 failed), check-skew (67.7 ps slow, 52.6 ps fast, against 80), check-routed (utilization 52.80%,
 aspect 1.5004, SLVT 5.96%), fourstate, layout-image and views.
 
-In the flow since 211666c, not yet in a routed pass: the power grid of runs/grid-pass9.rst (a VDD
-strap at the east edge, stacks to M7 and M8 beside each M7 channel, M8 straps widened over their
-rails) and the tree's dummy loads moved off the channels, estimated on pass9-160's final database
-with its sign-off power at 14.2 mV (2.03%) VDD and 14.9 mV (2.12%) VSS.
+In the flow since 211666c, not yet in a routed pass: the ECO's SPEF read into both corners, the
+power grid of runs/grid-pass9.rst (a VDD strap at the east edge, stacks to M7 and M8 beside each
+M7 channel, M8 straps widened over their rails) and the tree's dummy loads moved off the
+channels. The grid is estimated on pass9-160's final database with its sign-off power at 14.2 mV
+(2.03%) VDD and 14.9 mV (2.12%) VSS.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
