@@ -1,4 +1,5 @@
-# ECO on the routed database: timing repair on extracted parasitics, then incremental routing
+# ECO on the routed database: timing repair on extracted parasitics (flow/eco_extract.tcl), then
+# a route of the touched nets only
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -20,14 +21,10 @@ proc eco_read_spef {file} {
   }
 }
 
-# Parasitics from the routed wires. extract_parasitics rewrites every wire that it reads and drops
-# the router's patches: on pass7-160's routed database 283,807 patch rectangles fell to 2,227.
-# No wire that has been extracted in this session may therefore reach the database written
-# below: the repair is followed by a route of every net, and with nothing to repair the
-# routed database on disk stays as it is.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
+# Parasitics of the routed wires, from flow/eco_extract.tcl's own session (see there)
+if {![file exists $eco_spef]} {
+  utl::error FLW 992 "eco: $eco_spef not found; flow/eco_extract.tcl writes it"
+}
 eco_read_spef $eco_spef
 
 puts "eco: before repair"
@@ -36,11 +33,28 @@ report_worst_slack -min
 report_tns
 report_tns -min
 
-# Instances before the repair, to count what it changed
+# Instances before the repair, to count what it changed, and the pins of each signal net, to
+# find the nets whose wires must go
 set before_insts [dict create]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [eco_net_pins $net]
+  }
 }
 
 # The incremental router makes the resizer estimate changed nets from global routes, which a
@@ -50,11 +64,11 @@ global_route -start_incremental
 estimate_parasitics -placement
 eco_read_spef $eco_spef
 repair_design_helper
-# Every wire is routed again below, so each path's parasitics move: the repair keeps 5 ps of
-# setup and 8 ps of hold. The new route took 11.8 ps of hold from pass7e-160's repair (5 ps
-# margin, mostly SRAM data paths, which now get their margin after global route) and 2.2 ps from
-# pass8-160's. On pass8-160's routed database a margin of 5, 8 and 15 ps added 773, 2,292 and
-# about 15,800 buffers; the last left the core at 54.2%.
+# The repair keeps 5 ps of setup and 8 ps of hold, for the wires of the nets that it touches,
+# which it estimates from placement and the router then draws. When every net was routed again
+# (until pass9-160), that route took 11.8 ps of hold from pass7e-160's repair (5 ps margin) and
+# 2.2 ps from pass8-160's. On pass8-160's routed database a margin of 5, 8 and 15 ps added 773,
+# 2,292 and about 15,800 buffers; the last left the core at 54.2%.
 set ::env(SETUP_SLACK_MARGIN) 5
 set ::env(HOLD_SLACK_MARGIN) 8
 repair_timing_helper
@@ -78,11 +92,13 @@ check_placement -verbose
 # Count what the repair changed, for the log
 set changed_insts 0
 set kept_insts 0
+set changed_names [dict create]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
   if {![dict exists $before_insts [$inst getName]] || [dict get $before_insts [$inst getName]] ne $now} {
     incr changed_insts
+    dict set changed_names [$inst getName] 1
   }
   if {[dict exists $before_insts [$inst getName]]} {
     incr kept_insts
@@ -91,25 +107,42 @@ foreach inst [$block getInsts] {
 # Removed cells count as changes too
 incr changed_insts [expr {[dict size $before_insts] - $kept_insts}]
 
-# Every signal net loses its wires and the detailed router routes the whole design again from
-# the guides, as the route stage does. An incremental route, with only the changed nets' wires
-# removed, was tried on pass7-160 three times, each after the extraction above had dropped
-# the patches of every kept wire: the first batch of the first iteration ended with 1.76
-# million violations and the router passed 43 GB; the same router on the database read from
-# disk, without extraction or repair, ended that batch with 156. A whole route costs about
-# 65 minutes at 8 threads (pass7e-160's ECO) and leaves no extracted wire behind.
+# Only the nets that the repair touched lose their wires: a net that is new, whose pins changed
+# (a buffer put in or taken out, a pin swapped), or that has a pin on a new, resized or moved
+# instance. The detailed router then routes those from the guides and keeps every other wire as
+# it was. A route of every net took 65 to 79 minutes at 8 threads (pass7e-160, pass9-160). The
+# extraction runs in a session of its own (flow/eco_extract.tcl), so the kept wires still have
+# the router's patches here.
 set destroyed 0
+set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || $changed_insts == 0} {
     continue
   }
+  set name [$net getName]
+  set dirty [expr {![dict exists $before_nets $name]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_names [[$iterm getInst] getName]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {!$dirty && [dict get $before_nets $name] ne [eco_net_pins $net]} {
+    set dirty 1
+  }
+  if {!$dirty} {
+    continue
+  }
+  incr touched
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-utl::info FLW 990 "eco: $changed_insts instances new, resized or moved; wires removed from all $destroyed routed nets"
+utl::info FLW 990 "eco: $changed_insts instances new, resized or moved; $touched nets touched, wires removed from $destroyed of them"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -182,14 +215,14 @@ if {![design_is_routed]} {
 }
 
 if {$changed_insts == 0} {
-  # 5_2_route.odb on disk is the routed database, untouched; the wires in this session have
-  # been extracted and are not written.
+  # 5_2_route.odb on disk is the routed database, untouched
   puts "eco: nothing to repair, routed database kept"
 } else {
-  # The database is written before the new wires are extracted (see above)
+  # The database is written before the new wires are extracted (see flow/eco_extract.tcl)
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
   # Timing again on the new wires, for the log only
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $eco_spef
   eco_read_spef $eco_spef
