@@ -1,5 +1,5 @@
 # ECO on the routed database: timing repair on extracted parasitics (flow/eco_extract.tcl), then
-# a route of the touched nets only
+# a route of every net from new guides
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -33,28 +33,11 @@ report_worst_slack -min
 report_tns
 report_tns -min
 
-# Instances before the repair, to count what it changed, and the pins of each signal net, to
-# find the nets whose wires must go
+# Instances before the repair, to count what it changed
 set before_insts [dict create]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-}
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins "PIN/[$bterm getName]"
-  }
-  return [lsort $pins]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before_nets [$net getName] [eco_net_pins $net]
-  }
 }
 
 # The incremental router makes the resizer estimate changed nets from global routes, which a
@@ -64,11 +47,10 @@ global_route -start_incremental
 estimate_parasitics -placement
 eco_read_spef $eco_spef
 repair_design_helper
-# The repair keeps 5 ps of setup and 8 ps of hold, for the wires of the nets that it touches,
-# which it estimates from placement and the router then draws. When every net was routed again
-# (until pass9-160), that route took 11.8 ps of hold from pass7e-160's repair (5 ps margin) and
-# 2.2 ps from pass8-160's. On pass8-160's routed database a margin of 5, 8 and 15 ps added 773,
-# 2,292 and about 15,800 buffers; the last left the core at 54.2%.
+# Every wire is routed again below, so each path's parasitics move: the repair keeps 5 ps of
+# setup and 8 ps of hold. The new route took 11.8 ps of hold from pass7e-160's repair (5 ps
+# margin) and 2.2 ps from pass8-160's. On pass8-160's routed database a margin of 5, 8 and
+# 15 ps added 773, 2,292 and about 15,800 buffers; the last left the core at 54.2%.
 set ::env(SETUP_SLACK_MARGIN) 5
 set ::env(HOLD_SLACK_MARGIN) 8
 repair_timing_helper
@@ -92,13 +74,11 @@ check_placement -verbose
 # Count what the repair changed, for the log
 set changed_insts 0
 set kept_insts 0
-set changed_names [dict create]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
   if {![dict exists $before_insts [$inst getName]] || [dict get $before_insts [$inst getName]] ne $now} {
     incr changed_insts
-    dict set changed_names [$inst getName] 1
   }
   if {[dict exists $before_insts [$inst getName]]} {
     incr kept_insts
@@ -107,42 +87,26 @@ foreach inst [$block getInsts] {
 # Removed cells count as changes too
 incr changed_insts [expr {[dict size $before_insts] - $kept_insts}]
 
-# Only the nets that the repair touched lose their wires: a net that is new, whose pins changed
-# (a buffer put in or taken out, a pin swapped), or that has a pin on a new, resized or moved
-# instance. The detailed router then routes those from the guides and keeps every other wire as
-# it was. A route of every net took 65 to 79 minutes at 8 threads (pass7e-160, pass9-160). The
-# extraction runs in a session of its own (flow/eco_extract.tcl), so the kept wires still have
-# the router's patches here.
+# Every signal net loses its wires and the detailed router routes the whole design again from
+# the guides, as the route stage does. A route of only the touched nets (3,850 nets, with the
+# extraction in its own session so that the kept wires had their patches) was tried on
+# pass9-160's routed database: its first iteration took 19.5 minutes at 8 threads and 39 GB,
+# and then stopped with DRT-1231 on the scan-enable pin of a register whose net, neighbours
+# and pins the repair had not touched (order_sb.dat_data[215], nothing changed within 2 um),
+# which would need another round of the same length. The whole route took 65 to 79 minutes
+# (pass7e-160, pass9-160) and leaves no such pin.
 set destroyed 0
-set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || $changed_insts == 0} {
     continue
   }
-  set name [$net getName]
-  set dirty [expr {![dict exists $before_nets $name]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_names [[$iterm getInst] getName]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {!$dirty && [dict get $before_nets $name] ne [eco_net_pins $net]} {
-    set dirty 1
-  }
-  if {!$dirty} {
-    continue
-  }
-  incr touched
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-utl::info FLW 990 "eco: $changed_insts instances new, resized or moved; $touched nets touched, wires removed from $destroyed of them"
+utl::info FLW 990 "eco: $changed_insts instances new, resized or moved; wires removed from all $destroyed routed nets"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -155,9 +119,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -d
 # Pin access can fail on a net that the ECO did not touch (DRT-1231), where a new or moved cell
 # now blocks the access points of a routed neighbour's pin. The nets of the pins named in the
 # router's messages then lose their wires as well, and the router runs again.
+# This OpenROAD words it "Pin NAME does not have access point" (pass9-160's routed database:
+# "Pin order_sb.dat_data\[215\]$_DFFE_PP_/SE does not have access point"), older ones "No access
+# point for NAME". The router prints the database's own name, whose brackets carry a backslash.
 proc eco_pins_without_access {log} {
   set pins {}
   foreach {match pin} [regexp -all -inline {No access point for (\S+?)[ .]?(?:\(|$|\n)} $log] {
+    lappend pins $pin
+  }
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
     lappend pins $pin
   }
   return [lsort -unique $pins]
@@ -172,6 +142,10 @@ proc eco_pin_net {block pin} {
     return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   }
   set inst [$block findInst $owner]
+  if {$inst eq "NULL"} {
+    # The same name with its brackets escaped, as the database holds it
+    set inst [$block findInst [string map {\\\[ \\\[ \\\] \\\] [ \\\[ ] \\\]} $owner]]
+  }
   if {$inst eq "NULL"} {
     return "NULL"
   }
@@ -193,7 +167,7 @@ while {$changed_insts > 0} {
     error "eco: detailed route failed in round $route_rounds: $route_message"
   }
   set cleared 0
-  foreach pin [eco_pins_without_access $route_log] {
+  foreach pin [eco_pins_without_access "$route_log\n$route_message"] {
     set net [eco_pin_net $block $pin]
     if {$net eq "NULL"} {
       error "eco: DRT-1231 names $pin, which is not in the database"
