@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: test bench function early model signoff help fourstate fourstate-bad ir-map ir-map-bad
+.PHONY: test bench function early model signoff signoff-checks help fourstate fourstate-bad ir-map ir-map-bad
 
 help:
 	@echo "make test       checks that CI runs (bench, coverage, mutants, four-state, flow through global placement, early sign-off, floorplan and chains)"
@@ -17,6 +17,7 @@ help:
 	@echo "make fourstate-bad   the same with tlp_rx_valid left undriven, which must fail"
 	@echo "make synth floorplan place   flow stages, each from the last saved database"
 	@echo "make signoff    everything from a clean checkout to GDS with the ECO, the whole sign-off (recorded in runs/signoff.csv), the project checks and the stage times (build/stage_times.rst)"
+	@echo "make signoff-checks   the sign-off run, the project checks and the stage table of make signoff, on the final database already built"
 	@echo "make ir-map     IR drop map of the sign-off run (IR_DIR=$(IR_DIR)) in $(IR_MAP)"
 	@echo "make ir-map-bad the map on its small case, then on damaged copies that must stop it"
 	@echo "make check-chains   scan chain rules on CHECK_ODB (default 6_final.odb)"
@@ -158,6 +159,12 @@ FLOW_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorpl
 
 signoff:
 	$(MAKE) synth floorplan place cts grt route eco finish
+	$(MAKE) --no-print-directory signoff-checks
+
+# The second half of make signoff alone, on the final database that the flow left in build/:
+# for a run whose flow finished and whose sign-off did not (the eco target starts from the
+# routed database and must not run twice)
+signoff-checks:
 	status=0; mkdir -p $(dir $(SIGNOFF_TIME_LOG)); \
 	$(STAGE_TIME) -o $(SIGNOFF_TIME_LOG) signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record > $(SIGNOFF_OUT) 2>&1 & \
 	signoff_pid=$$!; \
