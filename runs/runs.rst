@@ -100,7 +100,7 @@ pass7-160   733c6bf  detailed                                            0      
                      route                                                       70 min, 36.7 GB
                                                                                  peak
 pass7-160   733c6bf  ECO,                                                        stopped three
-                     incremental                                                 times: 1.76
+                     partial                                                     times: 1.76
                      route                                                       million violations
                                                                                  in the first batch
 pass7-160   733c6bf  sign-off,  -17.5     -145      -28.0                        no ECO; SIGNOFF
@@ -150,11 +150,33 @@ grid9       (after   clock tree                                                 
                      route                                                       pass8-160's
                                                                                  placement; 1,352
                                                                                  hold buffers
+ecoi        a9e645d  ECO trial                                                   pass9-160 routed;
+                     (touched                                                    811 hold buffers,
+                     nets)                                                       3,850 nets; DRT-1231
+                                                                                 after 19.5 min, 39 GB
+clocks9     211666c  sign-off,                                                   pass9-160: clock
+                     clocks                                                      slew 39.63 ps on
+                     only                                                        28,268 register
+                                                                                 pins; port skew met
+pass10-160  59e5722  global     +13.9     0         -23.5      0                 clean clone; 1,457
+                     route                                                       hold buffers, 57
+                                                                                 min (shared cores)
+pass10-160  59e5722  detailed                                            0       85 min, 36.5 GiB
+                     route
+pass10-160  59e5722  ECO,       +8.65     0         +4.29                0       1,939 instances
+                     whole new                                                   changed (8 ps), SPEF
+                     route                                                       in both corners; 89
+                                                                                 min, 40.4 GiB
+pass10-160  59e5722  sign-off,  met                 met                  pass    slack and ir fail
+                     extracted                                                   only on pending
+                     (ended)                                                     rows; IR 2.03% /
+                                                                                 2.14%; skew 65.8 /
+                                                                                 75.1 ps, 52.74%
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
 pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst, signoff.rst, memory-160.rst,
-grid-pass7.rst, pass7-160.rst, pass8-160.rst, grid-pass9.rst and pass9-160.rst.
+grid-pass7.rst, pass7-160.rst, pass8-160.rst, grid-pass9.rst, pass9-160.rst and pass10-160.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a

@@ -1,3 +1,17 @@
+Sign-off of pass10-160 (clean checkout, not finished)
+=====================================================
+
+``make signoff`` on a fresh clone of commit a9e645d (fast-forwarded during its global route to
+59e5722, which changes only flow/eco.tcl) ran the flow, the ECO and all the project's checks to
+the end (all pass); its ``signoff run --record`` ran from 17:00 and was ended by its process id at
+17:36, before its two one-thread timing audits had finished, so that the working session could
+land; nothing was recorded. Lock, size, placement, grid, structure, design, equiv, bench,
+crossings, coverage, macros, lvs, gatesim, parasitics, electrical, corners, power, drc, mutants
+and rtl pass; slack and ir meet every limit (hold met at every corner, IR 2.03% VDD and 2.14%
+VSS) and fail only on their pending rows, which sign-off asks to remove (removed since). Not
+reported: clocks, routing, sdc, constrained, exceptions, goals, faults, levels, record.
+runs/pass10-160.rst gives the lines.
+
 Sign-off of pass9-160 (clean checkout, not finished)
 ====================================================
 
