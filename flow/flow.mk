@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(FLOW_EXTRA_CONFIG),FLOW_EXTRA_CONFIG=$(abspath $(FLOW_EXTRA_CONFIG)))
 
-.PHONY: place-report synth floorplan place place-gp cts grt route eco route-fix scan-out-names finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
+.PHONY: place-report synth floorplan place place-gp cts grt route eco route-fix route-fix-bad scan-out-names finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
 
 # Stages; each starts from the database that the previous one saved
 synth:
@@ -72,24 +72,54 @@ eco:
 	  $(STAGE_TIME) -o $(ECO_ROUTE_LOG).time $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route && \
 	  cat $(ECO_ROUTE_LOG).time >> $(ECO_ROUTE_LOG) && rm -f $(ECO_ROUTE_LOG).time && \
 	  grep -q '^eco_route: done' $(ECO_ROUTE_LOG); \
-	else grep -q '^eco: nothing to repair' $(ECO_LOG); fi
+	else grep -q '^eco: nothing to repair' $(ECO_LOG) && echo "not run: the ECO found nothing to repair" > $(ECO_ROUTE_LOG); fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Routing fixes on the ECO'd database at the spots of flow/route_fix.txt (see there), fill again.
-# The ECO'd database is kept as 5_2_route_eco.odb. Not part of make signoff: on pass10-160 the
-# router stopped on DRT-1231 in each of three rounds, on a new pin each time, and the run was
-# ended in its fourth (runs/pass10-160.rst).
+# Routing fixes on the ECO'd database at the spots of flow/route_fix.txt: wire edits at each spot
+# where DRT's checker finds a violation, in one session, checked in a second (see
+# flow/route_fix.tcl), then fill again. The ECO'd database is kept as 5_2_route_eco.odb. With
+# no listed spot in violation, 5_2_route.odb is kept as it is.
 ROUTE_FIX_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_route_fix.log
+ROUTE_FIX_CHECK_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_route_fix_check.log
+ROUTE_FIX_SPOTS ?= $(WOODLARK_FLOW_DIR)/route_fix.txt
 
 route-fix:
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_eco.odb
-	rm -f $(ROUTE_FIX_LOG)
-	ROUTE_FIX_LIST=$(WOODLARK_FLOW_DIR)/route_fix.txt $(STAGE_TIME) -o $(ROUTE_FIX_LOG).time \
+	mkdir -p $(dir $(ROUTE_FIX_LOG))
+	rm -f $(ROUTE_FIX_LOG) $(ROUTE_FIX_CHECK_LOG) $(FLOW_RESULTS)/5_2_route_edited.odb
+	ROUTE_FIX_STEP=edit ROUTE_FIX_LIST=$(abspath $(ROUTE_FIX_SPOTS)) $(STAGE_TIME) -o $(ROUTE_FIX_LOG).time \
 	  $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
 	cat $(ROUTE_FIX_LOG).time >> $(ROUTE_FIX_LOG)
 	rm -f $(ROUTE_FIX_LOG).time
 	grep -q '^route_fix: done' $(ROUTE_FIX_LOG)
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	if [ -f $(FLOW_RESULTS)/5_2_route_edited.odb ]; then \
+	  ROUTE_FIX_STEP=check ROUTE_FIX_LIST=$(abspath $(ROUTE_FIX_SPOTS)) $(STAGE_TIME) -o $(ROUTE_FIX_CHECK_LOG).time \
+	    $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix_check && \
+	  cat $(ROUTE_FIX_CHECK_LOG).time >> $(ROUTE_FIX_CHECK_LOG) && rm -f $(ROUTE_FIX_CHECK_LOG).time && \
+	  grep -q '^route_fix: done' $(ROUTE_FIX_CHECK_LOG) && \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	else grep -q '^route_fix: no listed spot has a violation' $(ROUTE_FIX_LOG) && \
+	  echo "not run: no listed spot has a violation" > $(ROUTE_FIX_CHECK_LOG); fi
+
+# The route fix's check on a bad edit (tests/route_fix/bad_move.txt) in a scratch variant made from
+# the ECO'd database (5_2_route_eco.odb, which make route-fix keeps): the check session must find
+# markers at the spot and stop before it writes a database.
+ROUTE_FIX_BAD = route_fix_bad
+ROUTE_FIX_BAD_RESULTS = $(FLOW_WORK)/results/asap7/woodlark_iob/$(ROUTE_FIX_BAD)
+ROUTE_FIX_BAD_LOGS = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(ROUTE_FIX_BAD)
+
+route-fix-bad:
+	test -f $(FLOW_RESULTS)/5_2_route_eco.odb || { echo "route-fix-bad: $(FLOW_RESULTS)/5_2_route_eco.odb not found (make route-fix keeps it)"; exit 1; }
+	rm -rf $(ROUTE_FIX_BAD_RESULTS) $(ROUTE_FIX_BAD_LOGS) $(FLOW_WORK)/reports/asap7/woodlark_iob/$(ROUTE_FIX_BAD)
+	mkdir -p $(ROUTE_FIX_BAD_RESULTS)
+	cp $(FLOW_RESULTS)/5_2_route_eco.odb $(ROUTE_FIX_BAD_RESULTS)/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ROUTE_FIX_BAD_RESULTS)/
+	if $(MAKE) --no-print-directory route-fix FLOW_VARIANT=$(ROUTE_FIX_BAD) ROUTE_FIX_SPOTS=tests/route_fix/bad_move.txt; then \
+	  echo "route-fix-bad: the bad edit was not caught"; exit 1; fi
+	grep -q 'FLW-0999.*markers left at the edited spots' $(ROUTE_FIX_BAD_LOGS)/5_2_route_fix_check.log
+	test ! -f $(ROUTE_FIX_BAD_RESULTS)/5_3_fillcell.odb
+	@echo "route-fix-bad: pass, the check session found the bad edit's markers and wrote no database"
+	rm -rf $(ROUTE_FIX_BAD_RESULTS)
 
 # Net names of the scan output buffers on a final database made before the fix in
 # flow/scan_ports.tcl (pass4-160); a database from the current flow needs nothing here.

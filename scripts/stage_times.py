@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Wall time and peak memory of each stage of a run, from the 'Elapsed time' lines of its logs.
 
-The logs give the peak resident size in KiB (GNU time's %M); the table gives it in GiB."""
+The logs give the peak resident size in KiB (GNU time's %M); the table gives it in GiB. A stage
+that its recipe skipped has a log whose first line starts with 'not run:' and gives the reason;
+it is listed as not run. Any other log without a time line, or no log, fails the table."""
 
 import re
 import sys
@@ -33,9 +35,14 @@ def main():
     logs = [(name, log_dir / f"{name}.log") for name in names]
     logs += [(Path(path).stem, Path(path)) for path in extra]
 
-    rows, missing = [], []
+    rows, missing, skipped = [], [], []
     for name, path in logs:
-        found = TIME_LINE.findall(path.read_text(errors="replace")) if path.exists() else []
+        text = path.read_text(errors="replace") if path.exists() else ""
+        found = TIME_LINE.findall(text)
+        if not found and text.startswith("not run:"):
+            skipped.append(f"{name}: {text.splitlines()[0]}")
+            rows.append((name, "not run", "-"))
+            continue
         if not found:
             missing.append(f"{name} ({path} {'has no Elapsed time line' if path.exists() else 'not found'})")
             rows.append((name, "missing", "missing"))
@@ -44,11 +51,11 @@ def main():
         elapsed, memory = found[-1]
         rows.append((name, seconds(elapsed), int(memory) / 1024 / 1024))
 
-    timed = [row for row in rows if row[1] != "missing"]
+    timed = [row for row in rows if row[1] not in ("missing", "not run")]
     total = sum(row[1] for row in timed)
     peak = max((row[2] for row in timed), default=0.0)
-    lines = [(name, clock(wall) if wall != "missing" else wall,
-              f"{memory:.1f}" if memory != "missing" else memory) for name, wall, memory in rows]
+    lines = [(name, clock(wall) if isinstance(wall, float) else wall,
+              f"{memory:.1f}" if isinstance(memory, float) else memory) for name, wall, memory in rows]
     lines.append(("total" if not missing else "total of the timed stages", clock(total), f"{peak:.1f}"))
 
     widths = [max(len(line[i]) for line in lines + [("Stage", "Wall time", "Peak memory (GiB)")]) for i in range(3)]
@@ -59,6 +66,8 @@ def main():
     table.parent.mkdir(parents=True, exist_ok=True)
     table.write_text("\n".join(out) + "\n")
     print("\n".join(out))
+    for item in skipped:
+        print(f"stage_times: {item}")
     for item in missing:
         print(f"stage_times: no time for {item}")
     sys.exit(1 if missing else 0)
