@@ -17,7 +17,7 @@ help:
 	@echo "make fourstate-bad   the same with tlp_rx_valid left undriven, which must fail"
 	@echo "make synth floorplan place   flow stages, each from the last saved database"
 	@echo "make signoff    everything from a clean checkout to GDS with the ECO, the whole sign-off (recorded in runs/signoff.csv), the project checks and the stage times (build/stage_times.rst)"
-	@echo "make signoff-checks   the sign-off run, the project checks and the stage table of make signoff, on the final database already built (SIGNOFF_RELEASE=--release adds the release bars)"
+	@echo "make signoff-checks   the sign-off run, the project checks and the stage table of make signoff, on the final database already built (SIGNOFF_RELEASE=--release: the release bars, in place of the record)"
 	@echo "make eco        timing ECO on the routed database (in make signoff)"
 	@echo "make route-fix  wire edits at the spots of flow/route_fix.txt where DRT's checker finds a violation on the ECO'd database, checked in a new session (in make signoff)"
 	@echo "make route-fix-bad   the route fix with a bad edit (tests/route_fix/bad_move.txt) on a copy of the ECO'd database, whose check must stop it"
@@ -152,7 +152,9 @@ check-bumps-bad:
 # peak memory of every stage and of the sign-off run go to STAGE_TABLE.
 SIGNOFF_CHECKS = check-floorplan check-chains scan-shift check-skew check-routed fourstate layout-image views
 SIGNOFF_AFTER = ir-map
-# SIGNOFF_RELEASE=--release applies the release bars in the same run
+# SIGNOFF_RELEASE=--release runs the sign-off with the release bars in place of --record: the
+# command takes the two only in runs of their own ("CI and releases compare figures with the
+# record; write it in a run of your own"), so a release run follows a recorded one
 SIGNOFF_RELEASE ?=
 SIGNOFF_TIME_LOG = build/signoff/signoff_run.log
 SIGNOFF_OUT = build/signoff/signoff_run.out
@@ -172,7 +174,7 @@ signoff:
 # routed database and must not run twice)
 signoff-checks:
 	status=0; mkdir -p $(dir $(SIGNOFF_TIME_LOG)); \
-	$(STAGE_TIME) -o $(SIGNOFF_TIME_LOG) signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record $(SIGNOFF_RELEASE) > $(SIGNOFF_OUT) 2>&1 & \
+	$(STAGE_TIME) -o $(SIGNOFF_TIME_LOG) signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(or $(SIGNOFF_RELEASE),--record) > $(SIGNOFF_OUT) 2>&1 & \
 	signoff_pid=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; done; \
 	wait $$signoff_pid || { echo "signoff run: not passed"; status=1; }; \

@@ -123,7 +123,7 @@ the sign-off's own lines.
   pass10-160; with the flow at 4 h 58 min, `make signoff` needs about 6 h 20 min, more than a
   working session leaves, and `make signoff-checks` runs the sign-off half alone on a finished
   flow. It must run from a checkout whose parent folder holds the specification's lock, or the
-  lock check reports N/A. `SIGNOFF_RELEASE=--release` adds the release bars to the same run.
+  lock check reports N/A. `SIGNOFF_RELEASE=--release` runs the sign-off with the release bars in place of the record (the command refuses the two in one run).
 - Clock slew at TT: 36.87 ps at worst on 28,268 register clock pins, 0 over 60 ps (pass10-160's
   sign-off). The check does not judge the ten SRAM clock pins, which read 62 to 131 ps at TT in a
   scratch measure on pass9-160 (their buffers stand beside the nearest leaf buffer, 42 to 87 um
@@ -189,7 +189,7 @@ the sign-off's own lines.
 | `make eco`, `make scan-out-names` | Extraction of the routed database in a session of its own, repair on its parasitics (SPEF read into both corners) with new guides, then a whole new detailed route from them in a third session (skipped when the repair changes nothing); net names of the scan output buffers on a final database made before their fix |
 | `make netlist-compare`, `make netlist-compare-bad` | Connectivity of an ECO'd netlist against the one before it (only new buffers and like-function resizes may differ); it stood in for sign-off's rtl check on pass7e-160 until signoff 1.6d passed rtl there. The second runs it on two damaged copies, which it must fail |
 | `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks (check-floorplan on the placed database, check-chains, scan-shift, check-skew, check-routed, fourstate, ir-map, layout-image, views); wall time and peak memory of each stage in build/stage_times.rst |
-| `make signoff-checks` | The second half of `make signoff` alone (sign-off run with `--record`, project checks, stage table, IR map) on a final database already built, for a run whose flow finished in an earlier session; `SIGNOFF_CORES` sets the sign-off run's cores (default 8), and `SIGNOFF_RELEASE=--release` adds the release bars |
+| `make signoff-checks` | The second half of `make signoff` alone (sign-off run with `--record`, project checks, stage table, IR map) on a final database already built, for a run whose flow finished in an earlier session; `SIGNOFF_CORES` sets the sign-off run's cores (default 8), and `SIGNOFF_RELEASE=--release` runs it with the release bars in place of `--record` (the command takes them only in runs of their own) |
 | `make route-fix` | A new route of the nets at each spot of flow/route_fix.txt where DRT's check finds a violation on the ECO'd database, then fill again; fails if a marker is left. Not part of `make signoff`: its one run stopped on DRT-1231 three times |
 | `signoff run signoff/woodlark_iob.toml -D variant=NAME` | Sign-off of another flow variant's results (default `base`) |
 
