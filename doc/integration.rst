@@ -340,7 +340,10 @@ Mode, corner   Setup        Hold
 ``shift``, FF  533.9 ps     4.3 ps
 ============== ============ ============
 
-The views of pass10-160 take about 540 MB in all:
+The views of pass10-160 take about 540 MB in all. They were built again, with the same checks,
+from the database after the route fix's wire edit in the signed-off run (runs/pass10-160.rst);
+only the SPEF changed in size (262,185,753 bytes, 69 more), and the slacks above are those of
+that run:
 
 ======================================= ================ ==================
 View (pass10-160)                       File             Size

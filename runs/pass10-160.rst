@@ -247,11 +247,98 @@ Round Pin without access point                     Net then cleared    Where the
 Each round took 15 to 45 minutes at about 35 GiB, so the run was ended by its process id at 21:26,
 in its fourth round's pin access, for the session to land. 5_2_route.odb is unchanged (the stage
 writes only at its end; ``cmp`` against its copy 5_2_route_eco.odb). The stage is kept as
-``make route-fix`` but is not part of ``make signoff``, and the routing violation stays open
-(signoff/pending). An incremental route here needs a way past DRT-1231 on untouched pins, which
+``make route-fix`` but was then left out of ``make signoff``, and the routing violation went to
+signoff/pending (until the wire edit below replaced the new route). An incremental route here needs a way past DRT-1231 on untouched pins, which
 three rounds did not find. A whole new route of the same database and guides at the same thread
 count is expected to repeat the ECO's route, violation included, since the flow's runs repeat at a
 fixed thread count (not tried).
+
+Route fix by wire edit, and the whole sign-off: SIGNOFF PASS
+------------------------------------------------------------
+
+The violation's geometry, read from the ECO'd database (5_2_route.odb) with OpenROAD's Python
+database interface: ``net25132`` runs up the M3 track at x = 118.413 um to y = 212.679 um, where
+an M2 bridge (x 118.368 to 118.422 um) between two V2 vias takes it to the track at x = 118.377
+um, on which it goes on north. The right via's M2 enclosure ends at (118.427, 212.688) um; the
+D net ``_030981_``'s V2 at (118.449, 212.715) um begins at (118.435, 212.706) um, 8 nm away in x
+and 18 nm in y, hence the corner spacing. One M2 track lower (y = 212.643 um) the M2 between the
+two tracks and the M3 of x = 118.377 um between the two heights are free; the nearest M2 below is
+``net18394``'s at y = 212.607 um, one track's pitch away, as any two neighbouring tracks are.
+
+Commit 8be2056 turns the stage into that edit. flow/route_fix.txt lists the spot and its edit
+(``move net25132 y 212.679 212.643 118.377 118.413``: the points of the net's wire at y =
+212.679 um with x in 118.377..118.413 um move to y = 212.643 um). flow/route_fix.tcl, in a first
+session, checks each listed spot with DRT's checker on a 4 um square, and where it finds a
+marker writes the net's routing out with ``write_def``, moves the points, and reads the routing
+back with ``read_def -floorplan_initialize`` from a DEF that holds that net alone (the database's
+wire decoder gives no patch rectangles in Tcl or Python, so the wire travels through DEF). It then
+writes the whole DEF again and stops unless it equals the first outside that net, the net's pins
+are the same, and its routing reads back as edited. A second session reads the edited database
+and checks the spot again, since DRT's checker keeps the design that it read first: in the
+session that made the edit it still reported the marker at the same box. Only with no marker
+left does it write 5_2_route.odb; fill follows. ``make route-fix`` in pass10-160's clone at
+00:05, 8 threads:
+
+::
+
+    [INFO FLW-0994] route_fix: spot 1 (118.431 212.697 um, _030981_ net25132): 1 markers before (Corner Spacing 1)
+    [INFO FLW-0989] route_fix: net25132: 8 points moved from y = 212.679 to 212.643 um, 202 elements of its routing read back as edited
+    [INFO FLW-0998] route_fix: spot 1 (118.431 212.697 um): 0 markers after the edit ()
+
+The two sessions took 43 s (4.0 GiB) and 29 s (2.3 GiB), fill 53 s. The bridge, its two vias
+and the ends of the two M3 segments moved; the wire length stays 1,061,188.929 um (sign-off's
+figure), since the bridge is as long as before. ``make route-fix-bad`` runs the same stage on a
+copy of the ECO'd database with the edit one track up instead (tests/route_fix/bad_move.txt):
+its check session found ``4 markers after the edit (Metal Spacing 1, Lef58EolKeepOut 3)`` and
+stopped with ``[ERROR FLW-0999] route_fix: 4 markers left at the edited spots`` without writing
+a database, so the check fails on a bad edit.
+
+The final stage (``make redo-finish``: fill, final report with its extraction, GDS) then ran
+again from the edited database in 12 min, and ``make signoff-checks`` ran the whole sign-off
+(``signoff run --record``) and the project's checks in the clone at commit 3c330a8 from 00:46
+(the first attempt, with ``--record --release`` together, stopped at once with ``SIGNOFF ERROR:
+CI and releases compare figures with the record; write it in a run of your own``, and the
+Makefile now gives ``--release`` in place of ``--record``). Its stage list leaves out
+5_2_eco_route, which this database's single-session ECO did not have. The sign-off took 1 h 24 min
+47 s at 17.5 GiB peak:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1727 s
+    PASS  clocks       16 of 16 items passed, 4605 s
+    PASS  routing      6 of 6 items passed, 4803 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every check passes with the figures of the run before (setup +8.654 ps, hold +4.293 ps, power
+167.34 mW, IR 2.03% VDD and 2.14% VSS, clock slew 36.87 ps at TT, 0 opens, 0 shorts); the 25
+recorded figures equal those already in runs/signoff.csv, so the file is unchanged. The project's
+checks all pass again (check-floorplan, check-chains, scan-shift with 0 failed, check-skew 65.8 ps
+at SS and 75.1 ps at FF, check-routed 52.74%, fourstate, layout-image, views with check_views 0
+failed, ir-map). The views are those of the table below but for the SPEF (262,185,753 bytes, the
+edited wire's).
+
+Stage table of this database (build/stage_times.rst of the run, from the stage logs):
+
+====================== ========= =================
+Stage                  Wall time Peak memory (GiB)
+====================== ========= =================
+5_2_route              1:25:28   36.5
+5_2_eco_extract        0:01:21   1.3
+5_2_eco                1:28:33   40.4
+5_2_route_fix          0:00:43   4.0
+5_2_route_fix_check    0:00:29   2.3
+5_3_fillcell           0:00:53   1.8
+6_report               0:11:05   5.5
+signoff_run            1:24:47   17.5
+total                  6:24:20   40.4
+====================== ========= =================
+
+(earlier stages as in the flow table above). Since this database was made, ``make signoff`` runs
+the ECO in two sessions (commit 08c7c8e; on a copy of this pass's routed database it gave the
+same repair and route at 35.7 GiB, below) and the route fix after it; both are in the flow of the
+commit that the README quotes, and no whole clean-checkout pass has run with them.
 
 ECO in two sessions (ecosplit, on a copy)
 -----------------------------------------
@@ -324,8 +411,8 @@ IR, sign-off     2.43% VDD, 2.75% VSS (open)        2.03% VDD, 2.14% VSS (pass)
 clk skew         67.7 ps SS, 52.6 ps FF (pass)      65.8 ps SS, 75.1 ps FF (pass)
 utilization      52.80% (pass)                      52.74% (pass)
 electrical       not reported                       pass, 13 of 13
-routing,         not reported (run ended)           fail: 1 M2 corner spacing (pending)
-sign-off
+routing,         not reported (run ended)           fail: 1 M2 corner spacing; pass after
+sign-off                                            the route fix's wire edit
 clocks, sign-off pass (clocks-only run)             pass: slew 36.87 ps at TT, port skew
                                                     18.3 ps at SS
 memory, peak     ECO 39.3 GiB                       ECO 40.4 GiB

@@ -184,6 +184,15 @@ route-fix   9ee7f8b  route fix                                           (open) 
 ecosplit    08c7c8e  ECO in two +8.65     0         +4.29                0       pass10-160 routed
                      sessions                                                    copy: same route;
                                                                                  5.6 and 35.7 GiB
+route-fix2  8be2056  route fix                                           0       pass10-160 ECO'd:
+                     by wire                                                     net25132's M2
+                     edit                                                        bridge one track
+                                                                                 down; 1 marker
+                                                                                 before, 0 after
+pass10-160  3c330a8  sign-off,  +8.65               +4.29                PASS    29 checks pass;
+                     whole,                                                      routing 6 of 6;
+                     after the                                                   85 min
+                     route fix
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,

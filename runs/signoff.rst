@@ -1,3 +1,17 @@
+Sign-off of pass10-160 after the route fix (SIGNOFF PASS)
+=========================================================
+
+The route fix's wire edit (commit 8be2056, ``make route-fix``) moved the scan enable net's M2
+bridge at the one routing violation a track down on pass10-160's ECO'd database (DRT's checker:
+1 marker before, 0 after in a new session), and the final stage ran again from it.
+``make signoff-checks SIGNOFF_CORES=8`` in the clone at commit 3c330a8 then ran
+``signoff run --record`` (1 h 24 min 47 s, 17.5 GiB) and the project's checks from 00:46.
+Verdict: ``SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record``. Routing passes 6 of 6 items; every other figure is that of the run below (setup
++8.654 ps, hold +4.293 ps, IR 2.03% VDD and 2.14% VSS, 167.34 mW), and runs/signoff.csv, written
+again by this run, is unchanged. The project's checks all pass. runs/pass10-160.rst gives the
+edit, the lines and the stage table; the release run is recorded there too.
+
 Sign-off of pass10-160 (whole run, SIGNOFF FAIL on one routing violation)
 =========================================================================
 

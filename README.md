@@ -15,72 +15,70 @@ are the M7 channels left to the top level.
 
 ## Status
 
-The design is **not signed off**, and no release has been tagged. The last whole sign-off run,
-on pass10-160, ends `SIGNOFF FAIL woodlark_iob (not signed off): 28 passed; failed: routing`:
-every check passes but routing, which fails on one M2 corner spacing that the ECO's route left
-and did not count (signoff/pending). Release 1.0 waits for a pass without it.
+The design is **signed off**: the whole sign-off run of pass10-160's final database, after the
+route fix, ends `SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record` (`make signoff-checks` at commit 3c330a8, runs/pass10-160.rst), and the project's
+checks all pass on it. The release run (`signoff run --release`) on the same database has not finished at this commit, and no release is tagged yet.
 
-Pass10-160 is `make signoff` from a clean clone of commit a9e645d, fast-forwarded during its
-global route to 59e5722, which changes only flow/eco.tcl, read when the ECO began
-(runs/pass10-160.rst). Its flow ran to GDS at 8 threads in 4 h 58 min: global route with 0
-overflow, detailed route and the ECO's whole new route with 0 violations by the router's own
-count, and after the ECO setup +8.65 ps and hold +4.29 ps on its own extraction with the SPEF in
-both corners. Its first sign-off run was ended before its timing audits so that the working
-session could land. The whole sign-off then ran as `make signoff-checks` (the second half of
-`make signoff`) in the same clone at commit cccb231, whose flow inputs are those of 59e5722, in
-1 h 18 min with the project's checks beside it:
+How the database was made. Pass10-160 is `make signoff` from a clean clone of commit a9e645d,
+fast-forwarded during its global route to 59e5722, which changes only flow/eco.tcl, read when the
+ECO began. Its flow ran to GDS at 8 threads in 4 h 58 min: global route with 0 overflow, detailed
+route and the ECO's whole new route with 0 violations by the router's own count, and after the ECO
+setup +8.65 ps and hold +4.29 ps on its own extraction. Its first whole sign-off (commit cccb231)
+passed 28 checks and failed routing on one M2 corner spacing that the ECO's route left and did not
+count. The route fix stage (`make route-fix`, commit 8be2056) then moved that scan enable wire's M2
+bridge one track down by a scripted edit of the routed database, checked by DRT's checker in a new
+session (1 marker before, 0 after; a bad edit is caught by `make route-fix-bad`), and the final
+stage ran again from it. The sign-off above judged that layout.
 
-- pass (28): lock, size, grid, placement, structure, design, equiv, crossings, bench (16 of 16),
+What differs from one `make signoff` command. The flow ran in three parts in one clone: the flow
+to GDS (59e5722), the route fix and final stage (8be2056), and the sign-off with the project's
+checks (3c330a8). Since the database was made, `make signoff` runs the ECO in two sessions (commit
+08c7c8e), which on a copy of this pass's routed database gave the same repair, the same route and
+the same slacks at 35.7 GiB instead of 40.4 GiB peak, and runs the route fix after the ECO. No
+whole clean-checkout `make signoff` has run with both; with the flow near five hours and the
+sign-off near an hour and a half, it takes about 6 h 25 min (this database's stage table: 6 h 24
+min of stage time), more than one working session.
+
+- pass (29): lock, size, grid, placement, structure, design, equiv, crossings, bench (16 of 16),
   coverage, lvs, macros, gatesim (24 of 24), parasitics, electrical (13 of 13), slack (42 of 42),
   corners, power, ir (2.03% VDD, 2.14% VSS), drc, mutants, rtl, exceptions, clocks (16 of 16),
-  constrained, sdc, goals and faults.
-- fail: routing, 5 of 6 items. ``fail rules/Corner_Spacing/M2: 1 ... _030981_ and net25132 at
-  118.431 212.697 um``. DRT's own check finds the marker in the ECO'd database, so the route made
-  it and its last count missed it. A scripted fix, `make route-fix` (a new route of the two nets),
-  stopped on DRT-1231 at a different untouched register pin in each of three rounds and was ended
-  in the fourth. It is kept as a target but is not in `make signoff`.
-- not applicable: frozen, antenna, rebuilt, levels, record (runs/signoff.csv holds this run's
-  figures).
+  constrained, sdc, routing (6 of 6), goals and faults.
+- not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels, record
+  (runs/signoff.csv holds this run's figures, equal to those of the run before).
 
-Project checks on pass10-160, all passing: check-floorplan, check-chains, scan-shift (16 chains,
-0 failed), check-skew (65.8 ps slow, 75.1 ps fast, against 80), check-routed (utilization 52.74%,
-aspect 1.5004, SLVT 5.88%), fourstate, layout-image, views (check_views 0 failed) and ir-map.
-
-Since pass10-160, the flow of `make signoff` differs from that run's by one change, the ECO in two
-sessions (commit 08c7c8e), which on a copy of pass10-160's routed database gave the same repair
-and route at 35.7 GiB instead of 40.4 GiB peak (runs/pass10-160.rst).
-
-With the flow near five hours and the sign-off near an hour and a half, `make signoff` takes
-about 6 h 20 min (pass10-160's stage table: 6 h 16 min of stage time), more than a working
-session leaves, so it ran in two parts in one clone.
+Project checks on the same database, all passing: check-floorplan, check-chains, scan-shift (16
+chains, 0 failed), check-skew (65.8 ps slow, 75.1 ps fast, against 80), check-routed (utilization
+52.74%, aspect 1.5004, SLVT 5.88%), fourstate, layout-image, views (check_views 0 failed) and
+ir-map.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 16 of 16 items pass | pass10-160 sign-off (cccb231) |
-| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85); sign-off's goal passes | pass10-160 sign-off (cccb231), workload run |
-| Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | pass10-160 sign-off (cccb231), unaligned run |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors each proved equivalent under the interface's input rules | pass10-160 sign-off (cccb231); `make mutant-proofs` (runs/function.rst) |
-| Line and branch coverage | 90% | 99.67% (1,502 of 1,507) / 99.61% (759 of 762) | pass10-160 sign-off (cccb231) |
+| Testbench, all runs | pass | 16 of 16 items pass | pass10-160 sign-off (3c330a8) |
+| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 84 cycles (the workload's mesh answers within 85); sign-off's goal passes | pass10-160 sign-off (3c330a8), workload run |
+| Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | pass10-160 sign-off (3c330a8), unaligned run |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors each proved equivalent under the interface's input rules | pass10-160 sign-off (3c330a8); `make mutant-proofs` (runs/function.rst) |
+| Line and branch coverage | 90% | 99.67% (1,502 of 1,507) / 99.61% (759 of 762) | pass10-160 sign-off (3c330a8) |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77); passes on the closure RTL |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run, checked in every run since |
-| Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; 16 reads held, one-line reads taken at 400 per 1000 cycles | pass10-160 sign-off (cccb231), np_descriptors run |
-| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 156,110 in all, 141,562 counted (sign-off: 1.4156e+05); sign-off's size check passes | pass10-160 sign-off (cccb231) |
+| Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; 16 reads held, one-line reads taken at 400 per 1000 cycles | pass10-160 sign-off (3c330a8), np_descriptors run |
+| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 156,110 in all, 141,562 counted (sign-off: 1.4156e+05); sign-off's size check passes | pass10-160 sign-off (3c330a8) |
 | Planned size | about 48,000 placed instances, an estimate | corrected to the size measured at depth 160: 156,110 synthesized cells and 164,135 placed standard cells after the ECO (pass7e-160); runs/size.rst | pass7e-160 |
-| Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk; sign-off's goal passes | pass10-160 sign-off (cccb231) |
+| Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk; sign-off's goal passes | pass10-160 sign-off (3c330a8) |
 | Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the final database | pass10-160 |
-| Setup WNS at SS, func | 0 | met at every corner in both modes (sign-off, extracted: +8.654 ps) | pass10-160 sign-off (cccb231) |
-| Hold at FF, func and shift | 0 | met at every corner in both modes (sign-off: +4.293 ps); pass9-160 missed by 5.1 ps on 16 endpoints, its ECO having seen the fast corner without wires | pass10-160 sign-off (cccb231) |
+| Setup WNS at SS, func | 0 | met at every corner in both modes (sign-off, extracted: +8.654 ps) | pass10-160 sign-off (3c330a8) |
+| Hold at FF, func and shift | 0 | met at every corner in both modes (sign-off: +4.293 ps); pass9-160 missed by 5.1 ps on 16 endpoints, its ECO having seen the fast corner without wires | pass10-160 sign-off (3c330a8) |
 | Global route overflow | 0 | 0 (23.4% of M2 to M7 used) | pass7-160 |
-| Detailed route violations | 0 | 0 by the router's own count in the route stage and in the ECO's whole new route; **1 in sign-off's routing check** (M2 corner spacing, pending) | pass10-160 sign-off (cccb231) |
-| DRC and LVS | stock block's classes only | both pass (LVS: 0 opens of 166,784 nets, 0 shorts) | pass10-160 sign-off (cccb231) |
-| RTL against the final netlist | pass | pass (rtl and equiv) | pass10-160 sign-off (cccb231) |
-| clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; sign-off's sdc, constrained and exceptions checks pass | constraints/, pass10-160 sign-off (cccb231) |
-| Clock slew at TT | 60 ps (limits) | 36.87 ps on 28,268 register clock pins, 0 over; the ten SRAM clock pins are not judged by the check | pass10-160 sign-off (cccb231) |
-| Data slew at SS | 0.32 ns | no pin over (sign-off's electrical check passes, 13 of 13) | pass10-160 sign-off (cccb231) |
+| Detailed route violations | 0 | 0: sign-off's routing check passes 6 of 6 items. The ECO's whole new route counted 0 but left one M2 corner spacing, which the route fix's wire edit cleared (DRT's checker: 1 marker before, 0 after) | pass10-160 sign-off (3c330a8); route-fix2 (8be2056) |
+| DRC and LVS | stock block's classes only | both pass (LVS: 0 opens of 166,784 nets, 0 shorts) | pass10-160 sign-off (3c330a8) |
+| RTL against the final netlist | pass | pass (rtl and equiv) | pass10-160 sign-off (3c330a8) |
+| clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; sign-off's sdc, constrained and exceptions checks pass | constraints/, pass10-160 sign-off (3c330a8) |
+| Clock slew at TT | 60 ps (limits) | 36.87 ps on 28,268 register clock pins, 0 over; the ten SRAM clock pins are not judged by the check | pass10-160 sign-off (3c330a8) |
+| Data slew at SS | 0.32 ns | no pin over (sign-off's electrical check passes, 13 of 13) | pass10-160 sign-off (3c330a8) |
 | SLVT share | at most 35% | 5.88% of 165,950 standard cells (`make check-routed`) | pass10-160 |
 | Utilization, aspect | 52%, 1.5 | 52.74% of the core; aspect 1.5004 | pass10-160 |
-| Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check and its routing items for the top layers, opens and shorts pass | pass10-160 sign-off (cccb231), layout picture |
-| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (cccb231), runs/ir_map.png |
+| Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check and its routing items for the top layers, opens and shorts pass | pass10-160 sign-off (3c330a8), layout picture |
+| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (3c330a8), runs/ir_map.png |
 | clk skew | 80 ps | 65.8 ps slow and 75.1 ps fast, extracted (`make check-skew`) | pass10-160 |
 | Scan shift through every chain | pass | 16 chains, 1,925 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass10-160 |
 | Detailed route memory | under 40 GB (machine: 47 GiB) | 36.5 GiB peak in the route stage; the ECO 40.4 GiB in pass10-160 (42,351,428 KiB), and 5.6 GiB and 35.7 GiB in its two sessions since 08c7c8e, run on a copy of pass10-160's routed database with the same route | pass10-160; ecosplit (runs/pass10-160.rst) |
@@ -109,21 +107,23 @@ as pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
-signoff/pending lists each miss of the last sign-off run with its figure and cause; its one row
-is pass10-160's routing violation. runs/pass10-160.rst and runs/signoff.rst give the figures and
-the sign-off's own lines.
+signoff/pending is empty: the last sign-off run has no miss. runs/pass10-160.rst and
+runs/signoff.rst give the figures and the sign-off's own lines. What stays open or was seen and
+left:
 
-- Routing: one M2 corner spacing between `_030981_` and the scan enable net `net25132` at
-  (118.431, 212.697) um, left by the ECO's whole new route, whose own count ended at 0. The
-  scripted fix (`make route-fix`, flow/route_fix.txt lists the spot) removes the two nets' wires
-  and routes again, but the incremental router takes up DRT's whole-die markers (1,700 in its own
-  check of this database) and stopped on DRT-1231 at a new untouched register pin in each of three
-  rounds of 15 to 45 minutes. It is not in `make signoff`, so the block is not signed off.
-- Sign-off run length: with both timing audits side by side the whole sign-off took 1 h 18 min on
-  pass10-160; with the flow at 4 h 58 min, `make signoff` needs about 6 h 20 min, more than a
-  working session leaves, and `make signoff-checks` runs the sign-off half alone on a finished
-  flow. It must run from a checkout whose parent folder holds the specification's lock, or the
-  lock check reports N/A. `SIGNOFF_RELEASE=--release` runs the sign-off with the release bars in place of the record (the command refuses the two in one run).
+- Route fix: the edit in flow/route_fix.txt is written for pass10-160's route. The flow repeats
+  its route at a fixed thread count (the ECO's route came out the same in two runs), so a
+  `make signoff` of the same inputs meets the same spot; a different route that has no marker at
+  the spot makes the stage do nothing, and one whose wire differs there stops it
+  (`FLW-0990`). A violation elsewhere that the router's count misses would show only in sign-off's
+  routing check. The first form of the stage, a new route of the two nets, did not converge
+  (DRT-1231 on a new untouched register pin in each of three rounds; runs/pass10-160.rst).
+- Sign-off run length: with both timing audits side by side the whole sign-off took 1 h 18 min
+  and 1 h 25 min on pass10-160; with the flow at 4 h 58 min, `make signoff` needs about 6 h 25
+  min, more than a working session leaves, and `make signoff-checks` runs the sign-off half alone
+  on a finished flow. It must run from a checkout whose parent folder holds the specification's
+  lock, or the lock check reports N/A. `SIGNOFF_RELEASE=--release` runs the sign-off with the
+  release bars in place of the record (the command refuses the two in one run).
 - Clock slew at TT: 36.87 ps at worst on 28,268 register clock pins, 0 over 60 ps (pass10-160's
   sign-off). The check does not judge the ten SRAM clock pins, which read 62 to 131 ps at TT in a
   scratch measure on pass9-160 (their buffers stand beside the nearest leaf buffer, 42 to 87 um
@@ -188,9 +188,9 @@ the sign-off's own lines.
 | `make mutant-proofs`, `make mutant-proofs-bad` | Equivalence proofs (sby) of the surviving mutants under the interface's input rules, and near misses that must fail; all three proofs close and all six near misses fail (runs/function.rst) |
 | `make eco`, `make scan-out-names` | Extraction of the routed database in a session of its own, repair on its parasitics (SPEF read into both corners) with new guides, then a whole new detailed route from them in a third session (skipped when the repair changes nothing); net names of the scan output buffers on a final database made before their fix |
 | `make netlist-compare`, `make netlist-compare-bad` | Connectivity of an ECO'd netlist against the one before it (only new buffers and like-function resizes may differ); it stood in for sign-off's rtl check on pass7e-160 until signoff 1.6d passed rtl there. The second runs it on two damaged copies, which it must fail |
-| `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks (check-floorplan on the placed database, check-chains, scan-shift, check-skew, check-routed, fourstate, ir-map, layout-image, views); wall time and peak memory of each stage in build/stage_times.rst |
+| `make signoff` | Every stage from a clean checkout to GDS with the ECO and the route fix on the routed database, then the whole sign-off run and the project checks (check-floorplan on the placed database, check-chains, scan-shift, check-skew, check-routed, fourstate, ir-map, layout-image, views); wall time and peak memory of each stage in build/stage_times.rst |
 | `make signoff-checks` | The second half of `make signoff` alone (sign-off run with `--record`, project checks, stage table, IR map) on a final database already built, for a run whose flow finished in an earlier session; `SIGNOFF_CORES` sets the sign-off run's cores (default 8), and `SIGNOFF_RELEASE=--release` runs it with the release bars in place of `--record` (the command takes them only in runs of their own) |
-| `make route-fix` | A new route of the nets at each spot of flow/route_fix.txt where DRT's check finds a violation on the ECO'd database, then fill again; fails if a marker is left. Not part of `make signoff`: its one run stopped on DRT-1231 three times |
+| `make route-fix`, `make route-fix-bad` | Wire edits on the ECO'd database at each spot of flow/route_fix.txt where DRT's checker finds a violation, checked by that checker in a new session, then fill again (in `make signoff`; a stage with nothing to edit leaves the database as it is); the second runs it with a bad edit on a copy, which its check must stop |
 | `signoff run signoff/woodlark_iob.toml -D variant=NAME` | Sign-off of another flow variant's results (default `base`) |
 
 The four-state, scan chain, shift, skew, routed-design and IR map checks each have a `-bad` twin
