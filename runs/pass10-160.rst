@@ -319,6 +319,16 @@ at SS and 75.1 ps at FF, check-routed 52.74%, fourstate, layout-image, views wit
 failed, ir-map). The views are those of the table below but for the SPEF (262,185,753 bytes, the
 edited wire's).
 
+The release run followed in the same clone and commit, ``make signoff-checks SIGNOFF_CORES=8
+SIGNOFF_RELEASE=--release`` from 02:13 (``signoff run --release``, 1 h 20 min 56 s, 16.2 GiB
+peak), with the project's checks again all passing:
+
+::
+
+    PASS  routing      6 of 6 items passed, 4558 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS woodlark_iob: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Stage table of this database (build/stage_times.rst of the run, from the stage logs):
 
 ====================== ========= =================

@@ -193,6 +193,9 @@ pass10-160  3c330a8  sign-off,  +8.65               +4.29                PASS   
                      whole,                                                      routing 6 of 6;
                      after the                                                   85 min
                      route fix
+pass10-160  3c330a8  release    +8.65               +4.29                PASS    30 checks pass;
+                     run                                                         record 27 of 27;
+                     (--release)                                                 81 min; v1.0
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,

@@ -1,5 +1,5 @@
-Sign-off of pass10-160 after the route fix (SIGNOFF PASS)
-=========================================================
+Sign-off of pass10-160 after the route fix (SIGNOFF PASS, release run PASS)
+===========================================================================
 
 The route fix's wire edit (commit 8be2056, ``make route-fix``) moved the scan enable net's M2
 bridge at the one routing violation a track down on pass10-160's ECO'd database (DRT's checker:
@@ -10,7 +10,12 @@ Verdict: ``SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna
 levels, record``. Routing passes 6 of 6 items; every other figure is that of the run below (setup
 +8.654 ps, hold +4.293 ps, IR 2.03% VDD and 2.14% VSS, 167.34 mW), and runs/signoff.csv, written
 again by this run, is unchanged. The project's checks all pass. runs/pass10-160.rst gives the
-edit, the lines and the stage table; the release run is recorded there too.
+edit, the lines and the stage table.
+
+The release run on the same database, ``make signoff-checks SIGNOFF_RELEASE=--release`` at the
+same commit from 02:13 (``signoff run --release``, 1 h 20 min 56 s), ends ``SIGNOFF PASS
+woodlark_iob: 30 passed; not applicable: frozen, antenna, rebuilt, levels``: the release bars
+hold, and record compares 27 of 27 figures equal to runs/signoff.csv.
 
 Sign-off of pass10-160 (whole run, SIGNOFF FAIL on one routing violation)
 =========================================================================

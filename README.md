@@ -15,10 +15,15 @@ are the M7 channels left to the top level.
 
 ## Status
 
-The design is **signed off**: the whole sign-off run of pass10-160's final database, after the
-route fix, ends `SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, record` (`make signoff-checks` at commit 3c330a8, runs/pass10-160.rst), and the project's
-checks all pass on it. The release run (`signoff run --release`) on the same database has not finished at this commit, and no release is tagged yet.
+The design is **signed off** and released as 1.0. The whole sign-off run of pass10-160's final
+database, after the route fix, ends `SIGNOFF PASS woodlark_iob: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record` (`make signoff-checks` at commit 3c330a8,
+runs/pass10-160.rst), and the project's checks all pass on it. The release run on the same
+database at the same commit, `make signoff-checks SIGNOFF_RELEASE=--release`
+(`signoff run --release`, 1 h 21 min, 16.2 GiB), ends `SIGNOFF PASS woodlark_iob: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels` (record: 27 of 27 figures equal to
+runs/signoff.csv), with the project's checks passing again. The tag v1.0 is on the commit that
+carries these records; from 3c330a8 to it only records and documents change.
 
 How the database was made. Pass10-160 is `make signoff` from a clean clone of commit a9e645d,
 fast-forwarded during its global route to 59e5722, which changes only flow/eco.tcl, read when the
