@@ -291,7 +291,11 @@ figure), since the bridge is as long as before. ``make route-fix-bad`` runs the 
 copy of the ECO'd database with the edit one track up instead (tests/route_fix/bad_move.txt):
 its check session found ``4 markers after the edit (Metal Spacing 1, Lef58EolKeepOut 3)`` and
 stopped with ``[ERROR FLW-0999] route_fix: 4 markers left at the edited spots`` without writing
-a database, so the check fails on a bad edit.
+a database, so the check fails on a bad edit. On a copy of the edited database the stage finds
+``0 markers before``, makes no edit (``route_fix: no listed spot has a violation, routed database
+kept``), and the check session's log reads ``not run: no listed spot has a violation``, which the
+stage table lists as not run: the path that ``make signoff`` takes when its route has no marker at
+the spot.
 
 The final stage (``make redo-finish``: fill, final report with its extraction, GDS) then ran
 again from the edited database in 12 min, and ``make signoff-checks`` ran the whole sign-off
