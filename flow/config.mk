@@ -124,6 +124,9 @@ export PRE_FILLCELL_TCL = $(WOODLARK_FLOW)/row_joints.tcl
 # The ECO's router works on the changed nets and on the violations left
 export ECO_ROUTE_END_ITERATION ?= 4
 
+# Rail spans whose buffers the ECO spreads over more rows, for the static drop (see there)
+export ECO_SPREAD_FILE ?= $(WOODLARK_FLOW)/ir_spread.txt
+
 # The kit gives the SRAMs as LEF and Liberty views only, with no layout: their cells stay empty
 # in the GDS.
 export GDS_ALLOW_EMPTY = fakeram_.*

@@ -46,6 +46,60 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 estimate_parasitics -placement
 eco_read_spef $eco_spef
+# Register clock pins that the tree builder left on a trunk net, one that also drives the
+# tree's own buffers (clkbuf_*), each get a buffer of their own beside them, of the master that
+# most of the trunk's buffers have. Pass11-160's tree left regs.data_word[6] on the hclk trunk
+# clknet_1_0_0_hclk, which runs from its BUFx24 driver to 13 leaf buffers over 116 um, and the
+# register's clock pin had 121.7 ps of slew at TT (sign-off's clocks check: at most 60). The
+# pin then has a buffer ahead of it, as every other register of its clock has, and the repair
+# below times it so. Legalization places the new buffer.
+set rehung 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set register_pins {}
+  set masters [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clkbuf_* [$inst getName]]} {
+      dict incr masters [$master getName]
+    } elseif {![$master isBlock] && [$master isSequential]} {
+      lappend register_pins $iterm
+    }
+  }
+  if {![llength $register_pins] || ![dict size $masters]} {
+    continue
+  }
+  set buffer_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+  set library_master [[ord::get_db] findMaster $buffer_master]
+  foreach iterm $register_pins {
+    set register [$iterm getInst]
+    lassign [$register getLocation] x y
+    set buffer [odb::dbInst_create $block $library_master clkbuf_eco_$rehung]
+    set leaf_net [odb::dbNet_create $block clknet_eco_$rehung]
+    $leaf_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $net
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $leaf_net
+      }
+    }
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr rehung
+    utl::info FLW 965 [format "eco: %s/%s on trunk %s, now behind %s (%s)" [$register getName] \
+      [[$iterm getMTerm] getName] [$net getName] [$buffer getName] $buffer_master]
+  }
+}
+
 repair_design_helper
 # Every wire is routed again below, so each path's parasitics move: the repair keeps 5 ps of
 # setup and 8 ps of hold. The new route took 11.8 ps of hold from pass7e-160's repair (5 ps
@@ -55,12 +109,73 @@ set ::env(SETUP_SLACK_MARGIN) 5
 set ::env(HOLD_SLACK_MARGIN) 8
 repair_timing_helper
 
-# Only new and resized cells move in legalization
+# Buffers out of the rail spans listed in flow/ir_spread.txt. Each span lies between two via
+# stacks of the rails, and its buffers, packed into one or two rows, drew their current along
+# those rows' rails alone; pass11-160's sign-off found its worst static drop there. Sorted by x,
+# the span's buffers go round-robin into the given number of rows from its top row down, keeping
+# their x, and legalization then puts each on the nearest free sites. Clock buffers stay.
+set spread_moved [dict create]
+set spread_file [expr {[env_var_exists_and_non_empty ECO_SPREAD_FILE] ? $::env(ECO_SPREAD_FILE) : ""}]
+if {$spread_file ne ""} {
+  set channel [open $spread_file]
+  set spread_lines [split [read $channel] "\n"]
+  close $channel
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach line $spread_lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      utl::error FLW 962 "eco: $spread_file: a span is x1 x2 y1 y2 rows, not '$line'"
+    }
+    lassign $line x1 x2 y1 y2 rows
+    lassign [lmap value [list $x1 $x2 $y1 $y2] {ord::microns_to_dbu $value}] bx1 bx2 by1 by2
+    set picked {}
+    set top ""
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x < $bx1 || $x >= $bx2 || $y < $by1 || $y > $by2} {
+        continue
+      }
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock} {
+        continue
+      }
+      lappend picked [list $x $inst]
+      if {$top eq "" || $y > $top} {
+        set top $y
+      }
+    }
+    if {![llength $picked]} {
+      utl::error FLW 963 "eco: no buffer in the span $line of $spread_file"
+    }
+    set count 0
+    foreach item [lsort -integer -index 0 $picked] {
+      lassign $item x inst
+      $inst setLocation $x [expr {$top - ($count % $rows) * $row_height}]
+      dict set spread_moved [$inst getName] 1
+      incr count
+    }
+    utl::info FLW 964 "eco: $count buffers of the span $x1 to $x2 um, $y1 to $y2 um spread over $rows rows"
+  }
+}
+
+# Only new, resized and spread cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && ![dict exists $spread_moved $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -86,6 +201,7 @@ foreach inst [$block getInsts] {
 }
 # Removed cells count as changes too
 incr changed_insts [expr {[dict size $before_insts] - $kept_insts}]
+# (the clock buffers added above are new instances and counted already)
 
 # Every signal net loses its wires and the detailed router routes the whole design again from
 # the guides, as the route stage does. A route of only the touched nets (3,850 nets, with the
