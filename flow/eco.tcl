@@ -99,6 +99,12 @@ foreach net [$block getNets] {
       [[$iterm getMTerm] getName] [$net getName] [$buffer getName] $buffer_master]
   }
 }
+# The estimator's parasitics no longer match the edited nets (repair_design stopped with
+# EST-0104 without this): estimate again and read the extraction again
+if {$rehung} {
+  estimate_parasitics -placement
+  eco_read_spef $eco_spef
+}
 
 repair_design_helper
 # Every wire is routed again below, so each path's parasitics move: the repair keeps 5 ps of
