@@ -42,6 +42,23 @@ Stage                  Wall time Peak memory (GiB)
 total                  4:14:48   36.5
 ====================== ========= =================
 
+The ECO and the final stage ran in a later session on the same build folder (``make eco
+redo-finish`` from 15:28, same clone, 8 threads), with the ECO starting again from the routed
+database as the router left it; its extraction and repair gave the same figures as the first
+try. The stage times of that run, from the table that ``make signoff-checks`` writes:
+
+====================== ========= =================
+Stage                  Wall time Peak memory (GiB)
+====================== ========= =================
+5_2_eco_extract        0:01:17   1.3
+5_2_eco                0:07:16   5.7
+5_2_eco_route          1:15:41   35.8
+5_3_fillcell           0:00:40   1.8
+6_1_fill               0:00:15   1.2
+6_1_merge              0:00:18   1.2
+6_report               0:08:58   5.6
+====================== ========= =================
+
 ============== ===========================================================================
 Stage          Result
 ============== ===========================================================================
@@ -58,11 +75,13 @@ ECO extraction SPEF of the routed database, 1 min 23 s
 ECO            before: setup +0.86 ps, hold -6.69 ps (2,051 endpoints under the 8 ps margin);
                repair: 1 cell swapped to a faster Vt, 241 hold buffers, 1,902 instances new,
                resized or moved; hold +8.001 ps at the margin's end; 10 min, 5.7 GiB
-ECO route      whole new route of every net from the repaired database, in its own session,
-               from 14:06; ended at 14:30 by its process id in its first iteration (50% of
-               the work done, 16,011 violations so far, DRT's count 27,091.8 MB), since it could not end
-               before the session had to land
-fill, final    not run
+ECO route      first try: from 14:06, ended at 14:30 by its process id in its first
+               iteration (50% done), since it could not end before the session had to land.
+               Second: whole new route of every net from the repaired database, in its own
+               session; 0 violations (39,136 after the first iteration, 3,590, 1,892, 32, 3,
+               3, then 0 after the seventh); 1 h 16 min, 35.8 GiB (37,586,428 KiB); the
+               flow's timer after it: setup +15.58 ps, hold +3.91 ps
+fill, final    fill 40 s, final report 9 min, GDS merged
 ============== ===========================================================================
 
 The detailed route's first iterations ran longer than pass10-160's (40 and 30 minutes against
@@ -108,7 +127,73 @@ these slacks are estimates.
 Sign-off
 --------
 
-Not run. The early sign-off of the placed database (``signoff run --early``, 3 threads, 8 min)
-passed lock, placement, exceptions, constrained (19 of 19) and sdc (23 of 23), and the
-floorplan, chain and bump checks of ``make test`` pass on the placed database
-(check-floorplan, check-chains, check-chains-bad, check-bumps, check-bumps-bad).
+The early sign-off of the placed database (``signoff run --early``, 3 threads, 8 min) passed
+lock, placement, exceptions, constrained (19 of 19) and sdc (23 of 23), and the floorplan, chain
+and bump checks of ``make test`` pass on the placed database (check-floorplan, check-chains,
+check-chains-bad, check-bumps, check-bumps-bad).
+
+First whole sign-off (SIGNOFF FAIL on ir and clocks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-checks SIGNOFF_CORES=8`` in the same clone, fast-forwarded to 8b7f790 (later
+commits than fe9379c change the bench, documents, records and scripts/sram_margin.tcl, not the
+flow's inputs), from 17:08; ``signoff run --record`` took 1 h 3 min 35 s at 15.5 GiB. Verdict::
+
+    SIGNOFF FAIL woodlark_iob (not signed off): 27 passed; failed: ir, clocks; not applicable:
+    frozen, antenna, rebuilt, levels, record
+
+    FAIL  ir           0 of 2 items passed, 1184 s
+            fail drop/VDD: 2.497 % (at most 2.4), 17.5 mV at wire25557 (87.858, 240.57)
+            fail drop/VSS: 2.8953 % (at most 2.4), 20.3 mV at place21719 (86.481, 240.3)
+    FAIL  clocks       14 of 16 items passed, 3373 s
+            fail slew/func/TT: 121.68 ps (at most 60), regs.data_word[6]$_DFFE_PP_/CLK; 1 of 28292 pins over
+            fail slew/shift/TT: 121.68 ps (at most 60), regs.data_word[6]$_DFFE_PP_/CLK; 1 of 28292 pins over
+
+Every other check passed: bench 16 of 16, coverage (99.67% lines, 99.61% branches), mutants,
+equiv, rtl, lvs, drc, gatesim 24 of 24, electrical 13 of 13, slack 42 of 42 (setup +15.585 ps
+at SS, hold +0.470 ps at FF, both modes), corners, power (167.06 mW), routing 6 of 6, sdc 23 of
+23, constrained 19 of 19, exceptions, goals 4 of 4, faults. The project's checks beside it all
+passed: check-floorplan, check-chains, scan-shift (16 chains), check-skew (61.0 ps slow, 54.6 ps
+fast), check-routed (52.69%, aspect 1.5004, SLVT 6.65% of 165,324 cells), fourstate,
+layout-image and views (worst hold of the views 0.5 ps at FF, setup 15.6 ps at SS). The record
+wrote runs/signoff.csv; that file was not committed from this run, since its layout did not
+pass.
+
+SRAM check margin on this final database (scripts/sram_margin.tcl, final SPEF, func SDC), with
+and without the check derate: SS setup +77.880 / +82.880 ps, SS hold +74.994 / +79.994 ps, FF
+setup +454.209 / +459.209 ps, FF hold +6.579 / +11.579 ps (wr_table ``addr_in[7]``).
+
+Causes
+~~~~~~
+
+- ir. Sign-off's voltage file puts both worst nodes on the standard-cell rails of the rows just
+  under the write buffer's bank 0 high SRAM (its lower edge at y = 242.928 um), in the span
+  from x 77.9 to 93.1 um between two columns of via stacks, across an M7 channel where no stack
+  may reach the rails. Along the VSS rail at y = 240.30 um the drop reads under 10 mV at the
+  span's ends and 20.2 mV at x = 87; the rest of the die reads at most 15.5 mV (VSS) and 14.0 mV
+  (VDD). Those rows held about 30 write-data buffers (place21695 to place21745, BUFx2 LVT, and
+  wire25557 to wire25567, BUFx6f LVT, from the placement's repair), which drive the wd_in pins
+  of the two low SRAMs of the write buffer from the write data; under the workload they draw 7
+  to 9 uW each, all of it along two or three rails of that span. The power (167.06 mW) is that
+  of release 1.0 (167.34 mW); the placement put the buffers there.
+- clocks. The clock tree left ``regs.data_word[6]`` (an hclk register at 166.3, 42.9 um) on the
+  hclk trunk ``clknet_1_0_0_hclk``, which runs from its BUFx24 driver at 120.6, 112.9 um to 13
+  leaf buffers. The pin's slew was 121.68 ps at TT on the routed database before the ECO too, so
+  the tree made it, not the ECO. Every other register clock pin is behind a leaf buffer.
+
+Second ECO
+~~~~~~~~~~
+
+Commits eb1aeb6 and 89cb917 add two steps to the ECO (flow/eco.tcl), both ahead of its
+legalization, so that one new route carries them:
+
+- flow/ir_spread.txt lists the rail span (x 78 to 94 um, y 239.7 to 240.4 um); its buffers,
+  sorted by x, go round-robin into 12 rows from the span's top row down, keeping their x, and
+  legalization places them. On this layout 33 buffers moved; the top row kept 3 of about 20.
+- Each register clock pin on a clock net that also drives the tree's buffers gets a buffer of
+  the leaf buffers' master beside it, ahead of the timing repair. On this layout that is the one
+  pin above (clkbuf_eco_0, BUFx24).
+
+The ECO ran again from the routed database (``make eco redo-finish`` from 18:24): the same
+repair but for three hold buffers (238 against 241, one Vt swap), 1,931 instances new, resized or
+moved.

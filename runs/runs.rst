@@ -209,6 +209,12 @@ pass11-160  fe9379c  ECO        +0.86     0         -6.69                       
                      (route                                                      margin; its route
                      ended)                                                      ended in its
                                                                                  first iteration
+pass11-160  fe9379c  ECO route  +15.58    0         +3.91                0       same repair; 76
+                                                                                 min, 35.8 GiB
+pass11-160  8b7f790  sign-off   +15.59              +0.47                FAIL    27 pass; ir 2.50%
+                     (first                                                      VDD, 2.90% VSS;
+                     ECO)                                                        clock slew 121.7
+                                                                                 ps on one pin
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,

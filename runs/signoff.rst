@@ -1,3 +1,18 @@
+Sign-off of pass11-160, first ECO (SIGNOFF FAIL on ir and clocks)
+==================================================================
+
+``make signoff-checks SIGNOFF_CORES=8`` on pass11-160's final database (the repaired RTL of
+4edfd80 with the SRAM check margin of fe9379c; clone at 8b7f790, whose flow inputs are
+fe9379c's) ran ``signoff run --record`` (1 h 3 min 35 s, 15.5 GiB) and the project's checks
+from 17:08. Verdict: ``SIGNOFF FAIL woodlark_iob (not signed off): 27 passed; failed: ir,
+clocks; not applicable: frozen, antenna, rebuilt, levels, record``. ir: 2.497% VDD (17.5 mV) and
+2.8953% VSS (20.3 mV) against 2.4%, both on the rails of one span under the write buffer's bank 0
+high SRAM; clocks: 121.68 ps of slew at TT against 60 on the one register clock pin that the
+tree left on an hclk trunk (``regs.data_word[6]``), in both modes. Slack passes 42 of 42 (setup
++15.585 ps, hold +0.470 ps), power 167.06 mW, routing 6 of 6, and every other check and every
+project check passes. runs/pass11-160.rst gives the lines, the causes and the second ECO
+(commits eb1aeb6 and 89cb917). The record's runs/signoff.csv was not committed from this run.
+
 Sign-off of pass10-160 after the route fix (SIGNOFF PASS, release run PASS)
 ===========================================================================
 
