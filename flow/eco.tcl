@@ -54,6 +54,7 @@ eco_read_spef $eco_spef
 # pin then has a buffer ahead of it, as every other register of its clock has, and the repair
 # below times it so. Legalization places the new buffer.
 set rehung 0
+set edited_trunks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -75,6 +76,7 @@ foreach net [$block getNets] {
   if {![llength $register_pins] || ![dict size $masters]} {
     continue
   }
+  lappend edited_trunks [$net getName]
   set buffer_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
   set library_master [[ord::get_db] findMaster $buffer_master]
   foreach iterm $register_pins {
@@ -100,10 +102,31 @@ foreach net [$block getNets] {
   }
 }
 # The estimator's parasitics no longer match the edited nets (repair_design stopped with
-# EST-0104 without this): estimate again and read the extraction again
+# EST-0104 without this): estimate again and read the extraction again, without the edited
+# trunks. Their extracted networks still end at the register pins, so the new buffers' inputs
+# had no wire ahead of them: in the ECO of 89cb917 the repair saw regs.data_word[6]/D meet its
+# 8 ps hold margin, and after the route the flow's timer read -1.24 ps there. The trunks keep
+# the placement estimate, as the repair's other changed nets do.
 if {$rehung} {
+  set edited_spef $::env(RESULTS_DIR)/5_eco_edited.spef
+  set indices {}
+  foreach name $edited_trunks {
+    set index [exec awk -v name=$name {$2 == name && /^\*[0-9]+ / { print $1; exit }} $eco_spef]
+    if {$index eq ""} {
+      utl::error FLW 966 "eco: net $name not found in the name map of $eco_spef"
+    }
+    lappend indices $index
+  }
+  exec awk -v "drop=[join $indices { }]" {
+    BEGIN { count = split(drop, list, " "); for (i = 1; i <= count; i++) dropped[list[i]] = 1 }
+    /^\*D_NET / { skip = ($2 in dropped); if (skip) found++ }
+    !skip { print }
+    /^\*END/ { skip = 0 }
+    END { if (found != count) exit 1 }
+  } $eco_spef > $edited_spef
   estimate_parasitics -placement
-  eco_read_spef $eco_spef
+  eco_read_spef $edited_spef
+  utl::info FLW 967 "eco: extraction read again without the edited trunks [join $edited_trunks {, }]"
 }
 
 repair_design_helper
