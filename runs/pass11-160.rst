@@ -197,3 +197,39 @@ legalization, so that one new route carries them:
 The ECO ran again from the routed database (``make eco redo-finish`` from 18:24): the same
 repair but for three hold buffers (238 against 241, one Vt swap), 1,931 instances new, resized or
 moved.
+Its stage times: extraction 1 min 9 s, repair 6 min 43 s (6.0 GiB), route 1 h 9 min 43 s at
+35.7 GiB (37,395,792 KiB; 38,928 violations after the first iteration, 3,618, 2,064, 56, 6, 6,
+then 0 after the seventh), fill 38 s, final report 8 min. The flow's timer after the route:
+setup +16.29 ps, hold -1.24 ps, the one endpoint below.
+
+SRAM check margin on this final database (scripts/sram_margin.tcl, final SPEF, func SDC), with
+and without the check derate: SS setup +73.837 / +78.837 ps, SS hold +76.820 / +81.820 ps, FF
+setup +456.304 / +461.304 ps, FF hold +7.573 / +12.573 ps (wr_table ``addr_in[7]``): met at
+both corners with the margin.
+
+Second whole sign-off (SIGNOFF FAIL on slack)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-checks SIGNOFF_CORES=8`` in the same clone at 2e09dd0 (flow inputs of 89cb917),
+from 19:51 to 20:53. Verdict: ``SIGNOFF FAIL woodlark_iob (not signed off): 28 passed; failed:
+slack; not applicable: frozen, antenna, rebuilt, levels, record``. Sign-off's lines::
+
+    PASS  ir           2 of 2 items passed, 1070 s
+    FAIL  slack        40 of 42 items passed, 912 s
+            fail hold/func/FF: -0.001243 ns (at least 0), ahb_haddr[8] to regs.data_word[6]$_DFFE_PP_/D; 1 of 57886 endpoints miss, by 0.001243 ns in all
+            fail hold/shift/FF: -0.001243 ns (at least 0), ahb_haddr[8] to regs.data_word[6]$_DFFE_PP_/D; 1 of 86181 endpoints miss, by 0.001243 ns in all
+
+clocks now passes 16 of 16 (worst register clock slew 44.89 ps at TT; clock skew 55.7 ps, port
+skew 33.2 ps). Setup +16.295 ps, power 167.06 mW, routing 6 of 6 and every other check pass, as
+do the project's checks (check-skew 61.2 / 55.7 ps, check-routed 52.69% and SLVT 6.65% of
+165,322 cells, scan-shift, fourstate, views with the same hold figure, -1.2 ps at FF).
+ir now passes: 2.00% VDD (14.0 mV at the write buffer's bank 1 high SRAM) and 2.21% VSS (15.5
+mV at 185.7, 301.3 um), and the spread span reads at most 8.9 mV on either rail (20.3 mV before).
+The hold miss is the register that the ECO gave a clock buffer: its capture clock now comes a
+buffer later. The repair ended with every hold endpoint at +8.001 ps or more in its own view, so
+it saw this path meet the 8 ps margin. The likely cause, worked out from the script and not yet
+shown by a run: the repair timed the trunk with its extracted network of before the edit, which
+ends at the register's pin and so put no wire ahead of the new buffer. Commit 2e2c015 reads the extraction again without the edited trunks,
+so that they take the placement estimate as the repair's other changed nets do. Its ECO has not
+run: ECO, route and final stage take about 1 h 30 min and the sign-off 1 h 5 min, more than was
+left before the session's landing time. signoff/pending lists the two hold items.

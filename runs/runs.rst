@@ -215,6 +215,12 @@ pass11-160  8b7f790  sign-off   +15.59              +0.47                FAIL   
                      (first                                                      VDD, 2.90% VSS;
                      ECO)                                                        clock slew 121.7
                                                                                  ps on one pin
+pass11-160  89cb917  ECO route  +16.29    0         -1.24                0       spread span, trunk
+                     (second)                                                    register buffered;
+                                                                                 70 min, 35.7 GiB
+pass11-160  2e09dd0  sign-off   +16.30              -1.24                FAIL    28 pass; ir 2.00%
+                     (second                                                     / 2.21%; hold miss
+                     ECO)                                                        on one endpoint
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,

@@ -1,3 +1,21 @@
+Sign-off of pass11-160, second ECO (SIGNOFF FAIL on slack)
+==========================================================
+
+The second ECO (commits eb1aeb6 and 89cb917) spread the buffers of the rail span where the first
+sign-off found its worst drop and gave the register that the tree had left on an hclk trunk a
+clock buffer of its own. ``make signoff-checks SIGNOFF_CORES=8`` in the clone at 2e09dd0 ran
+``signoff run --record`` (about 1 h 2 min) and the project's checks from 19:51. Verdict:
+``SIGNOFF FAIL woodlark_iob (not signed off): 28 passed; failed: slack; not applicable: frozen,
+antenna, rebuilt, levels, record``.
+ir passes (2.00% VDD, 2.21% VSS); slack fails on one endpoint, hold -1.243 ps at FF in both modes
+(ahb_haddr[8] to regs.data_word[6]/D, the register that got the clock buffer). clocks passes 16
+of 16 (worst register clock slew 44.89 ps at TT); setup +16.295 ps, power 167.06 mW, routing 6
+of 6, and every other check and every project check passes (the views' own timing shows the
+same hold figure, -1.2 ps at FF).
+runs/pass11-160.rst gives the lines, the likely cause and the fix of commit 2e2c015, not yet run;
+signoff/pending lists the two hold items. The record's runs/signoff.csv was not committed from
+this run.
+
 Sign-off of pass11-160, first ECO (SIGNOFF FAIL on ir and clocks)
 ==================================================================
 

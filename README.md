@@ -6,9 +6,10 @@ them into the mesh as CHI WriteUnique and ReadOnce requests with ordered write o
 returns read completions in request order. It is one flat block, `woodlark_iob`, in ASAP7 at
 1.0 GHz, with ten SRAMs (write buffer, write table, completion buffer and completion table).
 
-![Routed design, run pass10-160](runs/layout.png)
+![Routed design, run pass11-160](runs/layout.png)
 
-The picture is the routed design of run pass10-160 after its ECO: write buffer and table in the
+The picture is the routed design of run pass11-160 after its second ECO (not signed off: one hold
+miss): write buffer and table in the
 north row, completion buffer and table in the south row, SRAM pins facing west, TLP pins on the
 west edge and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns
 are the M7 channels left to the top level.
@@ -16,9 +17,14 @@ are the M7 channels left to the top level.
 ## Status
 
 This commit is **not signed off**. The RTL repairs of commit 4edfd80 (runs/function.rst,
-function10) and the SDC margin on the SRAMs' setup and hold checks (commit fe9379c) need a new
-layout, and that layout, pass11-160, has not been through its ECO, final stage and sign-off yet
-(runs/pass11-160.rst). The bench, coverage and mutant checks pass on the repaired RTL.
+function10) and the SDC margin on the SRAMs' setup and hold checks (commit fe9379c) have a new
+layout, pass11-160 (runs/pass11-160.rst), which has been through two ECOs and two whole sign-off
+runs. The first ended `SIGNOFF FAIL` on ir (2.497% VDD, 2.895% VSS, on the rails of one span
+under an SRAM) and clocks (121.68 ps of slew on one register clock pin that the tree left on an
+hclk trunk). The second ECO (commits eb1aeb6 and 89cb917) spread the span's buffers and gave that
+register a clock buffer; its sign-off passes ir (2.00% VDD, 2.21% VSS) and fails slack on one
+endpoint, hold -1.243 ps at FF at that register's D (signoff/pending). The ECO's fix for it
+(commit 2e2c015) has not run yet. The bench, coverage and mutant checks pass on the repaired RTL.
 
 Release 1.0 (tag v1.0) is pass10-160, the layout of the RTL before these repairs, timed with an
 SDC whose 10% on the SRAMs covered their delays but not their setup and hold checks. Its whole
@@ -29,8 +35,9 @@ project's checks passing (runs/pass10-160.rst). Its flow ran in three parts, the
 of the one M2 corner spacing that its ECO's route left (`make route-fix`, which runs at commit
 2d3b946 and is no longer part of `make signoff`).
 
-In the table, a row whose run is pass10-160 gives a figure of release 1.0, and no layout figure
-of the repaired RTL is final yet. Timing figures of paths through an SRAM rest on the kit's
+In the table, a row whose run is pass10-160 gives a figure of release 1.0; the figures of
+pass11-160's two sign-off runs are in runs/pass11-160.rst and runs/signoff.rst, and none of them
+is final yet. Timing figures of paths through an SRAM rest on the kit's
 typical SRAM view and are estimates.
 
 | Target | Specification | Measured | Run (commit) |
@@ -59,7 +66,7 @@ typical SRAM view and are estimates.
 | SLVT share | at most 35% | 5.88% of 165,950 standard cells (`make check-routed`) | pass10-160 |
 | Utilization, aspect | 52%, 1.5 | 52.74% of the core; aspect 1.5004 | pass10-160 |
 | Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check and its routing items for the top layers, opens and shorts pass | pass10-160 sign-off (3c330a8), layout picture |
-| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (3c330a8), runs/ir_map.png |
+| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (3c330a8); runs/ir_map.png is now pass11-160's second ECO (sign-off: 2.00% VDD, 2.21% VSS) |
 | clk skew | 80 ps | 65.8 ps slow and 75.1 ps fast, extracted (`make check-skew`) | pass10-160 |
 | Scan shift through every chain | pass | 16 chains, 1,925 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass10-160 |
 | Detailed route memory | under 40 GB (machine: 47 GiB) | 36.5 GiB peak in the route stage; the ECO 40.4 GiB in pass10-160 (42,351,428 KiB), and 5.6 GiB and 35.7 GiB in its two sessions since 08c7c8e, run on a copy of pass10-160's routed database with the same route | pass10-160; ecosplit (runs/pass10-160.rst) |
@@ -94,13 +101,23 @@ pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
-signoff/pending is empty. The last sign-off run, of pass10-160 (release 1.0), had no miss, and
-runs/pass10-160.rst and runs/signoff.rst give its figures and the sign-off's own lines. What stays
-open or was seen and left:
+signoff/pending lists the two hold items of pass11-160's second sign-off (func and shift, the
+same endpoint). The last sign-off run with no miss is pass10-160's (release 1.0;
+runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
 
-- New layout: pass11-160, the layout of the repaired RTL with the margin on the SRAMs' checks, has
-  still to run its ECO and final stage and the whole sign-off (runs/pass11-160.rst). Until then no
-  layout figure of the repaired RTL is final, and the README's layout rows give release 1.0's.
+- New layout: pass11-160, the layout of the repaired RTL with the margin on the SRAMs' checks,
+  misses hold by 1.243 ps at FF on one endpoint (ahb_haddr[8] to regs.data_word[6]/D) after its
+  second ECO, whose repair most likely timed the edited hclk trunk with its old extracted
+  network. Commit 2e2c015 reads the extraction again without the edited trunk; the next step is
+  `make eco redo-finish` from the routed database (about 1 h 30 min) and `make signoff-checks`
+  (about 1 h 5 min) on the same build folder (runs/pass11-160.rst). Until then no layout figure
+  of the repaired RTL is final, and the README's layout rows give release 1.0's.
+- Static drop: the ECO spreads the buffers of the rail spans listed in flow/ir_spread.txt, a list
+  made from pass11-160's first sign-off; a new placement can pack buffers into another span
+  between stack columns across an M7 channel, which only sign-off's ir check would show.
+- Clock tree: the tree builder can leave a register on a trunk net; the ECO gives each such pin a
+  buffer of its own, so the flow up to the ECO does not show it (pass11-160: one pin at 121.68 ps
+  of slew at TT).
 
 - Route fix: `make route-fix` (flow/route_fix.tcl, flow/route_fix.txt) is a wire edit of
   pass10-160's ECO'd route and runs at commit 2d3b946. `make signoff` no longer runs it, since a
@@ -108,10 +125,9 @@ open or was seen and left:
   sign-off's routing check. The first form of that stage, a new route of the two nets, did not
   converge (DRT-1231 on a new untouched register pin in each of three rounds;
   runs/pass10-160.rst).
-- Run length: with both timing audits side by side the whole sign-off took 1 h 18 min and 1 h 25 min
-  on pass10-160. Pass11-160's flow took 4 h 15 min of stage time up to the ECO's repair (detailed
-  route 1 h 50 min), and its ECO route would have needed about as long again, so `make signoff` now
-  needs about 7 hours, more than a working session leaves. A layout therefore runs in parts on one
+- Run length: pass11-160 took 6 h 41 min of stage time from synthesis through its first sign-off
+  (the stage table of that run: detailed route 1 h 50 min, ECO route 1 h 16 min, sign-off 1 h 4
+  min), so `make signoff` needs about 7 hours, more than a working session leaves. A layout therefore runs in parts on one
   build folder: `make eco redo-finish` resumes from the routed database, and `make signoff-checks`
   runs the sign-off half alone on a finished flow. It must run from a checkout whose parent folder
   holds the specification's lock, or the lock check reports N/A. `SIGNOFF_RELEASE=--release` runs
