@@ -196,7 +196,7 @@ Link layer: standard CHI link activation (STOP, ACTIVATE, RUN, DEACTIVATE) on ea
 bridge raises ``chi_txlinkactivereq`` once CTRL.LINK_EN is set and the configuration has arrived.
 It acknowledges ``chi_rxlinkactivereq`` and then grants the mesh 15 credits on RXRSP and RXDAT, one
 a cycle. A flit needs a credit. Credits held when a link leaves RUN are returned with link credit
-return flits. ``tlp_rx_ready`` is low from the third cycle after the mesh lowers
+return flits. ``tlp_rx_ready`` is low from the second cycle after the mesh lowers
 ``chi_rxlinkactivereq``; a TLP taken before then is served once the link is back in RUN.
 
 Ordering at the ports
@@ -241,8 +241,8 @@ Offset   Name             Type  Fields (reset)
                                 [4] MALFORMED, [5] POISONED, [6] MESSAGE, [7] UNEXPECTED,
                                 [8] PCRD_GRANT
 0x024    LINK_STATUS      RO    [0] CONFIG_LOADED, [2:1] TX link state, [4:3] RX link state
-                                (0 STOP, 1 ACTIVATE, 2 RUN, 3 DEACTIVATE), [5] IDLE (nothing
-                                outstanding)
+                                (0 STOP, 1 ACTIVATE, 2 RUN, 3 DEACTIVATE), [5] IDLE (both rings
+                                empty and no TLP between the receive port and the rings)
 0x030    RETRY_COUNT      RO    16-bit wrapping event counters, one a register in the order of
 0x034    WRITE_ERR_COUNT  RO    the STATUS bits
 0x038    READ_ERR_COUNT   RO
