@@ -130,9 +130,9 @@ leaves them toward the completion path as:
 ``cfail_idx[7:0]``       Its entry
 ======================== ==================================================================
 
-``rd_free`` (in, from the completion builder) frees the oldest read ring entry. ``links_up`` (out)
-is high while both links are in RUN, and ``sb_idle`` (out) while both rings are empty and nothing is
-queued. ``woodlark_tlp_rx`` turns ``sb_idle`` into ``bridge_idle``, which is also low while a TLP is
+``rd_free`` (in, from the completion builder) frees the oldest read ring entry. ``links_run_next``
+(out) is high when both links are in RUN in the next cycle, and ``sb_idle`` (out) while both rings
+are empty and nothing is queued. ``woodlark_tlp_rx`` turns ``sb_idle`` into ``bridge_idle``, which is also low while a TLP is
 in progress at the port or a beat is in the capture, skid, decoder or aligner registers, and for
 one cycle after, because a line or token leaves that path a cycle before ``sb_idle`` falls for it.
 The teardown after LINK_EN 0, LINK_STATUS.IDLE and the take of new node IDs all wait for

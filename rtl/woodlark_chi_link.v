@@ -39,7 +39,7 @@ module woodlark_chi_link (
     input  wire         chi_rxlinkactivereq,
     output reg          chi_rxlinkactiveack,
 
-    output reg          links_up,
+    output wire         links_run_next,
     output reg  [1:0]   tx_link_state,
     output reg  [1:0]   rx_link_state,
 
@@ -256,6 +256,9 @@ module woodlark_chi_link (
         endcase
     end
 
+    // Both links in RUN in the next cycle: the port's ready register, set for that cycle, needs it
+    assign links_run_next = tx_state_next == RUN && rx_state_next == RUN;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             rx_link_state <= STOP;
@@ -264,7 +267,6 @@ module woodlark_chi_link (
             rxdat_granted <= 4'd0;
             chi_rxrsp_lcrdv <= 1'b0;
             chi_rxdat_lcrdv <= 1'b0;
-            links_up <= 1'b0;
         end else begin
             rx_link_state <= rx_state_next;
             chi_rxlinkactiveack <= rx_state_next == RUN || rx_state_next == DEACTIVATE;
@@ -272,7 +274,6 @@ module woodlark_chi_link (
             rxdat_granted <= rxdat_granted + {3'd0, dat_grant} - {3'd0, dat_taken};
             chi_rxrsp_lcrdv <= rsp_grant;
             chi_rxdat_lcrdv <= dat_grant;
-            links_up <= tx_state_next == RUN && rx_state_next == RUN;
         end
     end
 

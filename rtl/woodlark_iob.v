@@ -123,7 +123,7 @@ module woodlark_iob #(
     wire [51:6]  ev_err_addr;
     wire [1:0]   tx_link_state;
     wire [1:0]   rx_link_state;
-    wire         links_up;
+    wire         links_run_next;
     wire         sb_idle;
     wire         bridge_idle;
 
@@ -318,7 +318,7 @@ module woodlark_iob #(
         .tlp_rx_np_ready (tlp_rx_np_ready),
         .cfg_loaded      (cfg_loaded),
         .cfg_link_en     (cfg_link_en),
-        .links_up        (links_up),
+        .links_run_next  (links_run_next),
         .sb_idle         (sb_idle),
         .al_valid        (al_valid),
         .bridge_idle     (bridge_idle),
@@ -639,7 +639,7 @@ module woodlark_iob #(
         .chi_txlinkactiveack (chi_txlinkactiveack),
         .chi_rxlinkactivereq (chi_rxlinkactivereq),
         .chi_rxlinkactiveack (chi_rxlinkactiveack),
-        .links_up            (links_up),
+        .links_run_next      (links_run_next),
         .tx_link_state       (tx_link_state),
         .rx_link_state       (rx_link_state),
         .txreq_send          (txreq_send),

@@ -20,7 +20,7 @@ module woodlark_tlp_rx (
 
     input  wire         cfg_loaded,
     input  wire         cfg_link_en,
-    input  wire         links_up,
+    input  wire         links_run_next,
     input  wire         sb_idle,
     input  wire         al_valid,
     output wire         bridge_idle,
@@ -159,15 +159,15 @@ module woodlark_tlp_rx (
     // Packet in progress at the port
     assign in_packet_next = take ? ~tlp_rx_eop : in_packet;
 
-    // Ready: room for one more beat, configuration in, links in RUN, and LINK_EN 0 only lets
-    // the packet already started finish
+    // Ready: room for one more beat, configuration in, both links in RUN in the cycle for which
+    // it is set, and LINK_EN 0 only lets the packet already started finish
     always @(posedge clk) begin
         if (!rst_n) begin
             in_packet    <= 1'b0;
             tlp_rx_ready <= 1'b0;
         end else begin
             in_packet    <= in_packet_next;
-            tlp_rx_ready <= ~(skid_valid_next & capture_valid_next) & cfg_loaded & links_up &
+            tlp_rx_ready <= ~(skid_valid_next & capture_valid_next) & cfg_loaded & links_run_next &
                             (cfg_link_en | in_packet_next);
         end
     end
