@@ -284,6 +284,8 @@ module woodlark_iob_tb;
   int clk_last_low_edges = 0;
   int clk_high_edges = 0;
   bit [4:0] run_history = '0;
+  bit previous_txreq = 0;
+  int tx_link_rises = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -307,6 +309,23 @@ module woodlark_iob_tb;
     // tlp_rx_ready only with both links in RUN, allowing the few cycles a link takes to leave it
     run_history = {run_history[3:0], links_up};
     if (rst_n && tlp_rx_ready && run_history == 0) fail("tlp_rx_ready high while a CHI link is out of RUN");
+    // and in no cycle in which the bridge's own link outputs show a link out of RUN: the transmit
+    // link request low (DEACTIVATE or STOP) or the receive link acknowledge low (STOP or ACTIVATE)
+    if (rst_n && tlp_rx_ready && (!chi_txlinkactivereq || !chi_rxlinkactiveack))
+      fail($sformatf("tlp_rx_ready high with chi_txlinkactivereq %0d and chi_rxlinkactiveack %0d", chi_txlinkactivereq,
+                     chi_rxlinkactiveack));
+    if (chi_txlinkactivereq && !previous_txreq) tx_link_rises++;
+    previous_txreq = chi_txlinkactivereq;
+  end
+
+  // tlp_rx_ready is low from the second cycle after the mesh lowers chi_rxlinkactivereq. Read at
+  // the falling edge, where the bridge's outputs of the cycle have settled and the mesh's new
+  // values (driven at this edge) are not yet seen, so the count is of cycles since it fell.
+  int rx_request_low = 0;
+  always @(negedge clk) begin
+    rx_request_low = chi_rxlinkactivereq ? 0 : rx_request_low + 1;
+    if (rst_n && tlp_rx_ready && rx_request_low >= 2)
+      fail($sformatf("tlp_rx_ready high %0d cycles after the mesh lowered chi_rxlinkactivereq", rx_request_low));
   end
 
   // What a reset of each domain does to the expectations
@@ -2122,6 +2141,63 @@ module woodlark_iob_tb;
       fail($sformatf("%s: %0d of the five writes taken after LINK_EN was set again", what, model.tlps_taken - taken_start));
   endtask
 
+  // LINK_EN 0 while a one-line read is outstanding, then LINK_EN 1 and 0 written back to back once
+  // the bridge is idle, while a second read waits at the port. The 1 reaches clk with a
+  // configuration transfer, so its cycle against the end of the teardown's quiet count follows
+  // the phase of those transfers; the delay before the first read moves the read, and so the end
+  // of the count, against them. When the 1 reaches clk after the teardown has begun, the transmit
+  // link comes up again once it has reached STOP. No TLP may be taken once the teardown has begun
+  // (every run fails on tlp_rx_ready with a link out of RUN), and after the last LINK_EN 0 the
+  // bridge drains to IDLE with the transmit link in STOP.
+  task automatic link_on_at_teardown(bit [63:0] address, int delay, ref int came_back, ref int stayed_down);
+    tlp_item first = read_tlp(address, 16, 0);
+    tlp_item second = read_tlp(address + 64'h40, 16, 0);
+    longint waited;
+    int rises;
+    bit [31:0] status;
+    bit finished;
+    string what = $sformatf("LINK_EN 1 and 0 as the teardown starts, delay %0d", delay);
+
+    wait_links(3000, what);
+    drain(4000, what);
+    wait_cycles(delay);
+    send(first);
+    waited = cycle;
+    while (first.sop_cycle == 0 && cycle - waited < 200) @(posedge clk);
+    if (first.sop_cycle == 0) fail($sformatf("%s: the first read was not taken", what));
+    ahb.write(REG_CTRL, 32'h0);
+    waited = cycle;
+    while ((source.started || !model.idle()) && cycle - waited < 2000) @(posedge clk);
+    if (!model.idle()) fail($sformatf("%s: the first read not completed after 2000 cycles", what));
+    send(second);
+    rises = tx_link_rises;
+    ahb.write(REG_CTRL, 32'h1);
+    ahb.write(REG_CTRL, 32'h0);
+
+    // The drain after the last LINK_EN 0 ends with IDLE, the transmit link in STOP and nothing open
+    waited = cycle;
+    finished = 0;
+    while (!finished && cycle - waited < 4000) begin
+      ahb.read(REG_LINK_STATUS, status);
+      finished = status[5] && status[2:1] == LINK_STOP && !chi_txlinkactivereq;
+    end
+    if (!finished)
+      fail($sformatf("%s: LINK_STATUS reads %h after 4000 cycles, not IDLE with the transmit link in STOP (second read %s, chi_txsactive %0d)",
+                     what, status, second.sop_cycle != 0 ? "taken" : "not taken", chi_txsactive));
+    else if (!model.idle() || source.started)
+      fail($sformatf("%s: LINK_STATUS reads IDLE with the transmit link in STOP while %0d requests wait for completions",
+                     what, model.requests.size()));
+    wait_cycles(100);
+    if (chi_txsactive) fail($sformatf("%s: chi_txsactive high after the drain", what));
+    if (tx_link_rises != rises) came_back++;
+    else stayed_down++;
+
+    // LINK_EN set again for the second read, if it was not taken
+    ahb.write(REG_CTRL, 32'h1);
+    wait_links(3000, what);
+    drain(4000, what);
+  endtask
+
   // Link activation and the register map
   task automatic test_link_regs();
     bit [63:0] base = 64'h0000_0000_7800_0000;
@@ -2263,6 +2339,24 @@ module woodlark_iob_tb;
     ahb.other_permille = 0;
     drain(4000, "before LINK_EN 0 in a write");
     for (int point = 0; point < 3; point++) link_off_in_write(base + 64'h1_0000 + 64'(64'h2000 * point), 10 + 30 * point);
+
+    // LINK_EN 1 and 0 written as the teardown starts, swept over 48 cycles of delay with the mesh
+    // answering each request after 40 cycles. Some points must bring the transmit link up again
+    // after it began to fall, and some not, or the sweep missed the end of the quiet count.
+    begin
+      int came_back = 0;
+      int stayed_down = 0;
+      mesh.latency_min = 40;
+      mesh.latency_max = 40;
+      for (int delay = 0; delay < 48; delay++)
+        link_on_at_teardown(base + 64'h2_0000 + 64'(64'h80 * delay), delay, came_back, stayed_down);
+      $display("LINK_EN 1 and 0 as the teardown starts: the transmit link came up again after falling at %0d of 48 points",
+               came_back);
+      if (came_back == 0 || stayed_down == 0)
+        fail($sformatf("LINK_EN 1 and 0 as the teardown starts: the link came up again at %0d of 48 points, so the sweep did not cross the end of the quiet count",
+                       came_back));
+      mesh.latency_min = 4;
+    end
     mesh.latency_max = 60;
     ahb.other_permille = 300;
 
