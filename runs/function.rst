@@ -340,3 +340,44 @@ mutants      all: 29 of 30 caught (96.7%); control: 18 of 20 (90%); the same thr
 failing run at its failure limit (8), so the rest of the errors run did not run on the old RTL.
 LINK_STATUS is polled over AHB every 16 ns or so behind a status crossing of up to 30 ns, so
 the link case can miss an IDLE that lasts less than that.
+
+function11: the receive port's ready register and the links' next states
+--------------------------------------------------------------------------
+
+One RTL fault of pass11-160's RTL, with bench checks that fail on the RTL before the mend
+(commit f1dd5c1's parent, 4edfd80's RTL) and pass after it (f1dd5c1, with the bench of 28d1f4d).
+The cause is in the commit message of f1dd5c1.
+
+========================= =========================== ==========================================
+Fault                     Case (run)                  Old RTL
+========================= =========================== ==========================================
+tlp_rx_ready set for a    ``link_on_at_teardown``,    "tlp_rx_ready high with chi_txlinkactivereq
+cycle in which a link has 48 points (link_regs), and  0 and chi_rxlinkactiveack 1" at 14,851.5 ns
+left RUN: LINK_EN 1 as    the per-cycle checks of     in the sweep, and three times "tlp_rx_ready
+the quiet count ends, and every run                   high 2 cycles after the mesh lowered
+the mesh lowering its                                 chi_rxlinkactivereq" in the receive link's
+receive link request                                  down and up cycles; BENCH FAIL, 4 failures
+========================= =========================== ==========================================
+
+The sweep writes LINK_EN 1 and 0 back to back once the bridge is idle after a LINK_EN 0 with a
+one-line read outstanding, with a second read waiting at the port, the mesh answering after 40
+cycles, and the delay before the first read stepped over 48 cycles. On the old RTL the transmit
+link came up again after it began to fall at 18 of the 48 points, on the new at 20. At the one
+point at which the old ready register opened with the transmit link in DEACTIVATE, the drain
+that followed still reached IDLE and STOP within the bench's limit. The hang of the
+case as first seen (LINK_EN 0 reaching clk before the link is back in ACTIVATE) needs a mesh
+that holds its acknowledge longer than the bench's mesh does; the ready check catches the cause
+either way. Old and new RTL were run with a local Verilator build of the sign-off bench's command
+line (the twelve bench runs, each with its seed): the old fails link_regs alone; the new passes
+all twelve.
+
+``make function`` inside the CI check of 28d1f4d (a clean clone, empty HOME, ``signoff run
+signoff/woodlark_iob.toml -j 8 --only lock,design,bench,coverage,mutants``):
+
+============ =============================================================
+bench        pass, 16 of 16; ``sustained_permille`` 992, ``unaligned_permille`` 1000,
+             ``sequential32_permille`` 400
+coverage     lines 99.672% (1,518 of 1,523), branches 99.614% (775 of 778)
+mutants      all: 29 of 30 caught (96.7%); control: 18 of 20 (90%); the same three survivors
+             (regs.v:77, line_split.v:133, order_sb.v:973)
+============ =============================================================

@@ -233,3 +233,24 @@ ends at the register's pin and so put no wire ahead of the new buffer. Commit 2e
 so that they take the placement estimate as the repair's other changed nets do. Its ECO has not
 run: ECO, route and final stage take about 1 h 30 min and the sign-off 1 h 5 min, more than was
 left before the session's landing time. signoff/pending lists the two hold items.
+
+Third ECO (commit 2e2c015), no sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO ran once more from the routed database (``make eco redo-finish`` in a clone of f1dd5c1,
+whose flow files equal 2e2c015's, from 22:09, beside the first stages of pass12-160), with the
+extraction read again without the edited trunk (FLW-0967). Repair: 237 hold buffers, one Vt swap,
+1,940 instances new, resized or moved, 33 buffers of the span spread. Stage times: extraction
+1 min 5 s, repair 7 min 2 s (6.0 GiB), route 1 h 11 min 54 s at 35.6 GiB (37,357,236 KiB; 50,
+then 3, 3 and 0 violations over its last iterations), fill 39 s, final report 7 min 57 s.
+
+The ECO route's closing timing report reads hold -1.15 ps, and an STA of the final
+database (6_final.odb, 6_final.spef and 6_final.sdc at FF, OpenROAD, 4 threads, scratch script)
+gives the same hold, -1.149 ps, on the same one endpoint, ahb_haddr[8] to regs.data_word[6]/D,
+the next endpoint at +1.156 ps. So the stale extracted trunk was not the cause: with the trunk
+on the placement estimate the repair still saw the path meet its margin, and after the route the
+capture clock reaches the register through 38.6 ps of trunk wire (slew 116 ps at the new buffer's
+input) and a BUFx24 of 27.9 ps. The hold miss of the trunk register's buffer is not mended. This
+RTL is no longer the product (pass12-160 is the layout of the RTL since), so no sign-off ran on
+this database; the tree of pass12-160 leaves no register on a trunk (scratch scan of 4_cts.odb),
+so the step does not act there.

@@ -221,12 +221,23 @@ pass11-160  89cb917  ECO route  +16.29    0         -1.24                0      
 pass11-160  2e09dd0  sign-off   +16.30              -1.24                FAIL    28 pass; ir 2.00%
                      (second                                                     / 2.21%; hold miss
                      ECO)                                                        on one endpoint
+function11  28d1f4d  bench,                                                      ready register
+                     mutants,                                                    and link states;
+                     coverage                                                    29 of 30, 18 of
+                                                                                 20, 99.67% /
+                                                                                 99.61%
+pass11-160  f1dd5c1  ECO route            0         -1.15                0       third ECO (2e2c015
+                     (third)                                                     flow files); 72
+                                                                                 min; no sign-off
+pass12-160  f1dd5c1  global     +4.38     0         -1.10      0                 clean clone; 2,188
+                     route                                                       hold buffers, 49
+                                                                                 min
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,
 pass3-160.rst, pass4-160.rst, pass5-160.rst, pass6-160.rst, signoff.rst, memory-160.rst,
-grid-pass7.rst, pass7-160.rst, pass8-160.rst, grid-pass9.rst, pass9-160.rst, pass10-160.rst and
-pass11-160.rst.
+grid-pass7.rst, pass7-160.rst, pass8-160.rst, grid-pass9.rst, pass9-160.rst, pass10-160.rst,
+pass11-160.rst and pass12-160.rst.
 
 RTL freeze: the RTL is frozen at commit eb28ab5, after pass3-160 ran it from synthesis through GDS
 and a whole sign-off run. Later RTL changes each give their reason from a report, a review or a

@@ -16,15 +16,18 @@ are the M7 channels left to the top level.
 
 ## Status
 
-This commit is **not signed off**. The RTL repairs of commit 4edfd80 (runs/function.rst,
-function10) and the SDC margin on the SRAMs' setup and hold checks (commit fe9379c) have a new
-layout, pass11-160 (runs/pass11-160.rst), which has been through two ECOs and two whole sign-off
-runs. The first ended `SIGNOFF FAIL` on ir (2.497% VDD, 2.895% VSS, on the rails of one span
-under an SRAM) and clocks (121.68 ps of slew on one register clock pin that the tree left on an
-hclk trunk). The second ECO (commits eb1aeb6 and 89cb917) spread the span's buffers and gave that
-register a clock buffer; its sign-off passes ir (2.00% VDD, 2.21% VSS) and fails slack on one
-endpoint, hold -1.243 ps at FF at that register's D (signoff/pending). The ECO's fix for it
-(commit 2e2c015) has not run yet. The bench, coverage and mutant checks pass on the repaired RTL.
+This commit is **not signed off**. The RTL repairs of commits 4edfd80 (runs/function.rst,
+function10) and f1dd5c1 (function11: the receive port's ready register set only for a cycle in
+which both links are in RUN) and the SDC margin on the SRAMs' setup and hold checks (commit
+fe9379c) have a new layout, pass12-160 (runs/pass12-160.rst), whose flow has run through global route (0 overflow; setup +4.38 ps and hold -1.10 ps in the
+stage's own timing after its repair) and is in its detailed route; its ECO, final stage and
+sign-off have not run yet. The bench,
+coverage and mutant checks pass on this RTL (function11, 28d1f4d).
+
+Pass11-160, the layout of the RTL before f1dd5c1, is superseded. It went through three ECOs and
+two whole sign-off runs; the last sign-off ended `SIGNOFF FAIL` on one hold endpoint (-1.243 ps
+at FF, the register that its ECO gave a clock buffer after the tree had left it on an hclk
+trunk), and its third ECO left -1.149 ps there in the flow's timer (runs/pass11-160.rst).
 
 Release 1.0 (tag v1.0) is pass10-160, the layout of the RTL before these repairs, timed with an
 SDC whose 10% on the SRAMs covered their delays but not their setup and hold checks. Its whole
@@ -36,27 +39,27 @@ of the one M2 corner spacing that its ECO's route left (`make route-fix`, which 
 2d3b946 and is no longer part of `make signoff`).
 
 In the table, a row whose run is pass10-160 gives a figure of release 1.0; the figures of
-pass11-160's two sign-off runs are in runs/pass11-160.rst and runs/signoff.rst, and none of them
-is final yet. Timing figures of paths through an SRAM rest on the kit's
+pass11-160's two sign-off runs are in runs/pass11-160.rst and runs/signoff.rst, and no layout
+figure of the present RTL is final yet. Timing figures of paths through an SRAM rest on the kit's
 typical SRAM view and are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Testbench, all runs | pass | 16 of 16 items pass | function10 (46729e8) |
-| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 80 cycles (the workload's mesh answers within 85); function10 (46729e8) workload run; sign-off's goal passed on pass10-160 |
-| Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | function10 (46729e8), unaligned run |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors each proved equivalent under the interface's input rules | function10 (46729e8); `make mutant-proofs` (runs/function.rst) |
-| Line and branch coverage | 90% | 99.67% (1,520 of 1,525) / 99.61% (775 of 778) | function10 (46729e8) |
+| Testbench, all runs | pass | 16 of 16 items pass | function11 (28d1f4d) |
+| Sustained rate, `sustained_permille` | at least 980 | 992 at depth 160, covered latency 80 cycles (the workload's mesh answers within 85); function11 (28d1f4d) workload run; sign-off's goal passed on pass10-160 |
+| Unaligned write stream, `unaligned_permille` | at least 980 | 1000 (256-byte writes 32 bytes into a line); consecutive 32-byte writes 400 (no bar) | function11 (28d1f4d), unaligned run |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors each proved equivalent under the interface's input rules | function11 (28d1f4d); `make mutant-proofs` (runs/function.rst) |
+| Line and branch coverage | 90% | 99.67% (1,518 of 1,523) / 99.61% (775 of 778) | function11 (28d1f4d) |
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77); passes on the closure RTL |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run, checked in every run since |
-| Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; 16 reads held, one-line reads taken at 400 per 1000 cycles | function10 (46729e8), np_descriptors run |
-| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 156,253 in all (pass11-160's synthesis); on pass10-160's 156,110, 141,562 counted (sign-off: 1.4156e+05) and sign-off's size check passed | pass11-160; pass10-160 sign-off (3c330a8) |
+| Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; 16 reads held, one-line reads taken at 400 per 1000 cycles | function11 (28d1f4d), np_descriptors run |
+| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 155,976 in all (pass12-160's synthesis); on pass10-160's 156,110, 141,562 counted (sign-off: 1.4156e+05) and sign-off's size check passed | pass12-160; pass10-160 sign-off (3c330a8) |
 | Planned size | about 48,000 placed instances, an estimate | corrected to the size measured at depth 160: 156,110 synthesized cells and 164,135 placed standard cells after the ECO (pass7e-160); runs/size.rst | pass7e-160 |
 | Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk; sign-off's goal passes | pass10-160 sign-off (3c330a8) |
 | Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the final database | pass10-160 |
 | Setup WNS at SS, func | 0 | met at every corner in both modes (sign-off, extracted: +8.654 ps), an estimate on SRAM paths, without the margin on the SRAMs' checks | pass10-160 sign-off (3c330a8) |
 | Hold at FF, func and shift | 0 | met at every corner in both modes (sign-off: +4.293 ps), an estimate on SRAM paths, without the margin on the SRAMs' checks; pass9-160 missed by 5.1 ps on 16 endpoints, its ECO having seen the fast corner without wires | pass10-160 sign-off (3c330a8) |
-| Global route overflow | 0 | 0 (23.70% of M2 to M7 used) | pass11-160 |
+| Global route overflow | 0 | 0 (23.63% of M2 to M7 used) | pass12-160 |
 | Detailed route violations | 0 | 0: sign-off's routing check passes 6 of 6 items. The ECO's whole new route counted 0 but left one M2 corner spacing, which the route fix's wire edit cleared (DRT's checker: 1 marker before, 0 after) | pass10-160 sign-off (3c330a8); route-fix2 (8be2056) |
 | DRC and LVS | stock block's classes only | both pass (LVS: 0 opens of 166,784 nets, 0 shorts) | pass10-160 sign-off (3c330a8) |
 | RTL against the final netlist | pass | pass (rtl and equiv) | pass10-160 sign-off (3c330a8) |
@@ -81,7 +84,7 @@ synthesis through GDS and a whole sign-off run. From here an RTL change needs a 
 report, a review or a failing test, and coverage runs in CI with the rest of `make test`. At 52%
 utilization this RTL gives a die of 217.566 x 326.43 um (core 215.41 x 324.27 um).
 
-Three RTL changes have been made since. The first (commit 1860af3) had a failing run as its reason:
+Four RTL changes have been made since. The first (commit 1860af3) had a failing run as its reason:
 np_saturation (seed 5) refused posted beats with 19 of 160 write ring entries held, because lines
 waiting on the same-line rule stopped the in-order REQ queue behind them, so a waiting line
 stepped into a park queue of four entries (runs/function.rst, function6). The second (the merges
@@ -96,28 +99,37 @@ function10): a TLP whose sop was taken before LINK_EN fell is now received to it
 performed before the bridge reports IDLE and takes the transmit link down; a UR completion of an
 AtomicOp gives the operand size as Byte Count; a poisoned, unsupported or empty MWr has its eop
 checked and counts as malformed when it is wrong; and `rst_n` no longer changes the status
-snapshot while hclk may be taking it. It gives 156,253 synthesized cells. The outline stays as
+snapshot while hclk may be taking it. It gives 156,253 synthesized cells. The fourth (commit
+f1dd5c1) has failing bench checks as its reason, added with it (runs/function.rst, function11):
+the receive port's ready register is set only for a cycle in which both links are in RUN, so a
+LINK_EN 1 that reaches clk as the teardown starts, or the mesh lowering its receive link
+request, no longer leaves it open for a cycle with a link out of RUN. It gives 155,976
+synthesized cells. The outline stays as
 pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
 signoff/pending lists the two hold items of pass11-160's second sign-off (func and shift, the
-same endpoint). The last sign-off run with no miss is pass10-160's (release 1.0;
-runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
+same endpoint), the last whole sign-off run. The last sign-off run with no miss is pass10-160's
+(release 1.0; runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
 
-- New layout: pass11-160, the layout of the repaired RTL with the margin on the SRAMs' checks,
-  misses hold by 1.243 ps at FF on one endpoint (ahb_haddr[8] to regs.data_word[6]/D) after its
-  second ECO, whose repair most likely timed the edited hclk trunk with its old extracted
-  network. Commit 2e2c015 reads the extraction again without the edited trunk; the next step is
-  `make eco redo-finish` from the routed database (about 1 h 30 min) and `make signoff-checks`
-  (about 1 h 5 min) on the same build folder (runs/pass11-160.rst). Until then no layout figure
-  of the repaired RTL is final, and the README's layout rows give release 1.0's.
+- New layout: pass12-160, the layout of the present RTL, is in its flow; its ECO, final
+  stage and whole sign-off are to run on its build folder (runs/pass12-160.rst). Until its sign-off passes, no
+  layout figure of the present RTL is final, and the README's layout rows give release 1.0's.
 - Static drop: the ECO spreads the buffers of the rail spans listed in flow/ir_spread.txt, a list
-  made from pass11-160's first sign-off; a new placement can pack buffers into another span
-  between stack columns across an M7 channel, which only sign-off's ir check would show.
-- Clock tree: the tree builder can leave a register on a trunk net; the ECO gives each such pin a
-  buffer of its own, so the flow up to the ECO does not show it (pass11-160: one pin at 121.68 ps
-  of slew at TT).
+  made from pass11-160's first sign-off. The span's buffers are put there by detailed placement,
+  which moves the buffers that the placement's repair set at the SRAM pins out of the macro's
+  outline onto the nearest free rows (a scratch count in pass11-160: 169 buffers within the
+  SRAM's outline at x 78 to 94 um after the repair, none after detailed placement, and 20 in the
+  span's rows; pass12-160: 31 in the span's rows). A new placement can pack buffers into
+  another span between stack columns across an M7 channel, which only sign-off's ir check would
+  show.
+- Clock tree: the tree builder can leave a register on a trunk net (pass11-160: one pin at 121.68
+  ps of slew at TT; pass12-160: none). The ECO gives each such pin a buffer of its own, but its
+  repair then does not meet hold on that register: pass11-160 kept -1.24 ps after the second ECO
+  and -1.149 ps after the third, which timed the edited trunk on the placement estimate
+  (runs/pass11-160.rst). The clock tree hook (flow/post_cts.tcl) would be the earlier place for
+  the buffer.
 
 - Route fix: `make route-fix` (flow/route_fix.tcl, flow/route_fix.txt) is a wire edit of
   pass10-160's ECO'd route and runs at commit 2d3b946. `make signoff` no longer runs it, since a
