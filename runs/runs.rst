@@ -232,6 +232,15 @@ pass11-160  f1dd5c1  ECO route            0         -1.15                0      
 pass12-160  f1dd5c1  global     +4.38     0         -1.10      0                 clean clone; 2,188
                      route                                                       hold buffers, 49
                                                                                  min
+pass12-160  f1dd5c1  detailed                                            0       68 min, 36.5 GiB
+                     route
+pass12-160  f1dd5c1  ECO route  +10.24    0         +1.28                0       552 hold buffers,
+                                                                                 31 spread; 69
+                                                                                 min, 36.0 GiB
+pass12-160  2d6738a  sign-off   +10.24              +1.28                FAIL    slack: 2 stale
+                                                                                 pending rows;
+                                                                                 check-skew 83.7
+                                                                                 ps (limit 80)
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,

@@ -1,3 +1,16 @@
+Sign-off of pass12-160 (SIGNOFF FAIL on two stale pending rows)
+===============================================================
+
+Pass12-160 is the layout of the RTL of f1dd5c1 (both link repairs) with the SRAM check margin.
+``make signoff-checks SIGNOFF_CORES=8`` in its clone, pulled to 2d6738a (flow inputs of
+f1dd5c1), ran ``signoff run --record`` and the project's checks from 02:17. Verdict:
+``SIGNOFF FAIL woodlark_iob (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record``. slack fails on its two pending items alone: the pending file still held the
+rows of pass11-160's hold miss, under which nothing failed, and the command asks for such rows to
+be removed; they are. Every timing item passes (setup +10.24 ps, hold +1.28 ps), and so do
+ir (2.01% VDD, 14.1 mV at the write buffer's bank 1 high SRAM; 2.26% VSS, 15.8 mV), clocks and every other check. The project's check-skew fails at the slow corner
+(83.7 ps against 80) on one SRAM clock pin; runs/pass12-160.rst gives the lines and the cause.
+The record's runs/signoff.csv was not committed from this run.
+
 Sign-off of pass11-160, second ECO (SIGNOFF FAIL on slack)
 ==========================================================
 

@@ -6,10 +6,9 @@ them into the mesh as CHI WriteUnique and ReadOnce requests with ordered write o
 returns read completions in request order. It is one flat block, `woodlark_iob`, in ASAP7 at
 1.0 GHz, with ten SRAMs (write buffer, write table, completion buffer and completion table).
 
-![Routed design, run pass11-160](runs/layout.png)
+![Routed design, run pass12-160](runs/layout.png)
 
-The picture is the routed design of run pass11-160 after its second ECO (not signed off: one hold
-miss): write buffer and table in the
+The picture is the routed design of run pass12-160 after its ECO (not signed off: see Status): write buffer and table in the
 north row, completion buffer and table in the south row, SRAM pins facing west, TLP pins on the
 west edge and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns
 are the M7 channels left to the top level.
@@ -19,9 +18,13 @@ are the M7 channels left to the top level.
 This commit is **not signed off**. The RTL repairs of commits 4edfd80 (runs/function.rst,
 function10) and f1dd5c1 (function11: the receive port's ready register set only for a cycle in
 which both links are in RUN) and the SDC margin on the SRAMs' setup and hold checks (commit
-fe9379c) have a new layout, pass12-160 (runs/pass12-160.rst), whose flow has run through global route (0 overflow; setup +4.38 ps and hold -1.10 ps in the
-stage's own timing after its repair) and is in its detailed route; its ECO, final stage and
-sign-off have not run yet. The bench,
+fe9379c) have a new layout, pass12-160 (runs/pass12-160.rst), which has been through its flow
+with the ECO and one whole sign-off run. That run ended `SIGNOFF FAIL` on slack alone, and there
+only because signoff/pending still held pass11-160's two hold rows, under which nothing failed
+(the rows are now removed); every timing item and every other check passed (setup +10.237 ps, hold +1.281 ps at FF, ir 2.01% VDD and 2.26% VSS, worst register clock slew 36.39 ps, power 166.7 mW).
+The project's check-skew fails at the slow corner, 83.7 ps against 80, on one SRAM clock pin
+whose buffer the clock tree hook hung on a level-3 net of the tree; the ECO that moves it and a
+new sign-off run have not run. The bench,
 coverage and mutant checks pass on this RTL (function11, 28d1f4d).
 
 Pass11-160, the layout of the RTL before f1dd5c1, is superseded. It went through three ECOs and
@@ -69,7 +72,7 @@ typical SRAM view and are estimates.
 | SLVT share | at most 35% | 5.88% of 165,950 standard cells (`make check-routed`) | pass10-160 |
 | Utilization, aspect | 52%, 1.5 | 52.74% of the core; aspect 1.5004 | pass10-160 |
 | Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check and its routing items for the top layers, opens and shorts pass | pass10-160 sign-off (3c330a8), layout picture |
-| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (3c330a8); runs/ir_map.png is now pass11-160's second ECO (sign-off: 2.00% VDD, 2.21% VSS) |
+| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (3c330a8); runs/ir_map.png is now pass12-160's (sign-off: 2.01% VDD, 14.1 mV at the write buffer's bank 1 high SRAM; 2.26% VSS, 15.8 mV) |
 | clk skew | 80 ps | 65.8 ps slow and 75.1 ps fast, extracted (`make check-skew`) | pass10-160 |
 | Scan shift through every chain | pass | 16 chains, 1,925 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass10-160 |
 | Detailed route memory | under 40 GB (machine: 47 GiB) | 36.5 GiB peak in the route stage; the ECO 40.4 GiB in pass10-160 (42,351,428 KiB), and 5.6 GiB and 35.7 GiB in its two sessions since 08c7c8e, run on a copy of pass10-160's routed database with the same route | pass10-160; ecosplit (runs/pass10-160.rst) |
@@ -109,13 +112,18 @@ pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
-signoff/pending lists the two hold items of pass11-160's second sign-off (func and shift, the
-same endpoint), the last whole sign-off run. The last sign-off run with no miss is pass10-160's
-(release 1.0; runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
+signoff/pending is empty. The last sign-off run with no miss is pass10-160's (release 1.0;
+runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
 
-- New layout: pass12-160, the layout of the present RTL, is in its flow; its ECO, final
-  stage and whole sign-off are to run on its build folder (runs/pass12-160.rst). Until its sign-off passes, no
-  layout figure of the present RTL is final, and the README's layout rows give release 1.0's.
+- New layout: pass12-160, the layout of the present RTL, misses the clk skew target at the slow
+  corner (`make check-skew`: 83.7 ps against 80; 65.0 ps fast) on one pin, the clock pin of the
+  write buffer's bank 0 low SRAM (429.3 ps against 439.0 for the earliest register and 513.0 for
+  the latest). flow/post_cts.tcl feeds each SRAM's clock buffer from the net that drives the
+  leaf buffer nearest the SRAM's pin, and here that net is the output of a level-3 buffer. The
+  next step is an ECO on the routed database that gives that buffer a later tap, then `make
+  signoff-checks` (runs/pass12-160.rst). Its one whole sign-off run so far failed only on the
+  two stale pending rows. Until a sign-off passes with the project's checks, no layout figure of
+  the present RTL is final, and the README's layout rows give release 1.0's.
 - Static drop: the ECO spreads the buffers of the rail spans listed in flow/ir_spread.txt, a list
   made from pass11-160's first sign-off. The span's buffers are put there by detailed placement,
   which moves the buffers that the placement's repair set at the SRAM pins out of the macro's
