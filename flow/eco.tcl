@@ -46,6 +46,255 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 estimate_parasitics -placement
 eco_read_spef $eco_spef
+# SRAM clock taps
+#
+# flow/post_cts.tcl feeds each SRAM's clock buffer from the net that drives the leaf buffer
+# nearest the SRAM's clock pin, whatever that net's level in the tree. In pass12-160 that net was
+# a level-3 one for wr_buffer.banks[0].ram_low, whose clock pin came 429.3 ps after the source
+# edge at the slow corner, 9.7 ps before the earliest register clock pin, and clk skew read
+# 83.7 ps against the limit of 80. Here, on the extracted parasitics, an SRAM clock pin whose
+# late latency at either corner lies more than the limit less 10 ps from the earliest or the
+# latest register clock pin (the window) has its buffer's input moved to another net of the
+# same ungated tree, one with an input pin within 2 um of the buffer's input. The chosen net is
+# the one whose predicted latency lies in the window at both corners with the least change at
+# the slow corner; the prediction adds the buffer stage's present delay to the latency at that
+# net's pin. The buffer keeps its place. A placement estimate of the two nets moved clock pins
+# by up to 38 ps on pass12-160, so the extraction is edited instead (flow/spef_retap.py): the
+# moved pin's node stays on the old net as an internal node, and on the new net it hangs from
+# the pin beside it by the distance between them in M2. The repair below times the new taps.
+set tap_limit [expr {[env_var_exists_and_non_empty SKEW_LIMIT_PS] ? $::env(SKEW_LIMIT_PS) : 80.0}]
+set tap_window [expr {$tap_limit - 10.0}]
+set tap_reach [ord::microns_to_dbu 2.0]
+set tap_clock [sta::find_clock clk]
+set tap_corners $::env(CORNERS)
+
+# Late latency of the clock's active edge at a pin, per corner, as scripts/check_skew.tcl takes it
+proc eco_latency {pin edge} {
+  global tap_clock
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  set result [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner name source_edge]
+          && $name eq "clk" && $source_edge eq $mark} {
+        set value [expr {1e12 * ([$path arrival] - [$tap_clock time $edge])}]
+        if {![dict exists $result $corner] || $value > [dict get $result $corner]} {
+          dict set result $corner $value
+        }
+      }
+    }
+    $paths finish
+  }
+  return $result
+}
+
+proc eco_sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[string first "\\" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [sta::sta_to_db_pin $pin] ne $iterm} {
+    return ""
+  }
+  return $pin
+}
+
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The net at the head of a chain of buffers: the tree's root, or a clock gate's output
+proc eco_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [eco_net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+  return $net
+}
+
+proc eco_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+sta::find_timing
+set tap_registers [dict create]
+set tap_srams {}
+foreach edge {rise fall} {
+  foreach pin [all_registers -clock_pins -${edge}_clock clk] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      lappend tap_srams [list $pin $edge]
+      continue
+    }
+    dict for {corner value} [eco_latency $pin $edge] {
+      if {![dict exists $tap_registers $corner]} {
+        dict set tap_registers $corner [list $value $value]
+      }
+      lassign [dict get $tap_registers $corner] low high
+      dict set tap_registers $corner [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+    }
+  }
+}
+set tap_bounds [dict create]
+foreach corner $tap_corners {
+  if {![dict exists $tap_registers $corner]} {
+    utl::error FLW 969 "eco: no register clock latency of clk at the $corner corner"
+  }
+  lassign [dict get $tap_registers $corner] low high
+  dict set tap_bounds $corner [list [expr {$high - $tap_window}] [expr {$low + $tap_window}]]
+  utl::info FLW 968 [format "eco: %s register clock pins %.1f to %.1f ps, SRAM clock pins to lie in %.1f to %.1f ps" \
+    $corner $low $high {*}[dict get $tap_bounds $corner]]
+}
+proc eco_in_window {latencies} {
+  global tap_bounds tap_corners
+  foreach corner $tap_corners {
+    lassign [dict get $tap_bounds $corner] low high
+    if {![dict exists $latencies $corner]} {
+      return 0
+    }
+    set value [dict get $latencies $corner]
+    if {$value < $low || $value > $high} {
+      return 0
+    }
+  }
+  return 1
+}
+proc eco_latency_text {latencies} {
+  set text {}
+  dict for {corner value} $latencies {
+    lappend text [format "%s %.1f ps" $corner $value]
+  }
+  return [join $text ", "]
+}
+
+set tap_moves {}
+set tap_moved {}
+set tap_nets {}
+set tap_slow [lindex $tap_corners 0]
+set tap_scene [sta::find_scene $tap_slow]
+set tap_layer [[[ord::get_db] getTech] findLayer M2]
+foreach entry $tap_srams {
+  lassign $entry pin edge
+  set sram_latency [eco_latency $pin $edge]
+  if {[eco_in_window $sram_latency]} {
+    continue
+  }
+  set sram_iterm [sta::sta_to_db_pin $pin]
+  set sram_name [[$sram_iterm getInst] getName]
+  set driver [eco_net_driver [$sram_iterm getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::warn FLW 981 "eco: $sram_name/clk ([eco_latency_text $sram_latency]) lies outside the window and has no buffer of its own to move"
+    continue
+  }
+  set buffer [$driver getInst]
+  set input [$buffer findITerm A]
+  set parent [$input getNet]
+  set root [eco_tree_root $parent]
+  set buffer_latency [eco_latency [eco_sta_pin $input] $edge]
+  lassign [eco_center $input] bx by
+  set best ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $parent || $net eq [$sram_iterm getNet]} {
+      continue
+    }
+    set anchor ""
+    set anchor_distance 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [eco_center $iterm] x y
+      set distance [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$distance <= $tap_reach && ($anchor eq "" || $distance < $anchor_distance)} {
+        set anchor $iterm
+        set anchor_distance $distance
+      }
+    }
+    if {$anchor eq "" || [eco_tree_root $net] ne $root} {
+      continue
+    }
+    set anchor_pin [eco_sta_pin $anchor]
+    if {$anchor_pin eq ""} {
+      continue
+    }
+    set anchor_latency [eco_latency $anchor_pin $edge]
+    set predicted [dict create]
+    foreach corner $tap_corners {
+      if {[dict exists $anchor_latency $corner]} {
+        dict set predicted $corner [expr {[dict get $anchor_latency $corner] + [dict get $sram_latency $corner]
+          - [dict get $buffer_latency $corner]}]
+      }
+    }
+    if {![eco_in_window $predicted]} {
+      continue
+    }
+    set change [expr {abs([dict get $predicted $tap_slow] - [dict get $sram_latency $tap_slow])}]
+    if {$best eq "" || $change < [lindex $best 0]} {
+      set best [list $change $net $anchor $anchor_distance $predicted]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 981 "eco: $sram_name/clk ([eco_latency_text $sram_latency]) lies outside the window, and no net of its tree within 2 um of [$buffer getName]/A brings it in"
+    continue
+  }
+  lassign $best change net anchor anchor_distance predicted
+  set length [expr {max([ord::dbu_to_microns $anchor_distance], 0.1) * 1e-6}]
+  set resistance [expr {[est::layer_resistance $tap_layer $tap_scene] * $length}]
+  set capacitance [expr {[est::layer_capacitance $tap_layer $tap_scene] * $length * 1e12}]
+  lappend tap_moves [join [list [$buffer getName] A [$parent getName] [$net getName] \
+    [[$anchor getInst] getName] [[$anchor getMTerm] getName] $resistance $capacitance] ,]
+  lappend tap_moved [list $pin $edge $sram_name]
+  lappend tap_nets [$parent getName] [$net getName]
+  $input disconnect
+  $input connect $net
+  utl::info FLW 982 [format "eco: %s/clk (%s) moved from %s to %s: %s/A now on %s beside %s/%s (%.2f um), predicted %s" \
+    $sram_name [eco_latency_text $sram_latency] [$parent getName] [$net getName] [$buffer getName] [$net getName] \
+    [[$anchor getInst] getName] [[$anchor getMTerm] getName] [ord::dbu_to_microns $anchor_distance] \
+    [eco_latency_text $predicted]]
+}
+if {[llength $tap_moves]} {
+  set tap_spef $::env(RESULTS_DIR)/5_eco_taps.spef
+  if {[catch {exec python3 $::env(WOODLARK_FLOW)/spef_retap.py $eco_spef $tap_spef {*}$tap_moves} tap_log]} {
+    utl::error FLW 996 "eco: flow/spef_retap.py failed: $tap_log"
+  }
+  puts $tap_log
+  set eco_spef $tap_spef
+  estimate_parasitics -placement
+  eco_read_spef $eco_spef
+  sta::find_timing
+  foreach entry $tap_moved {
+    lassign $entry pin edge sram_name
+    set latency [eco_latency $pin $edge]
+    if {[eco_in_window $latency]} {
+      utl::info FLW 982 "eco: $sram_name/clk now at [eco_latency_text $latency]"
+    } else {
+      utl::warn FLW 981 "eco: $sram_name/clk at [eco_latency_text $latency] after the move, still outside the window"
+    }
+  }
+} else {
+  utl::info FLW 982 "eco: every SRAM clock pin lies in the window"
+}
+
 # Register clock pins that the tree builder left on a trunk net, one that also drives the
 # tree's own buffers (clkbuf_*), each get a buffer of their own beside them, of the master that
 # most of the trunk's buffers have. Pass11-160's tree left regs.data_word[6] on the hclk trunk
@@ -231,6 +480,8 @@ foreach inst [$block getInsts] {
 # Removed cells count as changes too
 incr changed_insts [expr {[dict size $before_insts] - $kept_insts}]
 # (the clock buffers added above are new instances and counted already)
+# Moved SRAM clock taps change no instance, but two nets each
+set eco_changes [expr {$changed_insts + [llength $tap_moves]}]
 
 # Every signal net loses its wires and the detailed router routes the whole design again from
 # the guides, as the route stage does. A route of only the touched nets (3,850 nets, with the
@@ -242,7 +493,7 @@ incr changed_insts [expr {[dict size $before_insts] - $kept_insts}]
 # (pass7e-160, pass9-160) and leaves no such pin.
 set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || $changed_insts == 0} {
+  if {[$net isSpecial] || $eco_changes == 0} {
     continue
   }
   set wire [$net getWire]
@@ -251,7 +502,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-utl::info FLW 990 "eco: $changed_insts instances new, resized or moved; wires removed from all $destroyed routed nets"
+utl::info FLW 990 "eco: $changed_insts instances new, resized or moved, [llength $tap_moves] SRAM clock taps moved; wires removed from all $destroyed routed nets"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -259,7 +510,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # database with its new guides and holds neither the SPEF of both corners nor the global
 # router. On a copy of pass10-160's routed database the two sessions gave the same repair and
 # route as one session, at 5.6 GiB and 35.7 GiB peak against 40.4 GiB.
-if {$changed_insts == 0} {
+if {$eco_changes == 0} {
   # 5_2_route.odb on disk is the routed database, untouched
   puts "eco: nothing to repair, routed database kept"
 } else {
