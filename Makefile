@@ -33,6 +33,7 @@ help:
 	@echo "make views      GDS, LEF, Liberty (SS, FF), netlist and chains, SPEF and SDC (func, shift) of VIEWS_ODB (default 6_final.odb) in build/views, checked"
 	@echo "make views-bad  the views' checker on damaged copies, which it must fail"
 	@echo "make netlist-compare, make netlist-compare-bad   connectivity of an ECO'd netlist (COMPARE_NEW) against the one before (COMPARE_REF)"
+	@echo "make spef-retap-test  the ECO's SPEF edit for a moved SRAM clock tap on a small case, and moves with faults that it must refuse"
 	@echo "make mutant-proofs   equivalence proofs (sby) of the mutants that no bench run can reach"
 	@echo "make mutant-proofs-bad   the same proofs on non-equivalent twins, which must fail"
 
@@ -65,6 +66,11 @@ netlist-compare:
 
 netlist-compare-bad:
 	scripts/netlist_compare_bad.sh $(COMPARE_REF) $(COMPARE_NEW)
+
+# The ECO's SPEF edit for a moved SRAM clock tap (flow/spef_retap.py), on a small SPEF
+.PHONY: spef-retap-test
+spef-retap-test:
+	python3 tests/spef_retap/test.py
 
 # Constraints and taps on the globally placed database
 early: place-gp

@@ -695,6 +695,13 @@ the net. Each SRAM clock buffer more than
 20 ps after the mean is fed higher too, and a leaf whose latest pin is more than 25 ps ahead of
 the mean gets one buffer.
 
+The ECO on the routed database looks at the SRAM clock pins again, on extracted parasitics: an
+SRAM clock pin that lies more than 70 ps (the skew limit less 10 ps) from the earliest or the
+latest register clock pin at either corner has its buffer fed from another net of the same
+ungated tree that has a pin within 2 um of the buffer's input, the one that brings the pin into
+that window at both corners with the least change at the slow corner. The repair then times and
+mends the new tap, and the ECO's route wires it.
+
 An SRAM input needs 55 ps of hold at every corner (the typical view's 50 ps and the SDC's 10% on
 the SRAMs' checks), so its data path is about 95 ps long at FF, where a register input needs a few
 picoseconds. Global-route parasitics overstate wire delay by about a tenth against extraction,

@@ -18,7 +18,7 @@ proofs_pid=$!
 # The short simulations beside the flow, which is the long pole
 (
   small_status=0
-  for step in fourstate fourstate-bad ir-map-bad; do
+  for step in fourstate fourstate-bad ir-map-bad spef-retap-test; do
     if make $step > build/ci/$step.log 2>&1; then
       echo "$(stamp)$step: pass"
     else

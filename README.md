@@ -205,7 +205,7 @@ runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI (.ci/run) calls: bench, coverage and mutants through `signoff`, the four-state simulation, the IR map's self-test, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan chain checks with their bad-input runs |
+| `make test` | The test command that CI (.ci/run) calls: bench, coverage and mutants through `signoff`, the four-state simulation, the IR map's self-test, the SPEF edit's test, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan chain checks with their bad-input runs |
 | `make bench` | The testbench runs on the RTL |
 | `make fourstate`, `make fourstate-bad` | Four-state simulation in Icarus: no control output unknown after reset; the second must catch an undriven input |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | Flow stages; each restarts from the last saved database in build/flow |
@@ -217,7 +217,8 @@ runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
 | `make views`, `make views-bad` | Hand-off views of the final database in build/views (GDS, LEF abstract, Liberty at SS and FF, netlist with its chain list, SPEF, and the SDC of each mode at each corner), checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
 | `make mutant-proofs`, `make mutant-proofs-bad` | Equivalence proofs (sby) of the surviving mutants under the interface's input rules, and near misses that must fail; all three proofs close and all six near misses fail (runs/function.rst) |
-| `make eco`, `make scan-out-names` | Extraction of the routed database in a session of its own, repair on its parasitics (SPEF read into both corners) with new guides, then a whole new detailed route from them in a third session (skipped when the repair changes nothing); before the repair, a buffer of its own for each register clock pin that the tree left on a trunk net, and before legalization, the buffers of each rail span in flow/ir_spread.txt spread over more rows; net names of the scan output buffers on a final database made before their fix |
+| `make eco`, `make scan-out-names` | Extraction of the routed database in a session of its own, repair on its parasitics (SPEF read into both corners) with new guides, then a whole new detailed route from them in a third session (skipped when the repair changes nothing); before the repair, a new tap for each SRAM clock buffer whose pin lies outside the register clock pins' latency window (flow/spef_retap.py edits the extraction of the two nets for the repair's timer) and a buffer of its own for each register clock pin that the tree left on a trunk net, and before legalization, the buffers of each rail span in flow/ir_spread.txt spread over more rows; net names of the scan output buffers on a final database made before their fix |
+| `make spef-retap-test` | The ECO's SPEF edit for a moved SRAM clock tap on a small hand-written SPEF, each edit checked, and eight moves with a fault that it must refuse |
 | `make netlist-compare`, `make netlist-compare-bad` | Connectivity of an ECO'd netlist against the one before it (only new buffers and like-function resizes may differ); it stood in for sign-off's rtl check on pass7e-160 until signoff 1.6d passed rtl there. The second runs it on two damaged copies, which it must fail |
 | `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks (check-floorplan on the placed database, check-chains, scan-shift, check-skew, check-routed, fourstate, ir-map, layout-image, views); wall time and peak memory of each stage in build/stage_times.rst |
 | `make signoff-checks` | The second half of `make signoff` alone (sign-off run with `--record`, project checks, stage table, IR map) on a final database already built, for a run whose flow finished in an earlier session; `SIGNOFF_CORES` sets the sign-off run's cores (default 8), and `SIGNOFF_RELEASE=--release` runs it with the release bars in place of `--record` (the command takes them only in runs of their own) |
