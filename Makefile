@@ -19,6 +19,7 @@ help:
 	@echo "make signoff    everything from a clean checkout to GDS with the ECO, the whole sign-off (recorded in runs/signoff.csv), the project checks and the stage times (build/stage_times.rst)"
 	@echo "make signoff-checks   the sign-off run, the project checks and the stage table of make signoff, on the final database already built (SIGNOFF_RELEASE=--release: the release bars, in place of the record)"
 	@echo "make eco        timing ECO on the routed database (in make signoff)"
+	@echo "make eco-vt     the ECO's last step alone: hold by threshold swaps on the ECO'd database, no wire changed, then fill again"
 	@echo "make route-fix  wire edits at the spots of flow/route_fix.txt where DRT's checker finds a violation on the ECO'd database, checked in a new session (written for pass10-160's route; not in make signoff)"
 	@echo "make route-fix-bad   the route fix with a bad edit (tests/route_fix/bad_move.txt) on a copy of the ECO'd database, whose check must stop it"
 	@echo "make ir-map     IR drop map of the sign-off run (IR_DIR=$(IR_DIR)) in $(IR_MAP)"
@@ -167,7 +168,7 @@ SIGNOFF_OUT = build/signoff/signoff_run.out
 STAGE_TABLE = build/stage_times.rst
 FLOW_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
   2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_2_eco_extract 5_2_eco 5_2_eco_route \
+  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_2_eco_extract 5_2_eco 5_2_eco_route 5_2_eco_vt \
   5_3_fillcell 6_1_fill \
   6_1_merge 6_report
 

@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(FLOW_EXTRA_CONFIG),FLOW_EXTRA_CONFIG=$(abspath $(FLOW_EXTRA_CONFIG)))
 
-.PHONY: place-report synth floorplan place place-gp cts grt route eco route-fix route-fix-bad scan-out-names finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
+.PHONY: place-report synth floorplan place place-gp cts grt route eco eco-vt route-fix route-fix-bad scan-out-names finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
 
 # Stages; each starts from the database that the previous one saved
 synth:
@@ -54,7 +54,18 @@ route:
 ECO_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco.log
 ECO_EXTRACT_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco_extract.log
 ECO_ROUTE_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco_route.log
+ECO_VT_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco_vt.log
 STAGE_TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
+
+# Hold by threshold swaps on the routed database, no wire changed (flow/eco_vt.tcl), in a session
+# of its own on the extraction that the ECO's route or extraction left
+define eco_vt_session
+rm -f $(ECO_VT_LOG)
+$(STAGE_TIME) -o $(ECO_VT_LOG).time $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt
+cat $(ECO_VT_LOG).time >> $(ECO_VT_LOG)
+rm -f $(ECO_VT_LOG).time
+grep -q '^eco_vt: done' $(ECO_VT_LOG)
+endef
 
 eco:
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_routed.odb
@@ -73,6 +84,14 @@ eco:
 	  cat $(ECO_ROUTE_LOG).time >> $(ECO_ROUTE_LOG) && rm -f $(ECO_ROUTE_LOG).time && \
 	  grep -q '^eco_route: done' $(ECO_ROUTE_LOG); \
 	else grep -q '^eco: nothing to repair' $(ECO_LOG) && echo "not run: the ECO found nothing to repair" > $(ECO_ROUTE_LOG); fi
+	$(eco_vt_session)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The threshold swaps alone, on the ECO'd database (kept as 5_2_route_before_vt.odb), then fill again:
+# for an ECO whose route finished before the step was part of make eco
+eco-vt:
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_before_vt.odb
+	$(eco_vt_session)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Routing fixes on the ECO'd database at the spots of flow/route_fix.txt: wire edits at each spot
