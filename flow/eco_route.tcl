@@ -2,7 +2,9 @@
 # holds no parasitics and no global router
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_eco_repaired.odb 5_1_grt.sdc
+# ECO_ROUTE_INPUT names another database to route: flow/eco_slew.tcl's, whose other nets keep
+# their wires
+load_design [expr {[env_var_exists_and_non_empty ECO_ROUTE_INPUT] ? $::env(ECO_ROUTE_INPUT) : "5_2_eco_repaired.odb"}] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(FLOW_EXTRA_CONFIG),FLOW_EXTRA_CONFIG=$(abspath $(FLOW_EXTRA_CONFIG)))
 
-.PHONY: place-report synth floorplan place place-gp cts grt route eco eco-vt route-fix route-fix-bad scan-out-names finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
+.PHONY: place-report synth floorplan place place-gp cts grt route eco eco-vt eco-slew route-fix route-fix-bad scan-out-names finish redo-floorplan redo-place redo-cts redo-grt redo-route redo-finish flow-check check-floorplan place-image
 
 # Stages; each starts from the database that the previous one saved
 synth:
@@ -55,6 +55,8 @@ ECO_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco.log
 ECO_EXTRACT_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco_extract.log
 ECO_ROUTE_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco_route.log
 ECO_VT_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco_vt.log
+ECO_SLEW_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco_slew.log
+ECO_SLEW_ROUTE_LOG = $(FLOW_WORK)/logs/asap7/woodlark_iob/$(FLOW_VARIANT)/5_2_eco_slew_route.log
 STAGE_TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 
 # Hold by threshold swaps on the routed database, no wire changed (flow/eco_vt.tcl), in a session
@@ -65,6 +67,21 @@ $(STAGE_TIME) -o $(ECO_VT_LOG).time $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/
 cat $(ECO_VT_LOG).time >> $(ECO_VT_LOG)
 rm -f $(ECO_VT_LOG).time
 grep -q '^eco_vt: done' $(ECO_VT_LOG)
+endef
+
+# Slew by resizing drivers on the routed database (flow/eco_slew.tcl), then a route of the nets on
+# their pins alone (flow/eco_route.tcl on its database), each in a session of its own
+define eco_slew_session
+rm -f $(ECO_SLEW_LOG) $(ECO_SLEW_ROUTE_LOG)
+$(STAGE_TIME) -o $(ECO_SLEW_LOG).time $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_eco_slew
+cat $(ECO_SLEW_LOG).time >> $(ECO_SLEW_LOG)
+rm -f $(ECO_SLEW_LOG).time
+grep -q '^eco_slew: done' $(ECO_SLEW_LOG)
+if [ -f $(FLOW_RESULTS)/5_2_eco_slew.odb ]; then \
+  ECO_ROUTE_INPUT=5_2_eco_slew.odb $(STAGE_TIME) -o $(ECO_SLEW_ROUTE_LOG).time $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_slew_route && \
+  cat $(ECO_SLEW_ROUTE_LOG).time >> $(ECO_SLEW_ROUTE_LOG) && rm -f $(ECO_SLEW_ROUTE_LOG).time && \
+  grep -q '^eco_route: done' $(ECO_SLEW_ROUTE_LOG); \
+else echo "not run: no driver resized" > $(ECO_SLEW_ROUTE_LOG); fi
 endef
 
 eco:
@@ -84,6 +101,15 @@ eco:
 	  cat $(ECO_ROUTE_LOG).time >> $(ECO_ROUTE_LOG) && rm -f $(ECO_ROUTE_LOG).time && \
 	  grep -q '^eco_route: done' $(ECO_ROUTE_LOG); \
 	else grep -q '^eco: nothing to repair' $(ECO_LOG) && echo "not run: the ECO found nothing to repair" > $(ECO_ROUTE_LOG); fi
+	$(eco_slew_session)
+	$(eco_vt_session)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The slew step and the threshold swaps alone, on the ECO'd database (kept as
+# 5_2_route_before_slew.odb), then fill again
+eco-slew:
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_before_slew.odb
+	$(eco_slew_session)
 	$(eco_vt_session)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
