@@ -168,7 +168,7 @@ SIGNOFF_OUT = build/signoff/signoff_run.out
 STAGE_TABLE = build/stage_times.rst
 FLOW_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
   2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_2_eco_extract 5_2_eco 5_2_eco_route 5_2_eco_slew 5_2_eco_slew_route 5_2_eco_vt \
+  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_2_eco_extract 5_2_eco 5_2_eco_route 5_2_eco_vt \
   5_3_fillcell 6_1_fill \
   6_1_merge 6_report
 

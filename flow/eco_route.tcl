@@ -80,6 +80,23 @@ while {1} {
   }
 }
 
+# The router's own count after its last iteration must be 0; it stops at its last iteration
+# whatever the count (pass12-160's slew step: 146 violations left after 10 iterations)
+proc eco_route_violations {log} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {![llength $counts]} {
+    return ""
+  }
+  return [lindex $counts end]
+}
+set route_violations [eco_route_violations $route_log]
+if {$route_violations eq ""} {
+  error "eco: no violation count in the detailed router's log"
+}
+if {$route_violations > 0} {
+  error "eco: the detailed route ended with $route_violations violations ($::env(REPORTS_DIR)/5_eco_drc.rpt)"
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"

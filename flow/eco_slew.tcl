@@ -4,6 +4,10 @@
 # places the larger cell (nothing else moves), the nets on its pins lose their wires and get new
 # guides, and flow/eco_route.tcl routes them (ECO_ROUTE_INPUT=5_2_eco_slew.odb).
 #
+# Not part of make eco (make eco-slew only): on pass12-160 the route of the resized buffer's two
+# nets stopped at 146 violations, since legalization put the larger cell over wires of nets that
+# keep them, and flow/eco_route.tcl now stops on such a count.
+#
 # On pass12-160's second ECO the whole new route left 18 loads of one 87-pin net (net24851,
 # driven by the BUFx10 place24860) at up to 325.3 ps at FF against 320, where the first ECO's
 # route had left them under it. The threshold swap of flow/eco_vt.tcl cannot help there: the

@@ -70,7 +70,8 @@ grep -q '^eco_vt: done' $(ECO_VT_LOG)
 endef
 
 # Slew by resizing drivers on the routed database (flow/eco_slew.tcl), then a route of the nets on
-# their pins alone (flow/eco_route.tcl on its database), each in a session of its own
+# their pins alone (flow/eco_route.tcl on its database), each in a session of its own (make
+# eco-slew only)
 define eco_slew_session
 rm -f $(ECO_SLEW_LOG) $(ECO_SLEW_ROUTE_LOG)
 $(STAGE_TIME) -o $(ECO_SLEW_LOG).time $(ORFS) run RUN_SCRIPT=$(WOODLARK_FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_eco_slew
@@ -101,12 +102,13 @@ eco:
 	  cat $(ECO_ROUTE_LOG).time >> $(ECO_ROUTE_LOG) && rm -f $(ECO_ROUTE_LOG).time && \
 	  grep -q '^eco_route: done' $(ECO_ROUTE_LOG); \
 	else grep -q '^eco: nothing to repair' $(ECO_LOG) && echo "not run: the ECO found nothing to repair" > $(ECO_ROUTE_LOG); fi
-	$(eco_slew_session)
 	$(eco_vt_session)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The slew step and the threshold swaps alone, on the ECO'd database (kept as
-# 5_2_route_before_slew.odb), then fill again
+# The slew step and the threshold swaps after it, on the ECO'd database (kept as
+# 5_2_route_before_slew.odb), then fill again. Not part of make eco: on pass12-160's second ECO
+# the route of the resized buffer's nets stopped at 146 violations (shorts and spacing on M1 to
+# M4), since the larger cell was placed over the wires of nets that keep them.
 eco-slew:
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_before_slew.odb
 	$(eco_slew_session)
