@@ -131,5 +131,92 @@ output of one of the tree's level-3 buffers (clkbuf_3_5_0), where the other nine
 buffers hang on nets of levels 4, 6 and 7 (their pins read 450.3 to 498.7 ps). Without that pin
 the spread is 74.0 ps. The flow's clock tree hook (flow/post_cts.tcl) feeds each SRAM's buffer
 from the net that drives the leaf buffer nearest the SRAM's pin, whatever that net's level. The
-repair is a later tap for that buffer, as an ECO on the routed database, and a new sign-off; it
-has not run.
+repair is a later tap for that buffer, as an ECO on the routed database, and a new sign-off: the
+second ECO below.
+
+Second ECO: SRAM clock tap, threshold swaps, slew
+-------------------------------------------------
+
+The repair of check-skew's miss, as ECO steps on the routed database that ``make eco`` now runs,
+in the clone at 25e102b and later commits (the flow's inputs up to the route are those of
+f1dd5c1): the router's database (5_2_route_routed.odb) was put back as 5_2_route.odb, the first
+ECO's results kept aside under /var/cache, and ``make eco finish`` run from 04:11.
+
+============== ===========================================================================
+Step           Result
+============== ===========================================================================
+ECO extraction SPEF of the routed database, 1 min 9 s
+SRAM clock     register clock pins 438.8 to 514.1 ps (slow) and 291.0 to 355.4 ps (fast), so
+taps           SRAM pins belong within 444.1 to 508.8 ps and 285.4 to 361.0 ps; one pin
+               outside: wr_buffer.banks[0].ram_low (slow 429.6, fast 313.1 ps). Its buffer
+               sram_clkbuf_6 moved from clknet_3_5_0_clk_regs to clknet_4_10_0_clk_regs,
+               beside sram_clkbuf_5/A (0.54 um); predicted 478.7 / 345.9 ps, timed after the
+               SPEF edit at 478.3 / 346.7 ps
+ECO            before: setup +11.38 ps, hold -2.04 ps; after the tap, 2,058 endpoints under
+               the 8 ps margin (worst -22.3 ps, at an input of that SRAM); 560 hold
+               buffers; 2,018 instances new, resized or moved; 7 min 41 s, 6.2 GiB
+ECO route      0 violations (39,737 after the first iteration, 3,674, 1,980, 43, 8, 8, then 0
+               after the seventh); 1 h 10 min, 35.9 GiB (37,611,792 KiB); closing report
+               setup +2.80 ps, hold -1.67 ps: two scan hops short at FF,
+               order_sb.np_unsupported[0]/SI -1.668 ps and order_sb.np_first[3][2]/SI
+               -0.072 ps, each a register's QN straight to the next SI with the capture
+               clock 34 ps later
+threshold      written then (flow/eco_vt.tcl, commit 4cdce2e) and run alone
+swaps          (``make eco-vt redo-finish``, 05:51): five launching registers LVT to RVT
+               (np_first[2][2], np_first[4][4], np_first[2][6], np_reached[0],
+               line_split.open_addr[31]); hold -1.67 -> +2.07 ps, setup +2.80 ps unchanged;
+               1 min 37 s. In its first trial the layout comparison also compared the implant
+               obstructions (LVTN, RVTN) and refused every variant; it now compares routing
+               and cut layers only
+============== ===========================================================================
+
+Whole sign-off of the second ECO before its slew step (SIGNOFF FAIL on electrical)
+----------------------------------------------------------------------------------
+
+``make signoff-checks SIGNOFF_CORES=8`` in the clone at 4cdce2e (signoff/pending empty), from
+06:05; the CI check of 4cdce2e ran beside it for its first 20 minutes, pinned to seven cores.
+
+Verdict: ``SIGNOFF FAIL woodlark_iob (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record``; the run took 1 h 5 min 40 s at 15.2 GiB.
+
+electrical passed 11 of 13 items: slew/func/FF and slew/shift/FF, 18 pins over, worst
+_222849_/B 0.3253 ns against 0.32, all loads of net24851 (87 pins, driven by the BUFx10
+place24860), which the first ECO's route had left under the limit. Every other check passed:
+slack 42 of 42 (setup +2.801 ps at SS, hold +2.069 ps at FF), clocks 16 of 16, power 166.824 mW,
+ir (2.01% VDD, 14.1 mV at the write buffer's bank 1 high SRAM; 2.26% VSS, 15.8 mV at
+place24832), routing 6 of 6, drc, lvs, rtl, equiv, gatesim 24 of 24, bench 16 of 16, coverage,
+mutants, sdc 23 of 23, constrained 19 of 19, exceptions, goals 4 of 4, faults.
+
+The project's checks all passed: check-floorplan, check-chains, scan-shift (16 chains, 1,926
+shift cycles, 0 failed), check-skew (slow 58.6 ps: 438.9 to 497.6 ps; fast 51.7 ps: 290.6 to
+342.3 ps; limit 80), check-routed (52.80% of the core, aspect 1.5004, SLVT 4.75% of 166,495
+cells), fourstate, layout-image, views (check_views 0 failed). Stage table: ECO 7 min 41 s at
+6.2 GiB, ECO route 1 h 10 min at 35.9 GiB, threshold swaps 1 min 37 s at 3.9 GiB.
+
+SRAM check margin on this final database (``scripts/sram_margin.tcl``, func SDC, 2 threads a
+corner): SS setup +45.920 / +50.920 ps (with / without the check derate), SS hold +83.355 /
++88.355 ps, FF setup +440.258 / +445.258 ps, FF hold +6.724 / +11.724 ps, the last at
+wr_buffer.banks[0].ram_low ``wd_in[78]``, the SRAM whose clock tap moved (its clock now 33 ps
+later at FF).
+
+Slew step (did not converge; set aside)
+---------------------------------------
+
+``make eco-slew redo-finish`` in the clone at 0d226b1, from 07:12, on the database signed off
+above (kept as 5_2_route_before_slew.odb). flow/eco_slew.tcl found the timer's 18 pins over
+their limit, all loads of net24851, and resized their driver place24860 from BUFx10 to BUFx16f
+(BUFx12f left 12 pins over; the SLVT BUFx10 of an earlier scratch trial took 2.6 ps off). With
+every other cell locked, legalization put it at (47.25, 252.18) um, about 3 um from its place,
+and the wires of its two nets (net24851, net24852) were removed, with new guides for them.
+flow/eco_route.tcl then routed that database with every other wire kept: its first round met
+DRT-1231 on order_sb.park_address[8][33]/SE, a pin that the step had not touched, and routed
+again with that scan enable net (net25605) cleared; the second round's router counted 341
+violations after its first iteration, then 264, 264, 146, and 146 in each of seven more
+iterations, and ended (1 h 8 min 33 s, 35.8 GiB). The violations (M1 40 and M2 71 metal spacing,
+shorts on M2 3, M3 11, M4 1, end-of-line keep-outs and one V3 cut spacing) lie where the larger
+cell sits over wires of nets that keep them, which the router does not rip up.
+
+The session wrote its database although the count was not 0; flow/eco_route.tcl now reads the
+router's last count and stops on anything but 0 (its parse reads 146 on this log and 0 on the
+second ECO's whole route). The run was stopped during its final report, the database put
+aside, the signed-off database put back and fill and the final stage run again on it, so the
+build holds the second ECO's layout before this step. make eco no longer runs the step.

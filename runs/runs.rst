@@ -241,6 +241,22 @@ pass12-160  2d6738a  sign-off   +10.24              +1.28                FAIL   
                                                                                  pending rows;
                                                                                  check-skew 83.7
                                                                                  ps (limit 80)
+pass12-160  25e102b  ECO route  +2.80     0         -1.67                0       second ECO: SRAM
+                     (second)                                                    tap moved, 560
+                                                                                 hold buffers; 70
+                                                                                 min, 35.9 GiB
+pass12-160  4cdce2e  threshold  +2.80     0         +2.07                        5 registers LVT
+                     swaps                                                       to RVT
+pass12-160  4cdce2e  sign-off   +2.801              +2.069               FAIL    electrical: 18
+                                                                                 pins of one net
+                                                                                 at 0.3253 ns
+                                                                                 (FF); check-skew
+                                                                                 58.6 ps
+pass12-160  0d226b1  slew step                                           146     BUFx10 ->
+                     route                                                       BUFx16f, 2 nets;
+                                                                                 1 DRT-1231
+                                                                                 round; 69 min;
+                                                                                 set aside
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,

@@ -1,3 +1,16 @@
+Sign-off of pass12-160's second ECO (SIGNOFF FAIL on electrical)
+=================================================================
+
+The second ECO of pass12-160 (SRAM clock tap, repair, whole new route, five threshold swaps;
+runs/pass12-160.rst). ``make signoff-checks SIGNOFF_CORES=8`` in its clone at 4cdce2e, with the
+pending file empty, from 06:05. Verdict: ``SIGNOFF FAIL woodlark_iob (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record``. electrical fails
+slew/func/FF and slew/shift/FF: 18 pins over, worst _222849_/B 0.3253 ns against 0.32, the loads
+of net24851 (87 pins, BUFx10 place24860); at SS and TT the same pin reads 0.3134 and 0.3121 ns.
+Every other check passes: slack 42 of 42 (setup +2.801 ps, hold +2.069 ps), clocks 16 of 16
+(clock slew 35.916 ps at TT), power 166.824 mW, ir (2.0124% VDD, 2.2587% VSS), routing 6 of 6,
+drc, lvs, rtl, equiv and the rest. The project's checks all pass, check-skew at 58.6 ps (slow)
+and 51.7 ps (fast). The record's runs/signoff.csv was not committed from this run.
+
 Sign-off of pass12-160 (SIGNOFF FAIL on two stale pending rows)
 ===============================================================
 

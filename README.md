@@ -8,7 +8,7 @@ returns read completions in request order. It is one flat block, `woodlark_iob`,
 
 ![Routed design, run pass12-160](runs/layout.png)
 
-The picture is the routed design of run pass12-160 after its ECO (not signed off: see Status): write buffer and table in the
+The picture is the routed design of run pass12-160 after its second ECO (not signed off: see Status): write buffer and table in the
 north row, completion buffer and table in the south row, SRAM pins facing west, TLP pins on the
 west edge and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns
 are the M7 channels left to the top level.
@@ -18,14 +18,20 @@ are the M7 channels left to the top level.
 This commit is **not signed off**. The RTL repairs of commits 4edfd80 (runs/function.rst,
 function10) and f1dd5c1 (function11: the receive port's ready register set only for a cycle in
 which both links are in RUN) and the SDC margin on the SRAMs' setup and hold checks (commit
-fe9379c) have a new layout, pass12-160 (runs/pass12-160.rst), which has been through its flow
-with the ECO and one whole sign-off run. That run ended `SIGNOFF FAIL` on slack alone, and there
-only because signoff/pending still held pass11-160's two hold rows, under which nothing failed
-(the rows are now removed); every timing item and every other check passed (setup +10.237 ps, hold +1.281 ps at FF, ir 2.01% VDD and 2.26% VSS, worst register clock slew 36.39 ps, power 166.7 mW).
-The project's check-skew fails at the slow corner, 83.7 ps against 80, on one SRAM clock pin
-whose buffer the clock tree hook hung on a level-3 net of the tree; the ECO that moves it and a
-new sign-off run have not run. The bench,
-coverage and mutant checks pass on this RTL (function11, 28d1f4d).
+fe9379c) have a new layout, pass12-160 (runs/pass12-160.rst). Its first ECO passed every check of
+its sign-off run but left clk skew at 83.7 ps at the slow corner (`make check-skew`, limit 80), on
+the clock pin of one SRAM whose buffer the clock tree hook hung on a level-3 net. The second ECO,
+run again from the routed database, gives that buffer a tap on a level-4 net (check-skew: 58.6 ps
+slow, 51.7 ps fast), repairs hold, routes every net again and swaps five registers to RVT for hold
+on two scan hops that the new route left short. Its whole sign-off run ended `SIGNOFF FAIL` on
+electrical alone: 18 loads of one 87-pin net at up to 0.3253 ns of slew at FF against 0.32; every
+other check passed (setup +2.801 ps, hold +2.069 ps, ir 2.01% VDD and 2.26% VSS), and so did every
+project check. A slew step run on that database (flow/eco_slew.tcl, `make eco-slew`: the net's
+buffer resized to BUFx16f and its two nets routed again) did not converge: its route stopped at
+146 violations, and that database was set aside. The next step is the ECO again from the routed
+database with a slew margin in its repair, so that the repair, not a later route, resizes that
+buffer, then a new sign-off. The bench, coverage and mutant checks pass on this RTL
+(function11, 28d1f4d).
 
 Pass11-160, the layout of the RTL before f1dd5c1, is superseded. It went through three ECOs and
 two whole sign-off runs; the last sign-off ended `SIGNOFF FAIL` on one hold endpoint (-1.243 ps
@@ -72,7 +78,7 @@ typical SRAM view and are estimates.
 | SLVT share | at most 35% | 5.88% of 165,950 standard cells (`make check-routed`) | pass10-160 |
 | Utilization, aspect | 52%, 1.5 | 52.74% of the core; aspect 1.5004 | pass10-160 |
 | Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check and its routing items for the top layers, opens and shorts pass | pass10-160 sign-off (3c330a8), layout picture |
-| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (3c330a8); runs/ir_map.png is now pass12-160's (sign-off: 2.01% VDD, 14.1 mV at the write buffer's bank 1 high SRAM; 2.26% VSS, 15.8 mV) |
+| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (3c330a8); runs/ir_map.png is now pass12-160's after its second ECO (sign-off: 2.01% VDD, 14.1 mV at the write buffer's bank 1 high SRAM; 2.26% VSS, 15.8 mV) |
 | clk skew | 80 ps | 65.8 ps slow and 75.1 ps fast, extracted (`make check-skew`) | pass10-160 |
 | Scan shift through every chain | pass | 16 chains, 1,925 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass10-160 |
 | Detailed route memory | under 40 GB (machine: 47 GiB) | 36.5 GiB peak in the route stage; the ECO 40.4 GiB in pass10-160 (42,351,428 KiB), and 5.6 GiB and 35.7 GiB in its two sessions since 08c7c8e, run on a copy of pass10-160's routed database with the same route | pass10-160; ecosplit (runs/pass10-160.rst) |
@@ -115,15 +121,25 @@ pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 signoff/pending is empty. The last sign-off run with no miss is pass10-160's (release 1.0;
 runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
 
-- New layout: pass12-160, the layout of the present RTL, misses the clk skew target at the slow
-  corner (`make check-skew`: 83.7 ps against 80; 65.0 ps fast) on one pin, the clock pin of the
-  write buffer's bank 0 low SRAM (429.3 ps against 439.0 for the earliest register and 513.0 for
-  the latest). flow/post_cts.tcl feeds each SRAM's clock buffer from the net that drives the
-  leaf buffer nearest the SRAM's pin, and here that net is the output of a level-3 buffer. The
-  next step is an ECO on the routed database that gives that buffer a later tap, then `make
-  signoff-checks` (runs/pass12-160.rst). Its one whole sign-off run so far failed only on the
-  two stale pending rows. Until a sign-off passes with the project's checks, no layout figure of
-  the present RTL is final, and the README's layout rows give release 1.0's.
+- New layout: pass12-160's second ECO (runs/pass12-160.rst) failed sign-off's electrical check
+  alone: 18 loads of net24851 (87 pins, driven by the BUFx10 place24860) at up to 0.3253 ns at FF
+  against 0.32, where the first ECO's route had left them under it. A slew step on the routed
+  database (flow/eco_slew.tcl, `make eco-slew`, outside `make eco`) resized that buffer to
+  BUFx16f and routed its two nets again, but legalization put the larger cell over wires that
+  other nets keep, and the route stopped at 146 violations (M1 to M4 spacing and shorts), so that
+  database was set aside. Next: the ECO again from the routed database with a slew margin in its
+  repair (the loads read 0.3134 ns at SS and 0.3253 ns at FF after the route, so the FF corner
+  and a few percent of margin matter), then `make signoff-checks`. Until a sign-off passes with
+  the project's checks, no layout figure of the present RTL is final, and the README's layout rows give release 1.0's.
+- The ECO's whole new route moves every net's parasitics after its repair: on pass12-160 it took
+  up to 9.7 ps of hold from two scan hops that the repair had left at 8 ps, and pushed the loads
+  of one net over their slew limit at FF. The threshold swaps (flow/eco_vt.tcl) mend hold without moving a wire;
+  slew has no such step yet (the slew step's partial route did not converge; its router session
+  also met DRT-1231 once on an untouched scan enable pin).
+- SRAM clock taps: flow/post_cts.tcl still feeds each SRAM's clock buffer from the net that drives
+  the leaf buffer nearest the SRAM's pin, whatever its level; the ECO moves a buffer whose pin
+  then lies outside the register clock pins' window to a nearby net of its tree (one pin moved
+  on pass12-160). Mending the hook itself would change the clock tree of every later run.
 - Static drop: the ECO spreads the buffers of the rail spans listed in flow/ir_spread.txt, a list
   made from pass11-160's first sign-off. The span's buffers are put there by detailed placement,
   which moves the buffers that the placement's repair set at the SRAM pins out of the macro's
@@ -145,14 +161,16 @@ runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
   sign-off's routing check. The first form of that stage, a new route of the two nets, did not
   converge (DRT-1231 on a new untouched register pin in each of three rounds;
   runs/pass10-160.rst).
-- Run length: pass11-160 took 6 h 41 min of stage time from synthesis through its first sign-off
-  (the stage table of that run: detailed route 1 h 50 min, ECO route 1 h 16 min, sign-off 1 h 4
-  min), so `make signoff` needs about 7 hours, more than a working session leaves. A layout therefore runs in parts on one
-  build folder: `make eco redo-finish` resumes from the routed database, and `make signoff-checks`
-  runs the sign-off half alone on a finished flow. It must run from a checkout whose parent folder
-  holds the specification's lock, or the lock check reports N/A. `SIGNOFF_RELEASE=--release` runs
-  the sign-off with the release bars in place of the record (the command refuses the two in one
-  run).
+- Run length: pass12-160's flow took 4 h 8 min of stage time through its first ECO, and its
+  second ECO 1 h 20 min more from the routed database (extraction, repair, ECO route of 1 h 10
+  min, threshold swaps); a whole sign-off run takes 1 h 6 min. `make
+  signoff` thus needs about 6 to 7 hours, more than a working session leaves. A layout therefore
+  runs in parts on one build folder: `make eco redo-finish` resumes from the routed database,
+  `make eco-vt redo-finish` runs the ECO's threshold swaps alone, and
+  `make signoff-checks` runs the sign-off half alone on a finished flow. It must run from a
+  checkout whose parent folder holds the specification's lock, or the lock check reports N/A.
+  `SIGNOFF_RELEASE=--release` runs the sign-off with the release bars in place of the record (the
+  command refuses the two in one run).
 - Clock slew at TT: 36.87 ps at worst on 28,268 register clock pins, 0 over 60 ps (pass10-160's
   sign-off). The check does not judge the ten SRAM clock pins, which read 62 to 131 ps at TT in a
   scratch measure on pass9-160 (their buffers stand beside the nearest leaf buffer, 42 to 87 um
@@ -217,7 +235,8 @@ runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
 | `make views`, `make views-bad` | Hand-off views of the final database in build/views (GDS, LEF abstract, Liberty at SS and FF, netlist with its chain list, SPEF, and the SDC of each mode at each corner), checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
 | `make mutant-proofs`, `make mutant-proofs-bad` | Equivalence proofs (sby) of the surviving mutants under the interface's input rules, and near misses that must fail; all three proofs close and all six near misses fail (runs/function.rst) |
-| `make eco`, `make scan-out-names` | Extraction of the routed database in a session of its own, repair on its parasitics (SPEF read into both corners) with new guides, then a whole new detailed route from them in a third session (skipped when the repair changes nothing); before the repair, a new tap for each SRAM clock buffer whose pin lies outside the register clock pins' latency window (flow/spef_retap.py edits the extraction of the two nets for the repair's timer) and a buffer of its own for each register clock pin that the tree left on a trunk net, and before legalization, the buffers of each rail span in flow/ir_spread.txt spread over more rows; net names of the scan output buffers on a final database made before their fix |
+| `make eco`, `make scan-out-names` | Extraction of the routed database in a session of its own, repair on its parasitics (SPEF read into both corners) with new guides, then a whole new detailed route from them in a third session (skipped when the repair changes nothing); before the repair, a new tap for each SRAM clock buffer whose pin lies outside the register clock pins' latency window (flow/spef_retap.py edits the extraction of the two nets for the repair's timer) and a buffer of its own for each register clock pin that the tree left on a trunk net, and before legalization, the buffers of each rail span in flow/ir_spread.txt spread over more rows; after the route, hold by threshold swaps that move no wire; the route session stops when the router's last count is not 0; net names of the scan output buffers on a final database made before their fix |
+| `make eco-slew`, `make eco-vt` | The slew step (drivers of pins over their slew limit resized, the nets on their pins routed again; outside `make eco`, since its route did not converge on pass12-160) with the threshold swaps after it, or the threshold swaps alone, on the ECO'd database, then fill again |
 | `make spef-retap-test` | The ECO's SPEF edit for a moved SRAM clock tap on a small hand-written SPEF, each edit checked, and eight moves with a fault that it must refuse |
 | `make netlist-compare`, `make netlist-compare-bad` | Connectivity of an ECO'd netlist against the one before it (only new buffers and like-function resizes may differ); it stood in for sign-off's rtl check on pass7e-160 until signoff 1.6d passed rtl there. The second runs it on two damaged copies, which it must fail |
 | `make signoff` | Every stage from a clean checkout to GDS with the ECO on the routed database, then the whole sign-off run and the project checks (check-floorplan on the placed database, check-chains, scan-shift, check-skew, check-routed, fourstate, ir-map, layout-image, views); wall time and peak memory of each stage in build/stage_times.rst |
