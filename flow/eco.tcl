@@ -378,6 +378,12 @@ if {$rehung} {
   utl::info FLW 967 "eco: extraction read again without the edited trunks [join $edited_trunks {, }]"
 }
 
+# Slew limits less a margin: the whole route below lengthens some nets. On
+# pass12-160 one buffer's 87 loads rose from 284 ps of slew at the fast corner on the routed
+# database to 325 ps after the ECO's route, over the 320 ps limit, while the repair had found
+# nothing to mend. Of that database's pins, 55 lay above 272 ps (15% under the limit).
+set ::env(SLEW_MARGIN) [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 15}]
+utl::info FLW 944 "eco: repair_design with a slew margin of $::env(SLEW_MARGIN)%"
 repair_design_helper
 # Every wire is routed again below, so each path's parasitics move: the repair keeps 5 ps of
 # setup and 8 ps of hold. The new route took 11.8 ps of hold from pass7e-160's repair (5 ps
