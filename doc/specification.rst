@@ -700,7 +700,8 @@ SRAM clock pin that lies more than 70 ps (the skew limit less 10 ps) from the ea
 latest register clock pin at either corner has its buffer fed from another net of the same
 ungated tree that has a pin within 2 um of the buffer's input, the one that brings the pin into
 that window at both corners with the least change at the slow corner. The repair then times and
-mends the new tap, and the ECO's route wires it. Since that route moves every net's parasitics,
+mends the new tap, and the ECO's route wires it. The repair works to slew limits 15% under the
+kit's, since that route lengthens some nets. Since that route moves every net's parasitics,
 the ECO then looks at the new route's extraction once more: an endpoint with less than 2 ps of
 hold gets cells of its path swapped to a slower threshold variant of the same layout (the
 launching register first), which moves no wire.

@@ -220,3 +220,71 @@ router's last count and stops on anything but 0 (its parse reads 146 on this log
 second ECO's whole route). The run was stopped during its final report, the database put
 aside, the signed-off database put back and fill and the final stage run again on it, so the
 build holds the second ECO's layout before this step. make eco no longer runs the step.
+
+Third ECO: the repair with a slew margin
+----------------------------------------
+
+The repair of the electrical miss above, in the clone at 1b73203 (flow/eco.tcl's repair_design
+with a slew margin of 15%; the flow's inputs up to the route are those of f1dd5c1): the router's
+database (5_2_route_routed.odb) was put back as 5_2_route.odb, the second ECO's route and final
+database kept aside under /var/cache, and ``make eco redo-finish`` run from 11:14.
+
+Before the run, a scratch session (its own extraction of the router's database, both corners)
+read the loads of net24851 at 277.8 ps (SS) and 284.2 ps (FF) of slew there, against 325.3 ps at
+FF after the second ECO's route; 55 pins of that database lay above 272 ps (15% under the
+320 ps limit), 9 above 288 ps (three of them output ports).
+
+============== ===========================================================================
+Step           Result
+============== ===========================================================================
+ECO extraction SPEF of the routed database, 1 min 3 s
+SRAM clock     as in the second ECO: the same pin (slow 429.6, fast 313.1 ps) moved to
+taps           clknet_4_10_0_clk_regs, timed after the SPEF edit at 478.3 / 346.7 ps
+ECO            repair_design at a slew margin of 15%: 9 slew violations, 2 instances resized,
+               9 buffers in 7 nets (net24851 now has 18 pins, against 87, the rest of its
+               loads behind the new buffers; place24860 stays BUFx10); hold repair as before
+               (2,058 endpoints under the 8 ps margin, area +0.4%; the log's count reads 1,337
+               hold buffers inserted, the second ECO's 560); 2,044 instances new, resized or
+               moved; 6 min 52 s, 6.3 GiB
+ECO route      0 violations (39,797 after the first iteration, 3,732, 2,025, 35, 3, 3, then 0
+               after the seventh); 1 h 9 min 51 s, 36.0 GiB (37,754,716 KiB); closing report
+               setup +8.66 ps, hold -1.23 ps
+threshold      five registers LVT to RVT (order_sb.np_first[2][2], np_first[4][4],
+swaps          np_first[2][6], np_reached[0], wr_buffer.write_data[70]); hold -1.23 -> +2.93
+               ps, setup +8.66 ps unchanged; 1 min 39 s, 3.9 GiB
+============== ===========================================================================
+
+Whole sign-off of the third ECO (SIGNOFF PASS)
+----------------------------------------------
+
+``make signoff-checks SIGNOFF_CORES=8`` in the clone at 1b73203 (signoff/pending empty), from
+14:29, with the SRAM margin sessions below beside it for a few minutes.
+
+Verdict: ``SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``; the run took 1 h 8 min 13 s at 16.4 GiB.
+
+electrical passes 13 of 13 (no pin over its slew limit at any corner). slack 42 of 42 (setup
++8.658 ps at SS, hold +2.942 ps at FF), clocks 16 of 16 (clock slew 36.294 ps at TT), power
+166.847 mW, ir (2.01% VDD, 14.1 mV at the write buffer's bank 1 high SRAM; 2.26% VSS, 15.8 mV at place24832), routing 6 of 6, drc, lvs, rtl, equiv, gatesim 24 of
+24, bench 16 of 16, coverage, mutants, sdc 23 of 23, constrained 19 of 19, exceptions, goals 4 of
+4 and faults pass.
+
+The project's checks all passed: check-floorplan, check-chains, scan-shift (16 chains, 1,926
+shift cycles, 0 failed), check-skew (slow 57.3 ps: 438.4 to 495.7 ps; fast 51.6 ps: 289.4 to
+341.1 ps; limit 80), check-routed (0 of 167,157 signal nets without detailed routing, 52.81% of
+the core, aspect 1.5004, SLVT 4.75% of 166,519 cells), fourstate, layout-image, views
+(check_views 0 failed).
+
+SRAM check margin on this final database (``scripts/sram_margin.tcl``, func SDC, 6_final.spef,
+one corner a session at 2 threads, from 15:07), with / without the check derate:
+
+====== ======= ======================================= ============== ========================
+Corner Check   Worst pin                               With it        Without the check derate
+====== ======= ======================================= ============== ========================
+SS     setup   cpl_buffer.beat_bank[1].ram_low         +50.904 ps     +55.904 ps
+               ``addr_in[6]``
+SS     hold    cpl_buffer.beat_bank[0].ram_high        +81.395 ps     +86.395 ps
+               ``wd_in[12]``
+FF     setup   cpl_buffer.beat_bank[1].ram_high        +442.127 ps    +447.127 ps
+               ``addr_in[1]``
+FF     hold    wr_buffer.banks[0].ram_low ``wd_in[0]`` +7.726 ps      +12.726 ps
+====== ======= ======================================= ============== ========================

@@ -257,6 +257,17 @@ pass12-160  0d226b1  slew step                                           146    
                                                                                  1 DRT-1231
                                                                                  round; 69 min;
                                                                                  set aside
+pass12-160  1b73203  ECO route  +8.66     0         -1.23                0       third ECO: slew
+                     (third)                                                     margin 15%, 9
+                                                                                 buffers in 7
+                                                                                 nets; 70 min,
+                                                                                 36.0 GiB
+pass12-160  1b73203  threshold  +8.66     0         +2.93                        5 registers LVT
+                     swaps                                                       to RVT
+pass12-160  1b73203  sign-off   +8.658              +2.942               PASS    29 passed;
+                                                                                 check-skew 57.3
+                                                                                 ps; SRAM FF
+                                                                                 hold +7.726 ps
 =========== ======== ========== ========= ========= ========== ========= ======= =================
 
 Records: trial-256.rst, size.rst, place-160.rst, function.rst, pass1-160.rst, pass2-160.rst,

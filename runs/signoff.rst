@@ -1,3 +1,14 @@
+Sign-off of pass12-160's third ECO (SIGNOFF PASS)
+=================================================
+
+The third ECO of pass12-160 (the same SRAM clock tap, repair with a 15% slew margin, whole new
+route, five threshold swaps; runs/pass12-160.rst). ``make signoff-checks SIGNOFF_CORES=8`` in its
+clone at 1b73203, with the pending file empty, from 14:29. Verdict: ``SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``. electrical
+passes 13 of 13; slack 42 of 42 (setup +8.658 ps, hold +2.942 ps), clocks 16 of 16 (clock slew
+36.294 ps at TT), power 166.847 mW, ir (2.01% VDD, 14.1 mV at the write buffer's bank 1 high SRAM; 2.26% VSS, 15.8 mV at place24832), routing 6 of 6, drc, lvs,
+rtl, equiv and the rest pass. The project's checks all pass, check-skew at 57.3 ps (slow) and
+51.6 ps (fast). runs/signoff.csv is this run's record.
+
 Sign-off of pass12-160's second ECO (SIGNOFF FAIL on electrical)
 =================================================================
 

@@ -8,49 +8,37 @@ returns read completions in request order. It is one flat block, `woodlark_iob`,
 
 ![Routed design, run pass12-160](runs/layout.png)
 
-The picture is the routed design of run pass12-160 after its second ECO (not signed off: see Status): write buffer and table in the
+The picture is the routed design of run pass12-160 after its third ECO, the signed-off layout: write buffer and table in the
 north row, completion buffer and table in the south row, SRAM pins facing west, TLP pins on the
 west edge and CHI pins on the east edge, with the clock tree's buffers marked. The hatched columns
 are the M7 channels left to the top level.
 
 ## Status
 
-This commit is **not signed off**. The RTL repairs of commits 4edfd80 (runs/function.rst,
-function10) and f1dd5c1 (function11: the receive port's ready register set only for a cycle in
-which both links are in RUN) and the SDC margin on the SRAMs' setup and hold checks (commit
-fe9379c) have a new layout, pass12-160 (runs/pass12-160.rst). Its first ECO passed every check of
-its sign-off run but left clk skew at 83.7 ps at the slow corner (`make check-skew`, limit 80), on
-the clock pin of one SRAM whose buffer the clock tree hook hung on a level-3 net. The second ECO,
-run again from the routed database, gives that buffer a tap on a level-4 net (check-skew: 58.6 ps
-slow, 51.7 ps fast), repairs hold, routes every net again and swaps five registers to RVT for hold
-on two scan hops that the new route left short. Its whole sign-off run ended `SIGNOFF FAIL` on
-electrical alone: 18 loads of one 87-pin net at up to 0.3253 ns of slew at FF against 0.32; every
-other check passed (setup +2.801 ps, hold +2.069 ps, ir 2.01% VDD and 2.26% VSS), and so did every
-project check. A slew step run on that database (flow/eco_slew.tcl, `make eco-slew`: the net's
-buffer resized to BUFx16f and its two nets routed again) did not converge: its route stopped at
-146 violations, and that database was set aside. The next step is the ECO again from the routed
-database with a slew margin in its repair, so that the repair, not a later route, resizes that
-buffer, then a new sign-off. The bench, coverage and mutant checks pass on this RTL
-(function11, 28d1f4d).
+This commit is **signed off** on layout pass12-160 after its third ECO (runs/pass12-160.rst):
+`make signoff-checks` at commit 1b73203 ended `SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, and every project check passed
+(check-skew 57.3 ps slow and 51.6 ps fast against 80). It carries the RTL repairs of commits
+4edfd80 (runs/function.rst, function10) and f1dd5c1 (function11: the receive port's ready
+register set only for a cycle in which both links are in RUN) and the SDC margin on the SRAMs'
+setup and hold checks (commit fe9379c). The layout came in parts on one build folder: the flow to
+the routed database, then ECOs on it. The first ECO left clk skew at 83.7 ps at the slow corner
+on one SRAM clock pin; the second, run again from the routed database, gave that SRAM's buffer a
+tap on a level-4 net, but its whole new route pushed the loads of one net to 0.3253 ns of slew
+at FF (limit 0.32), and its sign-off failed on electrical alone. The third ECO, again from the
+routed database, runs the repair with a 15% slew margin (commit 1b73203), which buffered that net
+and six others before the route; its route closed with 0 violations, and five threshold swaps
+took hold from -1.23 to +2.93 ps in the flow's timer. The bench, coverage and mutant checks pass
+on this RTL (function11, 28d1f4d). The release run (`SIGNOFF_RELEASE=--release`) has not been
+run on this layout; release 1.0 (tag v1.0) is the last release.
 
-Pass11-160, the layout of the RTL before f1dd5c1, is superseded. It went through three ECOs and
-two whole sign-off runs; the last sign-off ended `SIGNOFF FAIL` on one hold endpoint (-1.243 ps
-at FF, the register that its ECO gave a clock buffer after the tree had left it on an hclk
-trunk), and its third ECO left -1.149 ps there in the flow's timer (runs/pass11-160.rst).
+Pass11-160, the layout of the RTL before f1dd5c1, is superseded (runs/pass11-160.rst), and so
+is release 1.0's layout, pass10-160 (the RTL before these repairs, with an SDC whose 10% on the
+SRAMs covered their delays but not their setup and hold checks; runs/pass10-160.rst). Its flow
+ended with a wire edit (`make route-fix`, which runs at commit 2d3b946 and is no longer part of
+`make signoff`).
 
-Release 1.0 (tag v1.0) is pass10-160, the layout of the RTL before these repairs, timed with an
-SDC whose 10% on the SRAMs covered their delays but not their setup and hold checks. Its whole
-sign-off run ended `SIGNOFF PASS woodlark_iob: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, record` (`make signoff-checks` at commit 3c330a8) and its release run `SIGNOFF
-PASS woodlark_iob: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the
-project's checks passing (runs/pass10-160.rst). Its flow ran in three parts, the last a wire edit
-of the one M2 corner spacing that its ECO's route left (`make route-fix`, which runs at commit
-2d3b946 and is no longer part of `make signoff`).
-
-In the table, a row whose run is pass10-160 gives a figure of release 1.0; the figures of
-pass11-160's two sign-off runs are in runs/pass11-160.rst and runs/signoff.rst, and no layout
-figure of the present RTL is final yet. Timing figures of paths through an SRAM rest on the kit's
-typical SRAM view and are estimates.
+Layout figures in the table are pass12-160's after its third ECO unless a row names another run.
+Timing figures of paths through an SRAM rest on the kit's typical SRAM view and are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -62,26 +50,26 @@ typical SRAM view and are estimates.
 | Four-state simulation, control outputs known after reset | pass | pass (17 outputs, 601 clk cycles) | `make fourstate` (b2d4f77); passes on the closure RTL |
 | Posted write to REQ | at most 6 cycles | 5 and 6 cycles | function-3 (6397cca), write_burst run, checked in every run since |
 | Non-posted flag with 16 reads held behind a write | low, posted TLPs still taken | pass; 16 reads held, one-line reads taken at 400 per 1000 cycles | function11 (28d1f4d), np_descriptors run |
-| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 155,976 in all (pass12-160's synthesis); on pass10-160's 156,110, 141,562 counted (sign-off: 1.4156e+05) and sign-off's size check passed | pass12-160; pass10-160 sign-off (3c330a8) |
+| Synthesized cells | at most 144,000 (1.5 x 96,000), buffers and ties aside | 155,976 in all (pass12-160's synthesis), 141,529 counted by sign-off's size check, which passes | pass12-160 sign-off (1b73203) |
 | Planned size | about 48,000 placed instances, an estimate | corrected to the size measured at depth 160: 156,110 synthesized cells and 164,135 placed standard cells after the ECO (pass7e-160); runs/size.rst | pass7e-160 |
-| Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk; sign-off's goal passes | pass10-160 sign-off (3c330a8) |
-| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the final database | pass10-160 |
-| Setup WNS at SS, func | 0 | met at every corner in both modes (sign-off, extracted: +8.654 ps), an estimate on SRAM paths, without the margin on the SRAMs' checks | pass10-160 sign-off (3c330a8) |
-| Hold at FF, func and shift | 0 | met at every corner in both modes (sign-off: +4.293 ps), an estimate on SRAM paths, without the margin on the SRAMs' checks; pass9-160 missed by 5.1 ps on 16 endpoints, its ECO having seen the fast corner without wires | pass10-160 sign-off (3c330a8) |
+| Outline | 71,700 to 71,750 um2 | 218.646 x 328.05 um (71,727 um2), fixed in flow/config.mk; sign-off's goal passes | pass12-160 sign-off (1b73203) |
+| Scan chains | 16, one clock each | 15 on clk, 1 on hclk; `make check-chains` passes on the final database | pass12-160 |
+| Setup WNS at SS, func | 0 | met at every corner in both modes (sign-off, extracted: +8.658 ps), an estimate on SRAM paths; worst slack into an SRAM input with the margin on the SRAMs' checks +50.904 ps at SS (`scripts/sram_margin.tcl`) | pass12-160 sign-off (1b73203) |
+| Hold at FF, func and shift | 0 | met at every corner in both modes (sign-off: +2.942 ps), an estimate on SRAM paths; worst hold slack into an SRAM input with the margin on the SRAMs' checks +7.726 ps at FF (`scripts/sram_margin.tcl`) | pass12-160 sign-off (1b73203) |
 | Global route overflow | 0 | 0 (23.63% of M2 to M7 used) | pass12-160 |
-| Detailed route violations | 0 | 0: sign-off's routing check passes 6 of 6 items. The ECO's whole new route counted 0 but left one M2 corner spacing, which the route fix's wire edit cleared (DRT's checker: 1 marker before, 0 after) | pass10-160 sign-off (3c330a8); route-fix2 (8be2056) |
-| DRC and LVS | stock block's classes only | both pass (LVS: 0 opens of 166,784 nets, 0 shorts) | pass10-160 sign-off (3c330a8) |
-| RTL against the final netlist | pass | pass (rtl and equiv) | pass10-160 sign-off (3c330a8) |
-| clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; sign-off's sdc, constrained and exceptions checks pass | constraints/, pass10-160 sign-off (3c330a8) |
-| Clock slew at TT | 60 ps (limits) | 36.87 ps on 28,268 register clock pins, 0 over; the ten SRAM clock pins are not judged by the check | pass10-160 sign-off (3c330a8) |
-| Data slew at SS | 0.32 ns | no pin over (sign-off's electrical check passes, 13 of 13) | pass10-160 sign-off (3c330a8) |
-| SLVT share | at most 35% | 5.88% of 165,950 standard cells (`make check-routed`) | pass10-160 |
-| Utilization, aspect | 52%, 1.5 | 52.74% of the core; aspect 1.5004 | pass10-160 |
-| Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check and its routing items for the top layers, opens and shorts pass | pass10-160 sign-off (3c330a8), layout picture |
-| Static IR drop at virus power | 2.4% | 2.03% VDD (14.2 mV at an SRAM pin, 1.97% on standard cells), 2.14% VSS (15.0 mV); SRAM powers assumed; 0 tiles over the limit | pass10-160 sign-off (3c330a8); runs/ir_map.png is now pass12-160's after its second ECO (sign-off: 2.01% VDD, 14.1 mV at the write buffer's bank 1 high SRAM; 2.26% VSS, 15.8 mV) |
-| clk skew | 80 ps | 65.8 ps slow and 75.1 ps fast, extracted (`make check-skew`) | pass10-160 |
-| Scan shift through every chain | pass | 16 chains, 1,925 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass10-160 |
-| Detailed route memory | under 40 GB (machine: 47 GiB) | 36.5 GiB peak in the route stage; the ECO 40.4 GiB in pass10-160 (42,351,428 KiB), and 5.6 GiB and 35.7 GiB in its two sessions since 08c7c8e, run on a copy of pass10-160's routed database with the same route | pass10-160; ecosplit (runs/pass10-160.rst) |
+| Detailed route violations | 0 | 0: the third ECO's whole new route counted 0 after 7 iterations, and sign-off's routing check passes 6 of 6 items | pass12-160 sign-off (1b73203) |
+| DRC and LVS | stock block's classes only | both pass (drc 3 of 3, lvs 7 of 7) | pass12-160 sign-off (1b73203) |
+| RTL against the final netlist | pass | pass (rtl and equiv) | pass12-160 sign-off (1b73203) |
+| clk 1.0 GHz, hclk 250 MHz, shift 100 MHz, uncertainty, 5% OCV | SDC | written and read back; sign-off's sdc, constrained and exceptions checks pass | constraints/, pass12-160 sign-off (1b73203) |
+| Clock slew at TT | 60 ps (limits) | 36.294 ps at worst, 0 over (sign-off's clocks check, 16 of 16); the ten SRAM clock pins are not judged by the check | pass12-160 sign-off (1b73203) |
+| Data slew at SS | 0.32 ns | no pin over at any corner (sign-off's electrical check passes, 13 of 13) | pass12-160 sign-off (1b73203) |
+| SLVT share | at most 35% | 4.75% of 166,519 standard cells (`make check-routed`) | pass12-160 |
+| Utilization, aspect | 52%, 1.5 | 52.81% of the core; aspect 1.5004 | pass12-160 |
+| Routing M1 to M7, power M8 and M9, M7 channels | | routed so, 8 channels (33.3% of M7's tracks); sign-off's grid check and its routing items for the top layers, opens and shorts pass | pass12-160 sign-off (1b73203), layout picture |
+| Static IR drop at virus power | 2.4% | 2.01% VDD (14.1 mV at the write buffer's bank 1 high SRAM, 1.74% on standard cells), 2.26% VSS (15.8 mV at place24832); SRAM powers assumed; 0 tiles over the limit (runs/ir_map.png) | pass12-160 sign-off (1b73203) |
+| clk skew | 80 ps | 57.3 ps slow and 51.6 ps fast, extracted (`make check-skew`) | pass12-160 |
+| Scan shift through every chain | pass | 16 chains, 1,926 shift cycles, 0 failed on the final netlist (`make scan-shift`) | pass12-160 |
+| Detailed route memory | under 40 GB (machine: 47 GiB) | 36.5 GiB peak in the route stage; the third ECO 6.3 GiB in its repair session and 36.0 GiB in its route session (37,754,716 KiB) | pass12-160 |
 
 Figures with a run name come from the records in runs/. The run table there gives the commit
 of each.
@@ -118,24 +106,20 @@ pass6-160 sized it (218.646 x 328.05 um), fixed in flow/config.mk.
 
 ## Open items
 
-signoff/pending is empty. The last sign-off run with no miss is pass10-160's (release 1.0;
-runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
+signoff/pending is empty. The last sign-off run with no miss is pass12-160's after its third ECO
+(runs/pass12-160.rst, runs/signoff.rst). What stays open or was seen and left:
 
-- New layout: pass12-160's second ECO (runs/pass12-160.rst) failed sign-off's electrical check
-  alone: 18 loads of net24851 (87 pins, driven by the BUFx10 place24860) at up to 0.3253 ns at FF
-  against 0.32, where the first ECO's route had left them under it. A slew step on the routed
-  database (flow/eco_slew.tcl, `make eco-slew`, outside `make eco`) resized that buffer to
-  BUFx16f and routed its two nets again, but legalization put the larger cell over wires that
-  other nets keep, and the route stopped at 146 violations (M1 to M4 spacing and shorts), so that
-  database was set aside. Next: the ECO again from the routed database with a slew margin in its
-  repair (the loads read 0.3134 ns at SS and 0.3253 ns at FF after the route, so the FF corner
-  and a few percent of margin matter), then `make signoff-checks`. Until a sign-off passes with
-  the project's checks, no layout figure of the present RTL is final, and the README's layout rows give release 1.0's.
+- Release run: `make signoff-checks SIGNOFF_RELEASE=--release` has not been run on pass12-160;
+  the last release run is release 1.0's (pass10-160).
 - The ECO's whole new route moves every net's parasitics after its repair: on pass12-160 it took
-  up to 9.7 ps of hold from two scan hops that the repair had left at 8 ps, and pushed the loads
-  of one net over their slew limit at FF. The threshold swaps (flow/eco_vt.tcl) mend hold without moving a wire;
-  slew has no such step yet (the slew step's partial route did not converge; its router session
-  also met DRT-1231 once on an untouched scan enable pin).
+  up to 9.7 ps of hold from two scan hops that the repair had left at 8 ps, and in the second ECO
+  it pushed the loads of one net from 284 to 325 ps of slew at FF. The threshold swaps
+  (flow/eco_vt.tcl) mend hold without moving a wire; for slew the repair now works to a margin
+  of 15% (`ECO_SLEW_MARGIN`), which covered that net in the third ECO; a net that the route
+  lengthens by more than that would show only in sign-off's electrical check. The slew step
+  on the routed database (flow/eco_slew.tcl, `make eco-slew`, outside `make eco`) did not
+  converge on pass12-160: the resized buffer sat over wires that other nets keep, and its route
+  stopped at 146 violations (runs/pass12-160.rst).
 - SRAM clock taps: flow/post_cts.tcl still feeds each SRAM's clock buffer from the net that drives
   the leaf buffer nearest the SRAM's pin, whatever its level; the ECO moves a buffer whose pin
   then lies outside the register clock pins' window to a nearby net of its tree (one pin moved
@@ -162,8 +146,8 @@ runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
   converge (DRT-1231 on a new untouched register pin in each of three rounds;
   runs/pass10-160.rst).
 - Run length: pass12-160's flow took 4 h 8 min of stage time through its first ECO, and its
-  second ECO 1 h 20 min more from the routed database (extraction, repair, ECO route of 1 h 10
-  min, threshold swaps); a whole sign-off run takes 1 h 6 min. `make
+  third ECO 1 h 19 min more from the routed database (extraction, repair, ECO route of 1 h 10
+  min, threshold swaps); a whole sign-off run takes 1 h 8 min. `make
   signoff` thus needs about 6 to 7 hours, more than a working session leaves. A layout therefore
   runs in parts on one build folder: `make eco redo-finish` resumes from the routed database,
   `make eco-vt redo-finish` runs the ECO's threshold swaps alone, and
@@ -171,8 +155,7 @@ runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
   checkout whose parent folder holds the specification's lock, or the lock check reports N/A.
   `SIGNOFF_RELEASE=--release` runs the sign-off with the release bars in place of the record (the
   command refuses the two in one run).
-- Clock slew at TT: 36.87 ps at worst on 28,268 register clock pins, 0 over 60 ps (pass10-160's
-  sign-off). The check does not judge the ten SRAM clock pins, which read 62 to 131 ps at TT in a
+- Clock slew at TT: 36.294 ps at worst, 0 over 60 ps (pass12-160's sign-off). The check does not judge the ten SRAM clock pins, which read 62 to 131 ps at TT in a
   scratch measure on pass9-160 (their buffers stand beside the nearest leaf buffer, 42 to 87 um
   away).
 - Memory: the ECO peaked at 40.4 GiB in pass10-160 (42,351,428 KiB), 0.4 GiB over the 40 aimed
@@ -235,7 +218,7 @@ runs/pass10-160.rst, runs/signoff.rst). What stays open or was seen and left:
 | `make views`, `make views-bad` | Hand-off views of the final database in build/views (GDS, LEF abstract, Liberty at SS and FF, netlist with its chain list, SPEF, and the SDC of each mode at each corner), checked; the second damages copies that the check must fail |
 | `make model` | The two Murphi ordering models and their broken variants |
 | `make mutant-proofs`, `make mutant-proofs-bad` | Equivalence proofs (sby) of the surviving mutants under the interface's input rules, and near misses that must fail; all three proofs close and all six near misses fail (runs/function.rst) |
-| `make eco`, `make scan-out-names` | Extraction of the routed database in a session of its own, repair on its parasitics (SPEF read into both corners) with new guides, then a whole new detailed route from them in a third session (skipped when the repair changes nothing); before the repair, a new tap for each SRAM clock buffer whose pin lies outside the register clock pins' latency window (flow/spef_retap.py edits the extraction of the two nets for the repair's timer) and a buffer of its own for each register clock pin that the tree left on a trunk net, and before legalization, the buffers of each rail span in flow/ir_spread.txt spread over more rows; after the route, hold by threshold swaps that move no wire; the route session stops when the router's last count is not 0; net names of the scan output buffers on a final database made before their fix |
+| `make eco`, `make scan-out-names` | Extraction of the routed database in a session of its own, repair on its parasitics (SPEF read into both corners; slew limits less `ECO_SLEW_MARGIN`, 15% by default) with new guides, then a whole new detailed route from them in a third session (skipped when the repair changes nothing); before the repair, a new tap for each SRAM clock buffer whose pin lies outside the register clock pins' latency window (flow/spef_retap.py edits the extraction of the two nets for the repair's timer) and a buffer of its own for each register clock pin that the tree left on a trunk net, and before legalization, the buffers of each rail span in flow/ir_spread.txt spread over more rows; after the route, hold by threshold swaps that move no wire; the route session stops when the router's last count is not 0; net names of the scan output buffers on a final database made before their fix |
 | `make eco-slew`, `make eco-vt` | The slew step (drivers of pins over their slew limit resized, the nets on their pins routed again; outside `make eco`, since its route did not converge on pass12-160) with the threshold swaps after it, or the threshold swaps alone, on the ECO'd database, then fill again |
 | `make spef-retap-test` | The ECO's SPEF edit for a moved SRAM clock tap on a small hand-written SPEF, each edit checked, and eight moves with a fault that it must refuse |
 | `make netlist-compare`, `make netlist-compare-bad` | Connectivity of an ECO'd netlist against the one before it (only new buffers and like-function resizes may differ); it stood in for sign-off's rtl check on pass7e-160 until signoff 1.6d passed rtl there. The second runs it on two damaged copies, which it must fail |
